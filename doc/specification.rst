@@ -1,0 +1,333 @@
+Wittenoom-MOD specification
+===========================
+
+Wittenoom-MOD is the modulator core of a DVB-S2X gateway hub. It takes
+encoded frames for up to ``LANES`` carriers, builds their physical-layer
+frames, maps and shapes the symbols in one shared pipeline, and sums the
+carriers, each placed at its own frequency, into one 16-bit I/Q stream for
+the DAC. The block is one flat level, ``wittenoom_mod``, in sky130
+(sky130_fd_sc_hd) with eleven SRAM macros. The ports, registers and the
+outcome of every collision are in ``interface.rst``. This page gives the
+signal processing bit by bit, the scheduling rules, and the sizes and
+margins that follow from them. The floorplan and the clock plan are in
+``floorplan.rst`` and ``skew_plan.rst``.
+
+Data flow
+---------
+
+Frames arrive on the ``frm_`` port as 32-bit words with a carrier tag and
+are written into that carrier's region of the input buffer. The mapper
+reads the words of the carrier in service, builds its PL frames (header,
+slots, pilot blocks, dummy frames), maps bits to symbols through the symbol
+table and scrambles them. The shaper filters the symbols with a 24-tap
+root-raised-cosine interpolator at two samples per symbol and writes the
+samples into that carrier's ring in the sample buffer. Each carrier lane
+reads its ring on the DAC clock, interpolates by R with a third-order CIC,
+scales, and rotates the samples by its phase accumulator. The lane adder
+sums the lanes and rounds to 16 bits.
+
+The shaper works in slices. A slice is 64 symbols of one carrier, which
+gives 128 samples at one sample per core cycle. Between two slices the
+shaper swaps the carrier's context (delay line, scrambler and framing
+state) in at most 4 cycles, so at full load one slice takes at most 132
+core cycles.
+
+Sizes and rates
+---------------
+
+=============================  ===================================================
+quantity                       value
+=============================  ===================================================
+core clock                     100 MHz (``clk_core``)
+DAC clock                      102.4 MHz (``clk_dac``)
+register clock                 25 MHz (``clk_cfg``)
+shaper output                  128 samples every 132 core cycles = 96.97 Msample/s
+aggregate symbol rate          48.48 Msym/s
+lane interpolation R           4 to 32, any integer
+lane input rate                102.4 / R Msample/s (25.6 at R = 4)
+highest carrier symbol rate    12.8 Msym/s (R = 4, two samples per symbol)
+LANES                          3 to 8
+input region per carrier       floor(2048 / LANES) words (256 at LANES = 8)
+ring per carrier               256 samples (two slices)
+=============================  ===================================================
+
+LANES is limited to 3 to 8. With 9 or 10 lanes the four 512-word sample
+banks give less than two slices of ring per carrier, and a 192-sample ring
+cannot carry the aggregate rate. Ten carriers at R = 11 need 93.1
+Msample/s, below the shaper's 96.97, but a 192-sample ring has room for a
+slice only when 64 samples remain, which last 687 core cycles at R = 11,
+while the last of ten carriers that became eligible together waits
+24 + 9 x 132 = 1,212 cycles. The RTL refuses LANES outside 3 to 8 at
+elaboration.
+
+Frame format
+------------
+
+A frame is a descriptor word followed by its payload words. The descriptor
+is the word sent with ``frm_start`` = 1. Its PLS code comes from
+``frm_pls`` in the same transfer, and the frame input stores it in bits
+7:0 of the descriptor in place of ``frm_data[7:0]``.
+
+=========  ===========  ==============================================
+bits       field        meaning
+=========  ===========  ==============================================
+7:0        pls          PLS code (from ``frm_pls``)
+10:8       modulation   0 QPSK, 1 8PSK, 2 16APSK, 3 32APSK, 4 64APSK,
+                        5 128APSK, 6 256APSK; 7 is treated as 6
+12         pilots       1 inserts pilot blocks
+24:16      slots        S, the number of 90-symbol slots, 1 to 360
+                        (0 is treated as 1, above 360 as 360)
+=========  ===========  ==============================================
+
+The payload is S x 90 x b bits, with b = 2 to 8 bits per symbol for
+modulation 0 to 6, sent as W = ceil(S x 90 x b / 32) words. Bits are
+taken from bit 31 of each word down to bit 0, and bits left over in the
+last word are discarded. The encoder must send exactly W payload words
+after each descriptor. A normal QPSK FECFRAME is S = 360 (2,025 words) and
+a normal 256APSK one S = 90. Carrying S in the descriptor lets one mapper
+serve every frame length, including the padded 128APSK ones, without a
+table of its own.
+
+PL frame
+--------
+
+Each PL frame is a header of 90 symbols, then the S slots of 90 data
+symbols, with a pilot block of 36 symbols after slot 16k for each k >= 1
+with 16k < S when pilots are on. The frame therefore has
+90 + 90 S + 36 P symbols, with P = floor((S - 1) / 16) when pilots are on
+and 0 otherwise. A QPSK normal frame with pilots has 33,282 symbols.
+
+Header
+  The header bits h(0) to h(89) are the 26 SOF bits of 0x18D2E82 (most
+  significant first) and then the 64 PLS bits. Let b1 to b7 be
+  ``pls[6]`` down to ``pls[0]``. The 32-bit code word
+  c = b1 G1 xor b2 G2 xor ... xor b6 G6 uses the rows G1 = 0x55555555,
+  G2 = 0x33333333, G3 = 0x0F0F0F0F, G4 = 0x00FF00FF, G5 = 0x0000FFFF and
+  G6 = 0xFFFFFFFF, and c(k) is bit 31 - k of it. The PLS bits are
+  y(2k) = c(k) and y(2k+1) = c(k) xor b7, each XORed with bit 63 - j of
+  0x719D83C953422DFA for y(j). ``pls[7]`` (the DVB-S2X b0 flag) is
+  stored with the frame but does not enter the header in this revision.
+  Header symbol i carries s = A (1 - 2 h(i)) with A = 1448, as (I, Q) =
+  (s, s) for even i and (-s, s) for odd i. The header is not scrambled.
+
+Data symbols
+  Each data symbol takes the next b payload bits, the first as the most
+  significant, as a value v. The symbol is the symbol-table entry at
+  address base(m) + v, with base = 0, 4, 12, 28, 60, 124, 252 for
+  modulation m = 0 to 6 (the table holds all seven constellations in 508
+  words). An entry holds I in bits 27:16 and Q in bits 11:0, as 12-bit
+  two's complement numbers.
+
+Pilots
+  A pilot symbol is (A, A).
+
+Scrambling
+  Every symbol after the header, pilots included, is scrambled. The
+  scrambler restarts at the first symbol after each header, with i = 0.
+  x and y are the DVB-S2 m-sequences x(i+18) = x(i+7) xor x(i) and
+  y(i+18) = y(i+10) xor y(i+7) xor y(i+5) xor y(i). y starts all ones, and
+  x starts from the carrier's SCRAMBLE register (bit j is x(j); Gold code
+  0 is 0x00001). With z(i) = x(i) xor y(i) and
+  z'(i) = x(i + 131072) xor y(i + 131072), the symbol (I, Q) is rotated by
+  R(i) = 2 z'(i) + z(i) quarter turns: 0 keeps (I, Q), 1 gives (-Q, I),
+  2 gives (-I, -Q) and 3 gives (Q, -I). The shifted sequences need no
+  second generator, because x(i + 131072) = x(i+4) xor x(i+6) xor x(i+15)
+  and y(i + 131072) is the XOR of y(i+5), y(i+6) and y(i+8) to y(i+15).
+
+Dummy frames
+  A dummy frame is a header with PLS code 0x00 and 36 slots of pilot
+  symbols (A, A), scrambled, without pilot blocks: 3,330 symbols.
+
+Frame sequence and dummy frames
+-------------------------------
+
+A carrier is started by its enable (``interface.rst``). It then waits for
+its first descriptor and is not scheduled before it. When one frame ends,
+the next frame starts at once if its descriptor is in the input buffer,
+and otherwise a dummy frame starts. Each started frame counts in the
+carrier's FRAMES or DUMMIES register. A frame may end anywhere in a
+slice, and the next frame's header continues the same slice.
+
+Shaper
+------
+
+The shaper is a root-raised-cosine interpolator with roll-off 0.20,
+pre-compensated for the CIC's droop, with 24 taps h(0) to h(23) at two
+samples per symbol. For each symbol s(n) entering the delay line it gives
+two samples, phase p = 0 first and then p = 1:
+
+  acc = sum over j = 0 to 11 of h(2j + p) s(n - j)
+
+  y = sat16((acc + 2048) >>> 12)
+
+computed separately for I and Q, where s(n - j) for a carrier are the
+symbols of that carrier only (its delay line travels in its context) and
+start as zeros when the carrier is enabled. ``>>>`` is an arithmetic
+shift and ``sat16`` clips to -32768 to 32767. The taps are 16-bit
+integers in ``rtl/rrc_taps_pkg.sv``, which ``model/rrc_taps.py`` derives.
+They fit the product of the tap response and the CIC response to a
+root-raised-cosine by least squares, for R = 8. Without the
+compensation the CIC leaves about 21 dB of modulation error after a
+matched filter, which costs 256APSK its margin. With it the error is
+43 dB at R = 4 and 45 dB at R = 32 (model/rrc_taps.py, printed when it is
+run).
+
+The sample word written to the ring holds I in bits 31:16 and Q in bits
+15:0.
+
+Carrier lane
+------------
+
+A lane plays its carrier's ring from a start cycle onwards. Let k count
+DAC cycles from its start (k = 0 in the start cycle) and let x(j) be the
+j-th sample read from the ring, or 0 if the lane underflows for it.
+All state below is zero at the start.
+
+CIC interpolator (third order, M = 1)
+  The combs run at the input rate, c1(j) = x(j) - x(j-1),
+  c2(j) = c1(j) - c1(j-1), c3(j) = c2(j) - c2(j-1). The integrator input
+  is u(k) = c3(j) when k = jR and 0 otherwise, and the integrators run on
+  every DAC cycle, i1(k) = i1(k-1) + u(k), i2(k) = i2(k-1) + i1(k),
+  i3(k) = i3(k-1) + i2(k). All arithmetic is modulo 2^28 in two's
+  complement, and v(k) = i3(k) is read as a 28-bit signed number. Its
+  gain is R^2, at most 1,024 or 10 bits, so 16 + 10 bits suffice and the
+  two spare bits absorb the comb growth.
+
+Gain
+  t = sat18(v >>> SHIFT), then g = sat16((t x GAIN + 16384) >>> 15), with
+  GAIN unsigned in Q1.15 (0x8000 is 1.0). For R = 2^n, SHIFT = 2n and
+  GAIN = 0x8000 give unity gain. For other R software picks
+  SHIFT = ceil(2 log2 R) and GAIN = round(2^(15 + SHIFT) / R^2).
+
+Phase accumulator
+  P(0) = 0 and P(k) = P(k - 1) + FREQ modulo 2^32. The angle is
+  theta(k) = P(k)[31:16], a full turn being 2^16.
+
+CORDIC rotator
+  Quarter turns come first: q = theta[15:14] rotates (g_I, g_Q) by q x 90
+  degrees, as the scrambler does. The remaining angle is
+  z0 = theta[13:0] x 4, in units of 2 pi / 2^18, and x0 = I x 4,
+  y0 = Q x 4 as 20-bit signed numbers. Then for i = 0 to 13, with
+  d = +1 when z(i) >= 0 and -1 otherwise,
+  x(i+1) = x(i) - d (y(i) >>> i), y(i+1) = y(i) + d (x(i) >>> i) and
+  z(i+1) = z(i) - d a(i), where a(i) = round(atan(2^-i) x 2^18 / (2 pi)).
+  z is 19 bits wide. The lane output is ((x(14) + 2) >>> 2,
+  (y(14) + 2) >>> 2) as 18-bit numbers. It carries the CORDIC gain of
+  about 1.6468, which the output shift and lane gains take up. This
+  follows the CORDIC downconverter of the reference document
+  "Sigma-Delta ADC - Bandpass IF Sampling with CORDIC Downconversion",
+  section "CORDIC Downconverter", run the other way: the lane rotates by
+  +theta where the receiver there mixes with the conjugate.
+
+Lane adder
+  sum(k) is the sum of every lane's output in that DAC cycle (a stopped
+  lane gives 0), and ``dac_i`` = sat16((sum + r) >>> OUT_SHIFT) with
+  r = 2^(OUT_SHIFT - 1) for OUT_SHIFT > 0 and r = 0 otherwise, and the
+  same for ``dac_q``.
+
+Latency
+  A lane that starts in the DAC cycle in which the sample counter equals
+  START contributes its output for k to ``dac_i`` and ``dac_q`` in the
+  cycle in which the counter equals START + 40 + k. The counter reads 0
+  in the first cycle after the DAC datapath leaves reset, which is on
+  the second rising edge of ``clk_dac`` at which both ``rst_dac_n`` and
+  ``rst_core_n`` have been high, and counts up by one on every later
+  edge.
+
+Underflow
+  The lane needs x(j) at k = jR. If its ring holds no sample then, x(j)
+  is 0, the ring pointer does not move, and the lane's UNDERFLOW flag is
+  set. The lane goes on reading when samples arrive.
+
+Lane start and stop
+  A lane is armed by writing 1 to LANE_CTRL bit 0. It starts in the
+  cycle in which the counter equals START while it is armed and not
+  running, and takes R, GAIN, SHIFT and FREQ at that moment, so a change
+  to them takes effect at the next start only. Writing 0 stops it at
+  once and its output becomes 0.
+
+The lanes follow the reference documents in reverse. Where "RF CIC
+Decimator (fixed rate)" (section "Bit growth and accumulator width")
+integrates first and combs after the rate change, the lane combs first
+and integrates after the zero stuffing, with the same register growth.
+
+Scheduling
+----------
+
+The scheduler decides the next slice when the mapper has issued the last
+symbol of the current one, about 24 core cycles before the swap.
+
+Eligibility
+  A carrier is eligible when it is active, its lane is not being flushed,
+  its ring has room for a slice, and its input buffer holds the words
+  that the next slice needs. Room counts a granted slice that is not yet
+  written as used, so room means RING - (granted end - read pointer) >=
+  128. The words needed are those that the next 64 symbols need from the
+  current frame, or the rest of the frame if that is less, counted from
+  the mapper's position at the end of the slice in flight. When the
+  current frame ends, the next frame or a dummy frame follows, which
+  needs no more than the descriptor that may or may not be there, so a
+  carrier at a frame end is eligible.
+
+Ranking
+  Among eligible carriers, playing carriers come first: those whose lane
+  is running and whose ring holds samples. Within each class the carrier
+  whose ring would empty first wins, by the smallest (fill x R), where
+  fill counts the samples written and granted but not read. Ties go to
+  the lowest index. A carrier whose lane has stopped or whose ring has run
+  empty can therefore never delay a playing carrier, even when several of
+  them become eligible together after an enable or after starvation.
+
+Self-follow
+  When the winner is the carrier in service, its context stays live: no
+  store access and no swap.
+
+Admissible sets
+  A set of playing carriers is admissible when each one's worst wait from
+  becoming eligible to its slice's first sample is shorter than the time
+  its ring takes to drain from 128 samples. The wait is the decision lead
+  (24 cycles), one slice (132 cycles) for every other playing carrier
+  that can rank ahead of it, the current slice, and the pipeline latency
+  to the ring (about 20 cycles). For n playing carriers the bound is
+  24 + n x 132 + 20 < 128 x R / 1.024. Three carriers at R = 4 need
+  440 < 500, four need 572 and do not fit. Eight equal carriers need
+  R >= 9 (1,100 < 1,125). Stopped and starved carriers rank behind, so
+  they do not enter the bound.
+
+Context
+-------
+
+A carrier's context is its framing state (frame position, descriptor,
+PLS code, input word pointer, the partly used payload word), its
+scrambler state and its delay line of 12 symbols (12 x 24 bits). It
+takes under 512 bits and is kept as 8 words of 64 bits in the context
+store (two 256x32 banks used side by side), at word address 16c + w.
+The mapper's part is fetched right after the decision, and the delay line
+before the swap, so the swap is a one-cycle copy. The outgoing context is
+written back during the next slice. When a carrier's context is fetched
+while its own write-back is still in flight, the fetch takes the
+write-back registers. Writing a fresh context at an enable waits for a
+write-back in flight.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset, released through a
+two-flop reset synchronizer. The core and DAC datapaths (frame input,
+input buffer pointers, mapper, scheduler, shaper, contexts, rings, lanes,
+adder and the sample counter) are reset by either ``rst_core_n`` or
+``rst_dac_n``, each crossing into the other domain through a reset
+synchronizer of its own. Registers written through the register port are
+reset by their own domain's reset only. ``rst_cfg_n`` resets only the
+register port. The effects of each reset alone are in ``interface.rst``.
+
+Scan
+----
+
+Every flip-flop is a scan flop. In shift mode ``scan_mode`` and
+``scan_en`` are 1, the reset synchronizers are bypassed and one 25 MHz
+test clock drives ``clk_core``, ``clk_dac`` and ``clk_cfg``. There are 16
+chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, none crossing a clock
+domain. Clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on
+``scan_en``, one for each lane and one for the shaper. Until the chains
+are stitched in the layout, ``scan_out`` is tied low.
