@@ -1,0 +1,17 @@
+// Behavioral model of the kit's clock gate with scan enable
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
