@@ -331,3 +331,63 @@ chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, none crossing a clock
 domain. Clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on
 ``scan_en``, one for each lane and one for the shaper. Until the chains
 are stitched in the layout, ``scan_out`` is tied low.
+
+Derived sizes and margins
+-------------------------
+
+Input regions
+  The four 512-word banks hold 2,048 words, split evenly. The table gives
+  each carrier's region and how long it lasts at the fastest carrier
+  (12.8 Msym/s) for QPSK and for 256APSK.
+
+  =====  ============  ============  ==============
+  LANES  region words  QPSK (us)     256APSK (us)
+  =====  ============  ============  ==============
+  3      682           852           213
+  4      512           640           160
+  5      409           511           128
+  6      341           426           107
+  7      292           365           91
+  8      256           320           80
+  =====  ============  ============  ==============
+
+  ``frm_space`` falls while four words of room remain. After it falls,
+  at most two more words can arrive (the one in flight and one more
+  through the encoder's own register), so two words of margin are left.
+
+Rings
+  A ring holds 256 samples, two slices, in every bank arrangement from
+  LANES = 3 to 8, with ring c in bank c / 2. A carrier becomes eligible
+  with 128 samples left, which last 125 R core cycles (500 at R = 4).
+
+Shaper
+  Products of 12-bit symbols and 16-bit taps take 28 bits, and twelve of
+  them take 32. The taps of each phase sum in magnitude to 32,177, so a
+  full-scale symbol stream (2,047) reaches at most 6.59 x 10^7 before the
+  shift by 12, which is 16,090 and leaves 6 dB of headroom in the 16-bit
+  sample. ``sat16`` only clips a symbol table that exceeds 12 bits of
+  radius.
+
+CIC
+  The combs grow by one bit each (19 bits after three). The interpolator's
+  gain is R^2, 10 bits at R = 32, so the output needs 26 bits. Integrators
+  wrap modulo 2^28, which gives the right output because it fits in 28
+  bits.
+
+CORDIC
+  Fourteen micro-rotations leave an angle error below atan(2^-13), about
+  0.007 degrees, and a gain of 1.64676. A full-scale input vector
+  (32,767 on both axes) grows to 76,300, or 305,200 with the two guard
+  bits, inside the 20-bit range of 524,287.
+
+Composite
+  Each lane gives up to 18 bits, and eight lanes sum to 21 bits. Three
+  unity-gain carriers with a peak of 26,500 each need OUT_SHIFT = 2 to
+  stay inside 16 bits with their peaks aligned, and software can lower
+  each lane's GAIN to share the range.
+
+Context
+  The mapper's state takes at most 192 bits and the delay line 288
+  (12 symbols of two 12-bit components), 480 bits in all, which fits in 8
+  store words of 64 bits. At most 16 words move between the store and
+  the registers in one slice of 132 cycles.

@@ -1,0 +1,70 @@
+Design review
+=============
+
+The plan was checked against the requirements before any RTL was written,
+by working concrete cases through it. Each row gives the case that broke
+the plan, how bad it was, what the specification now says, and the bench
+run or layout script that shows the fix holds. A second pass over the plan
+added rows S1 to S5. Bench runs are named by their plusargs
+(``+test=NAME``).
+
+======  ===================================================  ========  ==================================================  ==========================
+id      failing case                                          severity  fix                                                 covered by
+======  ===================================================  ========  ==================================================  ==========================
+R1      Deciding a whole slice ahead, three carriers at       high      The scheduler decides when the mapper has issued    ``workload`` (three
+        R = 4 (79% load): the third is granted 396 cycles               the current slice's last symbol, about 24 cycles    carriers at R = 4, no
+        after its ring reaches 128 samples and runs 4 to 7              before the swap. The admissible bound is a          underflow)
+        samples dry every 528 cycles                                    per-carrier wait (specification, Scheduling)
+R2      The room check ignored a granted slice not yet        high      Room counts granted, unwritten samples as used      ``alone`` at R = 4 and
+        written: one carrier alone at R = 4 is granted                                                                      R = 32, bit-exact
+        twice and overwrites about 19 unread samples
+R3      One ``frm_ready`` for every carrier: a slow carrier's high      Registered per-carrier ``frm_space``; words for a   ``frame_port``
+        full region stalls a fast one, which runs dry after             disabled carrier, a bad tag or a carrier awaiting
+        80 us; a bad tag stalls the port for good                       a descriptor are accepted, dropped and counted
+R4      A frame ending mid-slice made its carrier             high      A carrier at a frame end is eligible; the next      ``constellations`` (frames
+        ineligible, and no dummy frame was sent                         frame or a dummy frame follows                      ending mid-slice, a pause
+                                                                                                                            with a dummy frame)
+R5      The composite could not be checked bit-exactly:       medium    Lanes start on a free-running sample counter at a   every bit-exact run
+        the lane start depended on the clock phases                     written START; fixed 40-cycle latency
+R6      A reset of one side broke the ring pointer pair       high      Either reset resets both datapaths and both         ``reset_core``,
+        (the lane replayed 206 old samples, or the pair                 pointers of every ring through reset                ``reset_dac``
+        spanned 300 samples)                                            synchronizers; carriers restart at a frame start
+R7      A register-port reset during a bridge transfer        medium    Four-phase level handshake; request and             ``reset_cfg``
+        could write the wrong register or make a phantom                acknowledge reset by their own domain; held
+        transfer                                                        address and data without reset
+R8      CIC and phase state never forgets: an R change        high      All CIC and phase state cleared at every start;     ``alternate`` (R change,
+        grows the error to full scale                                   R, GAIN, SHIFT and FREQ taken only at a start;      underflow); gate-level
+                                                                        zeros into the CIC on underflow                     runs from random starts
+R9      Rings under two slices at LANES 9 and 10              high      LANES limited to 3 to 8, 256-sample rings (see      own LANES test (3 and 8
+                                                                        S4)                                                 built and run, 10 refused)
+R10     Offsets of 2.0 ns do not fit inside 4.5 ns of         high      Mean arrival about 3.0 ns at ss; late offsets at    skew-plan and insertion
+        insertion for far groups                                        most 4.5 ns minus the mean                          scripts on the routed
+                                                                                                                            database
+R11     A 4-cycle swap cannot move a 340 to 480 bit context   high      Full-context prefetch and write-back registers, a   ``workload``
+        through a 64-bit store                                          one-cycle copy at the swap, no store access when    (``slice_cycles`` and
+                                                                        a carrier follows itself                            ``swap_gap_cycles``),
+                                                                                                                            ``alone``, ``alternate``
+R12     Skew cannot close a one-register loop; ripple         medium    Parallel-prefix adders in the CIC integrators,      placed timing at ss
+        adders there take 25 to 29 ns                                   the phase accumulator and every CORDIC stage; zero
+                                                                        offset on such loops
+R13     Hold buffers exceed 2% at the offset ceiling          medium    Offsets zero by default, set only for failing       hold-buffer area script
+                                                                        paths, at most about 1.5 ns
+R14     MT and the corner input-buffer macros did not fit     medium    MT at about x 30 to 713 with the elbow from x 775;  floorplan check script
+                                                                        30 to 60 um between a pin face and any edge
+S1      The CIC droops 2.6 dB at half the symbol rate, which  high      The taps divide out the CIC droop (fit at R = 8).   ``model/rrc_taps.py``
+        leaves about 21 dB of modulation error after a                  Modulation error after a matched filter is 43 dB    prints the figures
+        matched filter; the model has the same droop, so                at R = 4 and 45 dB at R = 32
+        bit-exact runs cannot see it
+S2      Carriers with empty rings overtake a playing          high      Playing carriers (lane running, ring not empty)     ``enable_burst``
+        carrier: seven carriers enabled at R = 32 beside                rank ahead of stopped and starved ones, which
+        one at R = 4 make it underflow                                  therefore stay out of the admissible bound
+S3      A quick disable and enable races the old slice: the   high      An enable takes effect only after the old slice     ``reenable``
+        write-back overwrites the fresh context and the                 has ended, its write-back finished, the lane
+        ring still holds old samples                                    stopped and both ring pointers cleared by a
+                                                                        flush handshake
+S4      With 9 or 10 lanes a 192-sample ring cannot carry     high      LANES limited to 3 to 8 (specification, Sizes and   own LANES test
+        the aggregate rate: ten carriers at R = 11 underflow            rates)
+S5      A carrier that follows itself could count the same    high      The decision waits for the mapper's last symbol     ``starve_recover``
+        input words for two slices                                      of the slice, and the words needed are counted
+                                                                        from the mapper's position at that point
+======  ===================================================  ========  ==================================================  ==========================
