@@ -116,7 +116,9 @@ Data symbols
   address base(m) + v, with base = 0, 4, 12, 28, 60, 124, 252 for
   modulation m = 0 to 6 (the table holds all seven constellations in 508
   words). An entry holds I in bits 27:16 and Q in bits 11:0, as 12-bit
-  two's complement numbers.
+  two's complement numbers from -2047 to 2047. The value -2048 must not be
+  written, because a scrambler rotation negates it and 12 bits cannot
+  hold +2048.
 
 Pilots
   A pilot symbol is (A, A).
