@@ -8,7 +8,7 @@ module sky130_fd_sc_hd__sdlclkp_4 (
 
   reg enable_latched;
 
-  always @(CLK or GATE or SCE) begin
+  always_latch begin
     if (!CLK) enable_latched = GATE | SCE;
   end
 
