@@ -359,8 +359,10 @@ Input regions
 
 Rings
   A ring holds 256 samples, two slices, in every bank arrangement from
-  LANES = 3 to 8, with ring c in bank c / 2. A carrier becomes eligible
-  with 128 samples left, which last 125 R core cycles (500 at R = 4).
+  LANES = 3 to 8, with ring c in bank c mod 4 (the lower half for
+  c < 4, the upper half above), so that every bank holds a ring from
+  LANES = 4 up. A carrier becomes eligible with 128 samples left, which
+  last 125 R core cycles (500 at R = 4).
 
 Shaper
   Products of 12-bit symbols and 16-bit taps take 28 bits, and twelve of

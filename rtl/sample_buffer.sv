@@ -1,7 +1,8 @@
 // Sample rings between the shaper (core clock) and the lanes (DAC clock).
-// Ring c holds 256 words at global word c*256 of four 512-word banks.
+// Ring c holds 256 words in bank c mod 4, in the lower half for c < 4 and
+// the upper half above, so every bank holds a ring from LANES = 4 up.
 // Port 0 of each bank is written from the core, port 1 is read on the DAC
-// clock with lanes 2b and 2b+1 taking turns on bank b. Each side publishes
+// clock with lanes b and b+4 taking turns on bank b. Each side publishes
 // its pointer as a Gray code only after the macro access it counts has
 // finished, so a write never lands on a place that is still to be read and
 // a read never reaches a place that is still being written.
@@ -113,10 +114,10 @@ module sample_buffer #(
       write_landed_lane <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        write_cs[bank] <= write_accept && write_lane[2:1] == 2'(bank);
+        write_cs[bank] <= write_accept && write_lane[1:0] == 2'(bank);
       end
       if (write_accept) begin
-        write_addr <= {write_lane[0], ring_wr_ptr[write_index][7:0]};
+        write_addr <= {write_lane[2], ring_wr_ptr[write_index][7:0]};
         write_data <= ring_wr_data;
       end
       write_issued <= write_accept;
@@ -238,7 +239,7 @@ module sample_buffer #(
 
   assign flushing = flush_seen | flush_ack;
 
-  // Lanes 2b and 2b+1 take bank b on alternate cycles
+  // Lanes b and b+4 take bank b on alternate cycles
   always_ff @(posedge clk_dac or negedge rst_dac_n) begin
     if (!rst_dac_n) begin
       turn <= 1'b0;
@@ -256,11 +257,11 @@ module sample_buffer #(
     logic landed;
     logic [8:0] rd_done_next;
 
-    assign served = pending[lane] && turn == lane[0];
-    assign landed = read_landed[lane/2] && read_landed_lane[lane/2] == lane[0];
+    assign served = pending[lane] && turn == lane[2];
+    assign landed = read_landed[lane % 4] && read_landed_lane[lane % 4] == lane[2];
     assign rd_done_next = rd_done[lane] + 9'd1;
     assign lane_avail[lane] = !flushing[lane] && wr_seen[lane] != rd_next[lane];
-    assign lane_rd_data[lane] = read_data[lane/2];
+    assign lane_rd_data[lane] = read_data[lane % 4];
 
     // Write pointer into the DAC domain
     sync_2ff #(.WIDTH(9)) u_wr_sync (
@@ -311,28 +312,28 @@ module sample_buffer #(
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    localparam int EVEN = 2 * bank;
-    localparam int ODD = 2 * bank + 1;
+    localparam int LOWER = bank;
+    localparam int UPPER = bank + 4;
 
-    logic even_pending;
-    logic odd_pending;
-    logic [7:0] even_addr;
-    logic [7:0] odd_addr;
+    logic lower_pending;
+    logic upper_pending;
+    logic [7:0] lower_addr;
+    logic [7:0] upper_addr;
 
-    if (EVEN < LANES) begin : g_even
-      assign even_pending = pending[EVEN];
-      assign even_addr = pending_addr[EVEN];
-    end else begin : g_no_even
-      assign even_pending = 1'b0;
-      assign even_addr = '0;
+    if (LOWER < LANES) begin : g_lower
+      assign lower_pending = pending[LOWER];
+      assign lower_addr = pending_addr[LOWER];
+    end else begin : g_no_lower
+      assign lower_pending = 1'b0;
+      assign lower_addr = '0;
     end
 
-    if (ODD < LANES) begin : g_odd
-      assign odd_pending = pending[ODD];
-      assign odd_addr = pending_addr[ODD];
-    end else begin : g_no_odd
-      assign odd_pending = 1'b0;
-      assign odd_addr = '0;
+    if (UPPER < LANES) begin : g_upper
+      assign upper_pending = pending[UPPER];
+      assign upper_addr = pending_addr[UPPER];
+    end else begin : g_no_upper
+      assign upper_pending = 1'b0;
+      assign upper_addr = '0;
     end
 
     always_ff @(posedge clk_dac or negedge rst_dac_n) begin
@@ -343,8 +344,8 @@ module sample_buffer #(
         read_landed[bank] <= 1'b0;
         read_landed_lane[bank] <= 1'b0;
       end else begin
-        read_cs[bank] <= turn ? odd_pending : even_pending;
-        read_addr[bank] <= turn ? {1'b1, odd_addr} : {1'b0, even_addr};
+        read_cs[bank] <= turn ? upper_pending : lower_pending;
+        read_addr[bank] <= turn ? {1'b1, upper_addr} : {1'b0, lower_addr};
         read_lane[bank] <= turn;
         read_landed[bank] <= read_cs[bank];
         read_landed_lane[bank] <= read_lane[bank];
