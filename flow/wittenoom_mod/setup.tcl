@@ -1,0 +1,91 @@
+# Wittenoom-MOD layout settings, read by every stage
+
+source [file join [file dirname [info script]] .. lib.tcl]
+
+set design wittenoom_mod
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set build_dir [file normalize [env_or PNR_BUILD build/pnr]]
+
+# Views
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set macro_lefs [glob $sram_dir/lef/sky130_sram_*kbyte_1rw1r_32x*_8.lef]
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+# The SRAMs' Liberty copies come from the make flow, without the 0.04 ns
+# pin slew limit that no cell meets.
+set macro_libs [glob -nocomplain $build_dir/views/sky130_sram_*.lib]
+set site unithd
+
+# Outline
+# The die is an L, a box with the encoder's notch cut from its upper right
+# corner. Both sides scale together when the outline is derived again.
+set die_width [env_or PNR_DIE_WIDTH 3306]
+set die_height [env_or PNR_DIE_HEIGHT 2986]
+set notch_width [expr {round(0.40 * $die_width)}]
+set notch_height [expr {round(0.45 * $die_height)}]
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+set core_margin 5.0
+set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y \
+  $notch_x $die_height 0 $die_height]
+set core_outline [inset_outline $die_outline $core_margin]
+
+# Macro plan
+set macro_edge_gap 30.0
+set macro_notch_gap 40.0
+set macro_top_gap 40.0
+set macro_channel 60.0
+set bank_channel 85.0
+set macro_row_band 100.0
+set macro_x_grid 27.6
+set macro_x_origin 30.36
+set macro_y_grid 6.9
+set macro_y_top_offset 0.8
+set macro_halo 5.0
+set capture_depth 15.0
+
+# Instance name of each macro's wrapper, and how the macro is turned so that
+# its read port faces its consumer.
+set macro_orient {
+  u_ib0 MX  u_ib1 MX  u_ib2 MX  u_ib3 MX
+  u_mt  R0
+  u_cs0 R180  u_cs1 R180
+  u_sb0 MX  u_sb1 MX  u_sb2 MX  u_sb3 MX
+}
+
+# Pins
+set pin_layer_vertical_edge met3
+set pin_layer_horizontal_edge met2
+set pin_length 2.0
+set pin_pitch_vertical_edge 4.08
+set pin_pitch_horizontal_edge 4.6
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch 27.6
+set strap_offset 6.9
+
+# Taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Placement
+set place_density 0.60
+set adder_band 120.0
+set tie_cell sky130_fd_sc_hd__conb_1
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# Timing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Global route
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
