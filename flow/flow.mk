@@ -57,7 +57,10 @@ $(PNR_DIR)/5_pdn.odb: $(PNR_SCRIPTS)/pdn.tcl $(PNR_DIR)/4_taps.odb
 $(PNR_DIR)/6_global_place.odb: $(PNR_SCRIPTS)/global_place.tcl $(PNR_DIR)/5_pdn.odb $(PNR_SDC_FILES)
 	$(call pnr_stage,global_place)
 
-$(PNR_DIR)/7_detail_place.odb: $(PNR_SCRIPTS)/detail_place.tcl $(PNR_DIR)/6_global_place.odb $(PNR_SDC_FILES)
+$(PNR_DIR)/6_scan_stitch.odb: $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_DIR)/6_global_place.odb $(PNR_SDC_FILES)
+	$(call pnr_stage,scan_stitch)
+
+$(PNR_DIR)/7_detail_place.odb: $(PNR_SCRIPTS)/detail_place.tcl $(PNR_DIR)/6_scan_stitch.odb $(PNR_SDC_FILES)
 	$(call pnr_stage,detail_place)
 
 # Pictures come from the DEF, since the open tool cannot read the router's

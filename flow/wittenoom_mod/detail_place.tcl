@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 6_global_place
+load_stage 6_scan_stitch
 read_timing
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
