@@ -260,7 +260,7 @@ module sample_buffer #(
     assign served = pending[lane] && turn == lane[2];
     assign landed = read_landed[lane % 4] && read_landed_lane[lane % 4] == lane[2];
     assign rd_done_next = rd_done[lane] + 9'd1;
-    assign lane_avail[lane] = !flushing[lane] && wr_seen[lane] != rd_next[lane];
+    assign lane_avail[lane] = !flush_ack[lane] && wr_seen[lane] != rd_next[lane];
     assign lane_rd_data[lane] = read_data[lane % 4];
 
     // Write pointer into the DAC domain
