@@ -714,23 +714,29 @@ module wittenoom_mod_tb;
   task automatic run_alone();
     longint start;
     int one [];
-    one = '{0};
+    int solo;
+
+    // The two highest lanes, which the other runs use least
+    solo = lanes - 2;
+    one = '{solo};
     table_load(0, 12);
     set_output_shift(1);
-    set_plan(0, '{0, 1, 0}, '{1, 2, 3}, '{1'b0, 1'b0, 1'b1});
-    enable_carrier(0, 18'h00001, 4);
-    supply[0] = 1'b1;
-    program_unity_lane(0, 4, 1.0);
+    set_plan(solo, '{0, 1, 0}, '{1, 2, 3}, '{1'b0, 1'b0, 1'b1});
+    enable_carrier(solo, 18'h00001, 4);
+    supply[solo] = 1'b1;
+    program_unity_lane(solo, 4, 0.85);
     start_lanes(one, PLAY_STRICT, start);
     wait_count(start + LATENCY + 6000);
     expect_no_underflow(32'hff, "alone at R = 4");
-    disable_carrier(0);
+    disable_carrier(solo);
 
+    solo = lanes - 1;
+    one = '{solo};
     cfg_write_reg(REG_UNDERFLOW, 32'hff);
-    set_plan(0, '{1, 0}, '{1, 2}, '{1'b0, 1'b0});
-    enable_carrier(0, 18'h15a3c, 32);
-    supply[0] = 1'b1;
-    program_unity_lane(0, 32, 1.0);
+    set_plan(solo, '{1, 0}, '{1, 2}, '{1'b0, 1'b0});
+    enable_carrier(solo, 18'h15a3c, 32);
+    supply[solo] = 1'b1;
+    program_unity_lane(solo, 32, 0.93);
     start_lanes(one, PLAY_STRICT, start);
     wait_count(start + LATENCY + 32000);
     expect_no_underflow(32'hff, "alone at R = 32");
@@ -871,7 +877,9 @@ module wittenoom_mod_tb;
     supply[0] = 1'b1;
     supply[1] = 1'b1;
     program_unity_lane(0, 4, 1.0);
-    program_unity_lane(1, 6, 1.0);
+
+    // Lane 1 overdriven by 4, so that its gain stage clips the peaks
+    program_lane(1, 6, 32'hffff, unity_shift(6) - 1, freq_for(1));
     start_lanes(two, PLAY_STRICT, start);
     wait_count(start + 500);
 
