@@ -724,7 +724,8 @@ module wittenoom_mod_tb;
     set_plan(solo, '{0, 1, 0}, '{1, 2, 3}, '{1'b0, 1'b0, 1'b1});
     enable_carrier(solo, 18'h00001, 4);
     supply[solo] = 1'b1;
-    program_unity_lane(solo, 4, 0.85);
+    // GAIN 0x7fff sets every partial-product row of the gain multiply
+    program_unity_lane(solo, 4, 32767.0 / 32768.0);
     start_lanes(one, PLAY_STRICT, start);
     wait_count(start + LATENCY + 6000);
     expect_no_underflow(32'hff, "alone at R = 4");
@@ -878,8 +879,8 @@ module wittenoom_mod_tb;
     supply[1] = 1'b1;
     program_unity_lane(0, 4, 1.0);
 
-    // Lane 1 overdriven by 4, so that its gain stage clips the peaks
-    program_lane(1, 6, 32'hffff, unity_shift(6) - 1, freq_for(1));
+    // Lane 1 overdriven by about 8, so that its gain stage clips the peaks
+    program_lane(1, 6, 32'hffff, unity_shift(6) - 2, freq_for(1));
     start_lanes(two, PLAY_STRICT, start);
     wait_count(start + 500);
 
