@@ -1,0 +1,104 @@
+# Tool commands, included by the top-level Makefile
+
+TOP ?= wittenoom_mod
+LANES ?= 5
+THREADS ?= 4
+
+SYNTH_TOOL ?= gatesyn
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+PNR_TOOL_EXE ?= laypnr
+TOOL_COMMANDS := $(SYNTH_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(PNR_TOOL_EXE)
+
+FUNC_SDC := constraints/$(TOP).func.sdc
+SHIFT_SDC := constraints/$(TOP).shift.sdc
+
+# Synthesis
+FILE_LIST ?= rtl/files.f
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+
+# $(call synth_run,LANES,OUT_DIR)
+synth_run = mkdir -p $(2) && \
+	$(SYNTH_TOOL) --run-record $(2)/run.json tools/synth.tcl $(TOP) $(FILE_LIST) $(1) $(2) $(FUNC_SDC) $(THREADS) \
+	> $(2)/synth.log 2>&1
+
+# Place and route: the flow runs OpenROAD scripts in the layout tool
+OPENROAD_EXE := $(shell command -v $(PNR_TOOL_EXE))
+PNR_RUN = $(PNR_TOOL_EXE) -exit -no_init -threads $(THREADS)
+export OPENROAD_EXE
+
+# An unplaced DEF of the netlist, for the logic checks before a layout
+netlist_def_run = NETLIST=$(SYNTH_NETLIST) TOP=$(TOP) DEF=$(SYNTH_DIR)/netlist.def \
+	$(PNR_RUN) tools/netlist_def.tcl > $(SYNTH_DIR)/netlist_def.log 2>&1
+
+placed_slack_run = PLACED_DEF=$(PLACED_DEF) SDC=constraints/$(TOP).$(MODE).sdc MODE=$(MODE) \
+	SLACK_REPORT=$(SLACK_REPORT) $(PNR_RUN) tools/placed_slack.tcl
+
+# Simulation
+SIM_DIR := build/synth/sim
+SIM_TOP := $(TOP)_tb
+SIM_FILES := -f rtl/files.f -f tb/files.f
+SIM_MODELS := tb/models/*.v
+
+# $(call sim_run,NAME,PLUSARGS)
+sim_run = mkdir -p $(SIM_DIR) && \
+	$(SIM_TOOL) sim $(SIM_FILES) --top $(SIM_TOP) --threads $(THREADS) \
+	--cache $(SIM_DIR)/cache $(2) > $(SIM_DIR)/$(1).log 2>&1
+
+# $(call lanes_run,LANES) builds and runs the RTL alone at that size
+lanes_run = mkdir -p $(SIM_DIR)/lanes && \
+	$(SIM_TOOL) sim -f rtl/files.f $(SIM_MODELS) tests/lanes_tb.sv --top lanes_tb -G LANES=$(1) \
+	--cache $(SIM_DIR)/cache > $(SIM_DIR)/lanes/lanes_$(1).log 2>&1
+
+# $(call lanes_elab,LANES) elaborates the top alone at that size
+lanes_elab = mkdir -p $(SIM_DIR)/lanes && \
+	$(SIM_TOOL) elab -f rtl/files.f $(SIM_MODELS) --top $(TOP) -G LANES=$(1) \
+	> $(SIM_DIR)/lanes/elab_$(1).log 2>&1
+
+# $(call lanes_lint,LANES) elaborates the top in Verilator, which the
+# sign-off bench builds with
+lanes_lint = verilator --lint-only -f rtl/files.f $(SIM_MODELS) --top-module $(TOP) -GLANES=$(1) \
+	> $(SIM_DIR)/lanes/lint_$(1).log 2>&1
+
+# Equivalence of the synthesized netlist with the RTL. The checker refuses
+# paths through a symbolic link, and build/ is one, so it runs in the real
+# folder with its inputs one level below. The scan ports stay, since scan
+# is stitched only in the layout.
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+EQUIV_DIR = $(realpath build)/synth/equiv
+
+equiv_ref = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+	$(SYNTH_TOOL) ref --top $(TOP) -f $(FILE_LIST) -G LANES=$(LANES) $(addprefix --lib ,$(KIT_LIBS)) \
+	-o $(EQUIV_DIR)/in/ref.v > $(EQUIV_DIR)/ref.log 2>&1 && \
+	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages && \
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+
+equiv_job = printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/ref.v', 'in/ref.v.boxes']" \
+	"  - ['in/net.v', 'in/ref.v.boxes']" \
+	"verilog_design1_top: '$(TOP)'" \
+	"verilog_design2_top: '$(TOP)'" \
+	"liberty_files: [$(subst $(eval) ,$(comma) ,$(KIT_LIBS))]" \
+	"mode: replace" \
+	"golden_x: dont_care" \
+	"coarse_cells: true" \
+	"clock: ['clk_core', 'clk_dac', 'clk_cfg']" \
+	"control_rule: off" \
+	"constants: {scan_en: 0, scan_mode: 0}" \
+	"hints: ['in/stages']" \
+	"budget_wall_s: 3600" \
+	"threads: $(THREADS)" \
+	> $(EQUIV_DIR)/job.yaml
+comma := ,
+
+equiv_run = cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1
+
+# $(call netlist_sim_run,FILES,TOP,PLUSARGS,LOG,CACHE) simulates a gate-level
+# netlist with the kit's cells
+netlist_sim_run = $(SIM_TOOL) sim $(1) --top $(2) --threads $(THREADS) --cache $(5) $(3) > $(4) 2>&1
