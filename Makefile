@@ -1,0 +1,150 @@
+# Wittenoom-MOD build targets
+#
+# Tool command lines live in tools/tools.mk and the layout stages in
+# flow/flow.mk. Every generated file goes under build/.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+include tools/tools.mk
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+PERIOD_NS := 10
+LANES_SWEEP := 3 4 5 6 7 8
+
+.PHONY: all sim lanes synth synth-lanes netlist-def equiv floorplan place cts route final views signoff early placed-slack check-tools print-early design-files power-sources ci clean
+
+all: synth
+
+# Simulation: every run of the bench, as design.json lists them
+sim:
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$${run//,/ +} +period_ns=$(PERIOD_NS)"; \
+	  if $(call sim_run,$$run,$$args) && tail -n 1 $(SIM_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run ($(SIM_DIR)/$$run.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# LANES: the smallest and the full size run, ten lanes must not elaborate
+lanes:
+	@for lanes in 3 8; do \
+	  $(call lanes_run,$$lanes) || { echo "FAIL LANES=$$lanes ($(SIM_DIR)/lanes/lanes_$$lanes.log)"; exit 1; }; \
+	  grep -q '^LANES PASS' $(SIM_DIR)/lanes/lanes_$$lanes.log || { echo "FAIL LANES=$$lanes"; exit 1; }; \
+	  echo "pass LANES=$$lanes"; \
+	done
+	@if $(call lanes_elab,10); then \
+	  echo "FAIL LANES=10 elaborated"; exit 1; \
+	else \
+	  grep -q 'LANES must be 3 to 8' $(SIM_DIR)/lanes/elab_10.log || { echo "FAIL LANES=10 refused for another reason"; exit 1; }; \
+	  echo "pass LANES=10 refused"; \
+	fi
+	@if $(call lanes_lint,10); then \
+	  echo "FAIL LANES=10 passed lint"; exit 1; \
+	else \
+	  grep -q 'LANES must be 3 to 8' $(SIM_DIR)/lanes/lint_10.log || { echo "FAIL LANES=10 linted out for another reason"; exit 1; }; \
+	  echo "pass LANES=10 refused by lint"; \
+	fi
+
+# Synthesis at full size
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): rtl/files.f $(shell cat rtl/files.f 2>/dev/null) $(FUNC_SDC) constraints/*.sdc tools/synth.tcl
+	$(call synth_run,$(LANES),$(SYNTH_DIR))
+	echo 'source $(CURDIR)/$(FUNC_SDC)' > $(SYNTH_SDC)
+	cat $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/clock_slack.txt
+
+# One synthesis for each LANES value, to size the block
+synth-lanes:
+	$(MAKE) -j 3 $(addprefix synth-lanes-,$(LANES_SWEEP))
+
+synth-lanes-%:
+	$(call synth_run,$*,$(SYNTH_DIR)/lanes_$*)
+
+# The crossing and structure checks of sign-off can run on this:
+# signoff run signoff/wittenoom_mod.toml --only crossings -D layout=build/synth/netlist
+netlist-def: $(SYNTH_NETLIST)
+	$(netlist_def_run)
+
+equiv: $(SYNTH_NETLIST)
+	$(equiv_ref)
+	$(equiv_job)
+	$(equiv_run)
+	tail -n 5 $(EQUIV_DIR)/check.log
+
+# Layout stages, from flow/flow.mk
+-include flow/flow.mk
+
+floorplan: $(SYNTH_NETLIST) pnr-floorplan
+place: $(SYNTH_NETLIST) pnr-place
+
+cts route final views: $(SYNTH_NETLIST)
+	$(MAKE) -f flow/flow.mk pnr-$@
+
+# Sign-off
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+EARLY_INPUT ?= $(firstword $(wildcard build/pnr/placed.def) $(SYNTH_NETLIST))
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+print-early:
+	@echo $(EARLY_INPUT)
+
+# Worst slack of a placed layout, ideal clocks, one mode
+MODE ?= func
+SLACK_REPORT ?= build/ci/slack.txt
+placed-slack:
+	$(placed_slack_run)
+
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
+
+# design.json takes its file lists from rtl/files.f and tb/files.f; the
+# macro models come from the sign-off configuration instead
+design-files:
+	python3 -c 'import json; \
+	read = lambda name: [line.strip() for line in open(name) if line.strip() and not line.startswith("//")]; \
+	design = json.load(open("design.json")); \
+	design["files"] = read("rtl/files.f"); \
+	design["bench"]["files"] = [name for name in read("tb/files.f") if not name.startswith("tb/models/")]; \
+	open("design.json", "w").write(json.dumps(design, indent=2) + "\n")'
+
+# Power feed points for sign-off: the ends of the met5 straps, which are
+# the block's supply pins in the layout's DEF
+POWER_DEF ?= build/pnr/5_pdn.def
+define power_sources_script
+import re
+text = open("$(POWER_DEF)").read()
+unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+pins = text[text.index("\nPINS"):text.index("END PINS")].split("\n    - ")[1:]
+lines = []
+for net in ("VDD", "VSS"):
+    points = []
+    for pin in pins:
+        if re.match(r"\S+ \+ NET %s " % net, pin):
+            points += re.findall(r"LAYER met5 .*?\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \)", pin, re.S)
+    points = [f'["met5", {int(x) / unit:g}, {int(y) / unit:g}]' for x, y in points]
+    lines.append(f"sources.{net} = [")
+    lines += ["  " + ", ".join(points[i:i + 4]) + "," for i in range(0, len(points), 4)]
+    lines.append("]")
+config = open("$(SIGNOFF_CONFIG)").read()
+begin = config.index("# power sources begin\n") + len("# power sources begin\n")
+end = config.index("# power sources end")
+open("$(SIGNOFF_CONFIG)", "w").write(config[:begin] + "\n".join(lines) + "\n" + config[end:])
+endef
+export power_sources_script
+
+power-sources:
+	python3 -c "$$power_sources_script"
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(SYNTH_DIR) $(SIM_DIR)

@@ -1,0 +1,22 @@
+# Functional mode
+set constraints [file dirname [info script]]
+
+# Clocks
+create_clock -name clk_core -period 10.0 [get_ports clk_core]
+create_clock -name clk_dac -period 9.765625 [get_ports clk_dac]
+create_clock -name clk_cfg -period 40.0 [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 0.30 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.293 [get_clocks clk_dac]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_dac clk_cfg}]
+
+# Scan is off in normal operation, so the reset synchronizers are in the
+# path and the clock gates follow their functional enables.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/electrical.sdc
+source $constraints/ports.sdc
+source $constraints/crossings.sdc
+source $constraints/scan.sdc
