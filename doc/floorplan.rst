@@ -36,30 +36,32 @@ that is after the scan swap, the taps and placement's own repair.
 =============================  ==================  ==================
 quantity                       first outline       current outline
 =============================  ==================  ==================
-bounding box W x H             3,100 x 2,800 um    3,306 x 2,986 um
-notch W - X by H - Y           1,240 x 1,260 um    1,322 x 1,344 um
-inner corner (X, Y)            (1,860, 1,540)      (1,984, 1,642)
-L-shaped die                   7.118 mm2           8.095 mm2
-L-shaped core                  7.059 mm2           8.032 mm2
+bounding box W x H             3,100 x 2,800 um    3,136 x 2,833 um
+notch W - X by H - Y           1,240 x 1,260 um    1,254 x 1,275 um
+inner corner (X, Y)            (1,860, 1,540)      (1,882, 1,558)
+L-shaped die                   7.118 mm2           7.285 mm2
+L-shaped core                  7.059 mm2           7.226 mm2
 macros                         2.942 mm2           2.942 mm2
-cells as placed                1.548 mm2           1.552 mm2
-utilization                    63.6%               56.0%
+cells as placed                0.97 mm2 (plan)     1.104 mm2
+utilization                    55% (plan)          56.0%
 =============================  ==================  ==================
 
-The first outline was planned for 0.97 mm2 of cells. The synthesized
-netlist has 1.24 mm2 in about 119,000 cells, and placement on the first
-outline measured 1.548 mm2, because the scan flip-flops, about 16,000 repair
-buffers and 0.067 mm2 of taps come on top. That gave 63.6%, so we scaled
-both sides by the same factor s until::
+The first outline was planned for 0.97 mm2 of cells. The block is built
+with LANES = 5, whose synthesized netlist has 0.866 mm2 in 82,773 cells.
+Placement adds the scan flip-flops, the repair buffers and the taps, and
+measured 1.104 mm2 on a trial outline. We scaled both sides of the first
+outline by the same factor s until::
 
-    cells + taps x (s^2 - 1) + macros = 0.56 x core(s)
+    cells + macros = 0.56 x core(s)
 
-where core(s) = 7.118 s^2 - 0.059 s mm2 (the L less its 5 um margin) and
-the tap area grows with the core. This gives s = 1.0666, so the outline
-became 3,306 x 2,986 um, rounded to whole microns. The outline is set by
-``die_width`` and ``die_height`` in ``flow/wittenoom_mod/setup.tcl`` (or
-``PNR_DIE_WIDTH`` and ``PNR_DIE_HEIGHT``), and every macro, pin and fence
-position follows from it.
+where core(s) = 7.118 s^2 - 0.059 s mm2 (the L less its 5 um margin),
+which gives s = 1.0117 and an outline of 3,136 x 2,833 um, rounded to whole
+microns. The taps grow with the core, which the next placement measured:
+56.00%. The outline is set by ``die_width`` and ``die_height`` in
+``flow/wittenoom_mod/setup.tcl`` (or ``PNR_DIE_WIDTH`` and
+``PNR_DIE_HEIGHT``), and every macro, pin and fence position follows from
+it. At LANES = 8 the same rule gave 3,306 x 2,986 um for 1.552 mm2 of
+cells.
 
 The check allows 56% plus or minus 1.0 point. One point of utilization is
 0.080 mm2, or about 5% of the cell area. Across the floorplan trials on this
@@ -127,9 +129,13 @@ carry soft placement blockages. Global placement then keeps logic out of
 them, while repair can still put buffers there. The 15 um strips at the read
 faces stay open.
 
-Each lane is fenced during global placement into a column under its bank,
-lane c under SB c/2, from 120 um above the bottom edge to the capture strip
-under the bank. The fence holds the lane's registers and the logic cone
+Each lane is fenced during global placement into a column of the lane
+band, from 120 um above the bottom edge to the capture strip under the
+banks. The columns split the band evenly in the banks' order (lane c reads
+bank c mod 4), so at LANES = 5 lanes 0 and 4, which share SB0, take the
+first two columns and lanes 1 to 3 the other three. Giving both of SB0's
+lanes the half-columns under SB0 alone packed that corner far denser than
+the rest of the band. The fence holds the lane's registers and the logic cone
 that drives them, which the script traces through the netlist because a flat
 netlist names only the registers after their module. The lanes' output
 registers stay free, so the lane adder and its output registers can take

@@ -21,8 +21,8 @@ set site unithd
 # Outline
 # The die is an L, a box with the encoder's notch cut from its upper right
 # corner. Both sides scale together when the outline is derived again.
-set die_width [env_or PNR_DIE_WIDTH 3306]
-set die_height [env_or PNR_DIE_HEIGHT 2986]
+set die_width [env_or PNR_DIE_WIDTH 3136]
+set die_height [env_or PNR_DIE_HEIGHT 2833]
 set notch_width [expr {round(0.40 * $die_width)}]
 set notch_height [expr {round(0.45 * $die_height)}]
 set notch_x [expr {$die_width - $notch_width}]
