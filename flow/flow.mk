@@ -26,10 +26,16 @@ pnr_stage = mkdir -p $(PNR_DIR)/logs && \
 	$(PNR_ENV) $(PNR_RUN) $(PNR_SCRIPTS)/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: pnr-floorplan pnr-place pnr-picture pnr-congestion pnr-check pnr-clean
+.PHONY: pnr-floorplan pnr-place pnr-picture pnr-congestion pnr-check pnr-clean pnr-cts pnr-clock-check \
+	pnr-route pnr-final pnr-views pnr-power-sources
 
 pnr-floorplan: $(PNR_DIR)/5_pdn.odb
 pnr-place: $(PNR_DIR)/7_detail_place.odb
+pnr-cts: $(PNR_DIR)/10_post_cts.odb
+pnr-route: $(PNR_DIR)/12_detail_route.odb
+pnr-final: $(PNR_DIR)/final.gds
+pnr-power-sources: $(PNR_DIR)/power_sources.toml
+	@cat $<
 pnr-picture: $(PNR_DIR)/placed.png
 pnr-congestion: $(PNR_DIR)/congestion.png
 
@@ -62,6 +68,89 @@ $(PNR_DIR)/6_scan_stitch.odb: $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_DIR)/6_global
 
 $(PNR_DIR)/7_detail_place.odb: $(PNR_SCRIPTS)/detail_place.tcl $(PNR_DIR)/6_scan_stitch.odb $(PNR_SDC_FILES)
 	$(call pnr_stage,detail_place)
+
+$(PNR_DIR)/8_cts.odb: $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/7_detail_place.odb $(PNR_SDC_FILES)
+	$(call pnr_stage,cts)
+
+$(PNR_DIR)/9_skew.odb: $(PNR_SCRIPTS)/skew.tcl $(PNR_SCRIPTS)/skew_plan.csv $(PNR_DIR)/8_cts.odb
+	$(call pnr_stage,skew)
+
+$(PNR_DIR)/10_post_cts.odb: $(PNR_SCRIPTS)/post_cts.tcl $(PNR_DIR)/9_skew.odb $(PNR_SDC_FILES)
+	$(call pnr_stage,post_cts)
+
+# Routing
+# The router reads the SRAMs from run-time copies of their LEF that give
+# every input pin a gate area, so that antenna repair covers the nets into
+# them.
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+PNR_SRAM_LEFS := $(SRAM_MACROS:%=$(PNR_DIR)/views/%.lef)
+
+$(PNR_DIR)/views/%.lef: $(SRAM_LEF_DIR)/%.lef flow/sram_lef.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/sram_lef.py $< $@
+
+$(PNR_DIR)/11_global_route.odb: $(PNR_SCRIPTS)/global_route.tcl $(PNR_DIR)/10_post_cts.odb $(PNR_SRAM_LEFS) $(PNR_SDC_FILES)
+	$(call pnr_stage,global_route)
+
+$(PNR_DIR)/12_detail_route.odb: $(PNR_SCRIPTS)/detail_route.tcl $(PNR_DIR)/11_global_route.odb
+	$(call pnr_stage,detail_route)
+
+$(PNR_DIR)/13_finish.odb: $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/12_detail_route.odb
+	$(call pnr_stage,finish)
+
+# GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(PNR_SRAM_LEFS)
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(SRAM_MACROS:%=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/%.gds)
+
+$(PNR_DIR)/final.gds: flow/gds.py $(PNR_DIR)/13_finish.odb
+	$(PYTHON) flow/gds.py --def $(PNR_DIR)/final.def --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --top $(TOP) --out $@ > $(PNR_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
+
+# Feed points of the supplies for sign-off's drop analysis
+$(PNR_DIR)/power_sources.toml: $(PNR_SCRIPTS)/power_sources.py $(PNR_DIR)/13_finish.odb
+	$(PYTHON) $< $(PNR_DIR)/final.def --out $@ > /dev/null
+
+# Hand-off views
+# Each corner and mode gets a session of its own. The constraints session
+# writes the corner's parasitics (in func mode) and the SDC, and the timing
+# session then writes the Liberty view from that SDC less its driving cells.
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_DIR := $(PNR_DIR)/handoff
+VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP).$(corner).lib \
+	$(VIEW_DIR)/$(TOP).func.$(corner).sdc $(VIEW_DIR)/$(TOP).shift.$(corner).sdc)
+
+pnr-views: $(VIEW_FILES)
+
+# $(call view_session,CORNER,MODE,STEP)
+view_session = mkdir -p $(PNR_DIR)/logs && \
+	$(PNR_ENV) PNR_CORNER=$(1) PNR_MODE=$(2) PNR_VIEW_STEP=$(3) $(PNR_RUN) $(PNR_SCRIPTS)/views.tcl \
+	> $(PNR_DIR)/logs/views_$(3)_$(2)_$(1).log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_$(3)_$(2)_$(1).log; exit 1; }
+
+$(VIEW_DIR)/$(TOP).func.%.sdc: $(PNR_SCRIPTS)/views.tcl $(PNR_DIR)/13_finish.odb $(PNR_SDC_FILES)
+	$(call view_session,$*,func,constraints)
+
+$(VIEW_DIR)/$(TOP).shift.%.sdc: $(VIEW_DIR)/$(TOP).func.%.sdc
+	$(call view_session,$*,shift,constraints)
+
+$(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/$(TOP).func.%.sdc
+	$(call view_session,$*,func,timing)
+
+# The typical session writes the abstract and the netlist beside its SDC.
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP).func.tt_025C_1v80.sdc
+	test -f $@
+
+# Clock checks on the repaired tree, with wires estimated from the placement
+CLOCK_CHECK_ENV = CLOCK_CHECK_DB=$(PNR_DIR)/10_post_cts.odb CLOCK_CHECK_PLAN=$(PNR_SCRIPTS)/skew_plan.csv \
+	CLOCK_CHECK_SDC=$(PNR_SDC) CLOCK_CHECK_SRAM_VIEWS=$(PNR_DIR)/views
+
+pnr-clock-check: $(PNR_DIR)/10_post_cts.odb signoff/clock_checks.tcl
+	$(CLOCK_CHECK_ENV) $(PNR_RUN) signoff/clock_checks.tcl > $(PNR_DIR)/logs/clock_checks.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(PNR_DIR)/logs/clock_checks.log; exit $$status
 
 # Pictures come from the DEF, since the open tool cannot read the router's
 # database, and are drawn by its GUI off screen, which fills the heat maps.

@@ -12,4 +12,4 @@ place-lanes8,2026-12-20,0f35988,place,0.070,0.0,0.176,,,1468264,135738,LANES=8; 
 route-first-grt,2026-12-20,cdfc968,global_route,0.21,0.0,0.10,0,,1520423,138678,LANES=8; stand-in tree (plain CTS) on a copy of 7_detail_place; adjustments 0.25 0.2 0 0; 4 scenes; 1602 repair and 1081 hold buffers
 route-first-drt,2026-12-20,cdfc968,detail_route,0.21,0.0,0.10,0,0,1520727,138765,LANES=8; stand-in tree; router clean after 5 rounds but lists 110 shorts where frame pins touch the notch; sign-off routing and antenna pass
 synth-lanes5-final,2026-12-20,42585fb,synth,-2.498,-1331.8,,,,865466,82773,LANES=5 with every sample bank holding a ring; 11 SRAMs; ideal clocks and fan-out wires
-place-lanes5,2026-12-20,a46c1e0,place,0.022,0.0,,,,1104192,95073,LANES=5; outline 3136 x 2833; 56.00% of the L core; ideal clocks; scan stitched; early sign-off PARTIAL with sdc constrained exceptions placement passing
+place-lanes5,2026-12-20,09c99c2,place,0.022,0.0,,,,1104192,95073,LANES=5; outline 3136 x 2833; 56.00% of the L core; ideal clocks; scan stitched; early sign-off PARTIAL with sdc constrained exceptions placement passing
