@@ -102,3 +102,7 @@ equiv_run = cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1
 # $(call netlist_sim_run,FILES,TOP,PLUSARGS,LOG,CACHE) simulates a gate-level
 # netlist with the kit's cells
 netlist_sim_run = $(SIM_TOOL) sim $(1) --top $(2) --threads $(THREADS) --cache $(5) $(3) > $(4) 2>&1
+
+# $(call xprop_run,LOG) runs the four-state reset check on the RTL
+xprop_run = mkdir -p build/xprop && \
+	$(SIM_TOOL) sim -f rtl/files.f $(SIM_MODELS) tests/xprop/xprop_tb.sv --top xprop_tb --seed 1 > $(1) 2>&1
