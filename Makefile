@@ -13,7 +13,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip(
 PERIOD_NS := 10
 LANES_SWEEP := 3 4 5 6 7 8
 
-.PHONY: all test sim lanes synth synth-lanes netlist-def equiv floorplan place cts route final views signoff early placed-slack check-tools print-early design-files power-sources ci clean
+.PHONY: all test xprop sim lanes synth synth-lanes netlist-def equiv floorplan place cts route final views signoff early placed-slack check-tools print-early design-files power-sources ci clean
 
 all: synth
 
@@ -143,12 +143,19 @@ export power_sources_script
 power-sources:
 	python3 -c "$$power_sources_script"
 
+# Four-state check: no control output unknown after reset
+xprop:
+	$(call xprop_run,build/xprop/xprop.log) || true
+	grep -E '^XPROP' build/xprop/xprop.log
+	grep -q '^XPROP PASS' build/xprop/xprop.log
+
 # The project's test command: sign-off's source checks, the bench runs and
 # the LANES test
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) sim
 	$(MAKE) lanes
+	$(MAKE) xprop
 
 ci:
 	bash .ci/run
