@@ -9,7 +9,15 @@ place-lanes4,2026-12-20,0f35988,place,0.284,0.0,0.190,,,887756,80885,LANES=4; id
 place-lanes5,2026-12-20,0f35988,place,0.262,0.0,0.174,,,1033566,94795,LANES=5; ideal clocks; scan stitched
 place-lanes6,2026-12-20,0f35988,place,0.391,0.0,0.176,,,1176648,107868,LANES=6; ideal clocks; scan stitched
 place-lanes8,2026-12-20,0f35988,place,0.070,0.0,0.176,,,1468264,135738,LANES=8; ideal clocks; scan stitched
-route-first-grt,2026-12-20,cdfc968,global_route,0.21,0.0,0.10,0,,1520423,138678,LANES=8; stand-in tree (plain CTS) on a copy of 7_detail_place; adjustments 0.25 0.2 0 0; 4 scenes; 1602 repair and 1081 hold buffers
-route-first-drt,2026-12-20,cdfc968,detail_route,0.21,0.0,0.10,0,0,1520727,138765,LANES=8; stand-in tree; router clean after 5 rounds but lists 110 shorts where frame pins touch the notch; sign-off routing and antenna pass
+route-lanes8-grt,2026-12-20,cdfc968,global_route,0.21,0.0,0.10,0,,1520423,138678,LANES=8; stand-in tree (plain CTS) on a copy of 7_detail_place; adjustments 0.25 0.2 0 0; 4 scenes; 1602 repair and 1081 hold buffers
+route-lanes8-drt,2026-12-20,cdfc968,detail_route,0.21,0.0,0.10,0,0,1520727,138765,LANES=8; stand-in tree; router clean after 5 rounds but lists 110 shorts where frame pins touch the notch; sign-off routing and antenna pass
 synth-lanes5-final,2026-12-20,42585fb,synth,-2.498,-1331.8,,,,865466,82773,LANES=5 with every sample bank holding a ring; 11 SRAMs; ideal clocks and fan-out wires
 place-lanes5,2026-12-20,09c99c2,place,0.022,0.0,,,,1104192,95073,LANES=5; outline 3136 x 2833; 56.00% of the L core; ideal clocks; scan stitched; early sign-off PARTIAL with sdc constrained exceptions placement passing
+route-lanes5-grt,2026-12-20,0d73dc8,global_route,0.57,0.0,0.11,0,,1079580,97256,LANES=5 placement of 09c99c2; stand-in tree (plain CTS); adjustments 0.25 0.2 0 0; 4 scenes; 262 repair and 928 hold buffers
+route-lanes5-drt,2026-12-20,0d73dc8,detail_route,0.49,0.0,0.08,0,0,1079981,97384,LANES=5; stand-in tree; router clean after 5 rounds but lists 104 shorts where frame pins touch the notch; sign-off routing and antenna pass
+cts-lanes8,2026-12-20,0f35988,cts,0.528,0.0,-0.380,,,1494919,137434,LANES=8 copy of build/pnr placement before stitching; trees with the clk_cfg delay chain; SDC read again; 4 scenes; no SRAM leaf sizing yet
+post-cts-lanes8,2026-12-20,0f35988,post_cts,0.432,0.0,0.150,,,1493313,136626,LANES=8; offsets all zero; 271 hold buffers at a 0.15 ns margin; clock checks pass
+cts-lanes5-own,2026-12-20,e46a278,cts,-0.021,-0.021,-0.350,,,1048212,95737,LANES=5 own synthesis placed on the old 3306 x 2986 outline; clk_cfg held back by 3 delay cells; offsets all zero
+post-cts-lanes5-own,2026-12-20,e46a278,post_cts,0.483,0.0,0.142,,,1062917,96025,LANES=5 own synthesis on the old outline; 207 hold buffers; clock checks pass
+cts-lanes5,2026-12-20,09c99c2,cts,-0.136,-0.256,-0.279,,,1053335,96185,LANES=5 placement of the flow on 3136 x 2833; mean insertion 3.9 and 3.8 ns at ss; clk_cfg held back by 3 delay cells; sample counter and one shaper multiplier fail by logic; offsets all zero
+post-cts-lanes5,2026-12-20,09c99c2,post_cts,0.314,0.0,0.151,,,1051737,95677,LANES=5; 4 scenes; 236 hold buffers (0.13% of cell area) at a 0.15 ns margin; skew 0.09 and 0.14 ns at ss; clock checks pass; typical clock slew 149 ps
