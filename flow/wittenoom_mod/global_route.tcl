@@ -56,7 +56,7 @@ file mkdir $build_dir/reports
 # and padding them did not help, so the load is nets passing through, while
 # met4 carried 16% of the demand. met3 and met4 therefore keep no reserve,
 # and met1 and met2 keep about the stock one.
-set route_adjustments [env_or PNR_ROUTE_ADJUSTMENTS {met1 0.25 met2 0.2 met3 0.0 met4 0.0}]
+set route_adjustments [env_or PNR_ROUTE_ADJUSTMENTS $route_adjustments]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

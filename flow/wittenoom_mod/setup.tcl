@@ -88,4 +88,4 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 
 # Global route
-set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set route_adjustments {met1 0.25 met2 0.2 met3 0.0 met4 0.0}
