@@ -17,7 +17,7 @@ route-lanes5-grt,2026-12-20,0d73dc8,global_route,0.57,0.0,0.11,0,,1079580,97256,
 route-lanes5-drt,2026-12-20,0d73dc8,detail_route,0.49,0.0,0.08,0,0,1079981,97384,LANES=5; stand-in tree; router clean after 5 rounds but lists 104 shorts where frame pins touch the notch; sign-off routing and antenna pass
 cts-lanes8,2026-12-20,0f35988,cts,0.528,0.0,-0.380,,,1494919,137434,LANES=8 copy of build/pnr placement before stitching; trees with the clk_cfg delay chain; SDC read again; 4 scenes; no SRAM leaf sizing yet
 post-cts-lanes8,2026-12-20,0f35988,post_cts,0.432,0.0,0.150,,,1493313,136626,LANES=8; offsets all zero; 271 hold buffers at a 0.15 ns margin; clock checks pass
-cts-lanes5-own,2026-12-20,e46a278,cts,-0.021,-0.021,-0.350,,,1048212,95737,LANES=5 own synthesis placed on the old 3306 x 2986 outline; clk_cfg held back by 3 delay cells; offsets all zero
-post-cts-lanes5-own,2026-12-20,e46a278,post_cts,0.483,0.0,0.142,,,1062917,96025,LANES=5 own synthesis on the old outline; 207 hold buffers; clock checks pass
-cts-lanes5,2026-12-20,09c99c2,cts,-0.136,-0.256,-0.279,,,1053335,96185,LANES=5 placement of the flow on 3136 x 2833; mean insertion 3.9 and 3.8 ns at ss; clk_cfg held back by 3 delay cells; sample counter and one shaper multiplier fail by logic; offsets all zero
-post-cts-lanes5,2026-12-20,09c99c2,post_cts,0.314,0.0,0.151,,,1051737,95677,LANES=5; 4 scenes; 236 hold buffers (0.13% of cell area) at a 0.15 ns margin; skew 0.09 and 0.14 ns at ss; clock checks pass; typical clock slew 149 ps
+cts-lanes5-own,2026-12-20,e46a278,cts,-0.021,-0.021,-0.350,,,1048212,95737,LANES=5 own synthesis placed on the old 3306 x 2986 outline; clk_cfg held back by 3 delay cells; offsets all zero; before the leaf twins
+post-cts-lanes5-own,2026-12-20,e46a278,post_cts,0.483,0.0,0.142,,,1062917,96025,LANES=5 own synthesis on the old outline; 207 hold buffers; clock checks pass; before the leaf twins
+cts-lanes5,2026-12-20,09c99c2,cts,-0.145,-0.264,-0.249,,,1059087,96474,LANES=5 flow placement on 3136 x 2833 in build/pnr; mean insertion 3.9 ns at ss; clk_cfg held back by 3 delay cells; 289 leaf twins; sample counter and one shaper multiplier fail by logic; offsets all zero
+post-cts-lanes5,2026-12-20,09c99c2,post_cts,0.727,0.0,0.150,,,1075518,96819,LANES=5; 4 scenes; 272 hold buffers (0.14% of cell area) at a 0.15 ns margin; skew 0.29 and 0.23 ns at ss; typical clock slew 137 ps; clock checks pass
