@@ -27,7 +27,7 @@ pnr_stage = mkdir -p $(PNR_DIR)/logs && \
 	|| { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }
 
 .PHONY: pnr-floorplan pnr-place pnr-picture pnr-congestion pnr-check pnr-clean pnr-cts pnr-clock-check \
-	pnr-route pnr-final pnr-views pnr-power-sources
+	pnr-route pnr-final pnr-views pnr-power-sources pnr-clock-check-routed
 
 pnr-floorplan: $(PNR_DIR)/5_pdn.odb
 pnr-place: $(PNR_DIR)/7_detail_place.odb
@@ -145,12 +145,24 @@ $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP).func.tt_025C_1v8
 	test -f $@
 
 # Clock checks on the repaired tree, with wires estimated from the placement
-CLOCK_CHECK_ENV = CLOCK_CHECK_DB=$(PNR_DIR)/10_post_cts.odb CLOCK_CHECK_PLAN=$(PNR_SCRIPTS)/skew_plan.csv \
+CLOCK_CHECK_PLAN_ENV = CLOCK_CHECK_PLAN=$(PNR_SCRIPTS)/skew_plan.csv \
 	CLOCK_CHECK_SDC=$(PNR_SDC) CLOCK_CHECK_SRAM_VIEWS=$(PNR_DIR)/views
 
 pnr-clock-check: $(PNR_DIR)/10_post_cts.odb signoff/clock_checks.tcl
-	$(CLOCK_CHECK_ENV) $(PNR_RUN) signoff/clock_checks.tcl > $(PNR_DIR)/logs/clock_checks.log 2>&1; \
+	$(CLOCK_CHECK_PLAN_ENV) CLOCK_CHECK_DB=$< $(PNR_RUN) signoff/clock_checks.tcl > $(PNR_DIR)/logs/clock_checks.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(PNR_DIR)/logs/clock_checks.log; exit $$status
+
+# The same checks on the routed layout, with the parasitics extracted for
+# the hand-off views
+ROUTED_SPEF_DIR := $(PNR_DIR)/clock_spef
+
+pnr-clock-check-routed: $(PNR_DIR)/13_finish.odb $(VIEW_DIR)/$(TOP).ss_100C_1v60.spef $(VIEW_DIR)/$(TOP).ff_n40C_1v95.spef signoff/clock_checks.tcl
+	mkdir -p $(ROUTED_SPEF_DIR)
+	ln -sf $(abspath $(VIEW_DIR))/$(TOP).ss_100C_1v60.spef $(ROUTED_SPEF_DIR)/ss.spef
+	ln -sf $(abspath $(VIEW_DIR))/$(TOP).ff_n40C_1v95.spef $(ROUTED_SPEF_DIR)/ff.spef
+	$(CLOCK_CHECK_PLAN_ENV) CLOCK_CHECK_DB=$< CLOCK_CHECK_SPEF=$(ROUTED_SPEF_DIR) \
+	  $(PNR_RUN) signoff/clock_checks.tcl > $(PNR_DIR)/logs/clock_checks_routed.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(PNR_DIR)/logs/clock_checks_routed.log; exit $$status
 
 # Pictures come from the DEF, since the open tool cannot read the router's
 # database, and are drawn by its GUI off screen, which fills the heat maps.
