@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 include tools/tools.mk
+include tests/scan/scan.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
@@ -86,8 +87,18 @@ cts route final views: $(SYNTH_NETLIST)
 	$(MAKE) -f flow/flow.mk pnr-$@
 
 # Sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off: the layout rebuilt to GDS and views, the sign-off
+# command, then the project's own checks of what the command does not
+# measure (floorplan, clock trees and skew plan, scan shift, four-state
+# reset). Every part runs, and any failure fails the target.
+signoff: $(SYNTH_NETLIST)
+	$(MAKE) -f flow/flow.mk pnr-final pnr-views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed || status=1; \
+	$(MAKE) scan SCAN_LAYOUT=build/pnr SCAN_STAGE=13_finish || status=1; \
+	$(MAKE) xprop || status=1; \
+	exit $$status
 
 EARLY_INPUT ?= $(firstword $(wildcard build/pnr/placed.def) $(SYNTH_NETLIST))
 early:
