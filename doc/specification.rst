@@ -331,8 +331,10 @@ Every flip-flop is a scan flop. In shift mode ``scan_mode`` and
 test clock drives ``clk_core``, ``clk_dac`` and ``clk_cfg``. There are 16
 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, none crossing a clock
 domain. Clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on
-``scan_en``, one for each lane and one for the shaper. Until the chains
-are stitched in the layout, ``scan_out`` is tied low.
+``scan_en``, one for each lane and one for the shaper. The RTL ties
+``scan_out`` low, and the layout connects each bit to the last flop of its
+chain, so in functional mode ``scan_out`` shows that flop's state and
+carries no meaning.
 
 Derived sizes and margins
 -------------------------
