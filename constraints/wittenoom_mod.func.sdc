@@ -14,7 +14,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_dac clk_cfg}]
 # Scan is off in normal operation, so the reset synchronizers are in the
 # path and the clock gates follow their functional enables.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# The layout flow reads this file with ::scan_enable_free set, so that its
+# repair also sees the scan enable tree and the shift paths; sign-off holds
+# scan_en at 0 here and times shift in its own mode.
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source $constraints/electrical.sdc
 source $constraints/ports.sdc

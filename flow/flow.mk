@@ -7,7 +7,7 @@ endif
 PNR_DIR := build/pnr
 PNR_SCRIPTS := flow/$(TOP)
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-PNR_SDC ?= $(FUNC_SDC)
+PNR_SDC ?= constraints/$(TOP).flow.sdc
 PNR_SDC_FILES := $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
 PNR_THREADS ?= 8
 OPENROAD ?= openroad
@@ -19,7 +19,7 @@ PNR_VIEWS := $(PNR_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib 
 PNR_COMMON := flow/lib.tcl $(PNR_SCRIPTS)/setup.tcl $(PNR_VIEWS)
 
 export PNR_THREADS
-PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC)
 
 # $(call pnr_stage,SCRIPT) runs one stage and keeps its log
 pnr_stage = mkdir -p $(PNR_DIR)/logs && \

@@ -151,6 +151,12 @@ scheme = "qualified"
 from = ["u_core_regs.u_bridge.rdata", "u_dac_regs.u_bridge.rdata"]
 reason = "held read data, read only behind the synchronized bridge acknowledge"
 
+# Lock-up latches that the scan stitch adds
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that steps from one clock-gate branch to another passes through a lock-up latch, so that the later branch samples the bit of the earlier cycle"
+
 # Scan ports and enables that the RTL leaves idle
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -43,6 +43,11 @@ foreach lane $order {
   incr column
 }
 
+# Port buffers
+# Every port that switches gets its own buffer at the edge, so that no
+# block logic hangs on a pin.
+buffer_ports -inputs -outputs
+
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
 

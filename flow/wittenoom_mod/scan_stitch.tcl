@@ -194,6 +194,66 @@ proc first_sync_stage {inst} {
   return [regexp {(^|\.)(u_reset_[a-z0-9_]+|u_[a-z0-9_]+_sync)\.meta(\[[0-9]+\])?(\$|$)} [plain_name $inst]]
 }
 
+# The second stage of a synchronizer is the flop that its first stage's
+# output drives through D, perhaps behind buffers or inverter pairs that
+# repair added.
+proc second_sync_stage {inst} {
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "D" && [$other findITerm SCD] ne "NULL"} {
+        return $other
+      }
+      set master [[$other getMaster] getName]
+      if {[regexp {__(buf|clkbuf|dlygate)[a-z0-9]*_[0-9]+$} $master]} {
+        lappend nets [[$other findITerm X] getNet]
+      } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+        lappend nets [[$other findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Each first stage is followed in its chain by its own second stage, so
+# that its output still feeds one flop only and no lock-up latch.
+proc pair_sync_stages {order} {
+  set seconds [dict create]
+  foreach inst $order {
+    if {[first_sync_stage $inst]} {
+      set second [second_sync_stage $inst]
+      if {$second eq ""} {
+        error "synchronizer stage [plain_name $inst] drives no second stage"
+      }
+      dict set seconds [$inst getName] $second
+    }
+  }
+  set moved [lmap second [dict values $seconds] {$second getName}]
+  set paired {}
+  foreach inst $order {
+    if {[$inst getName] in $moved} {
+      continue
+    }
+    lappend paired $inst
+    if {[dict exists $seconds [$inst getName]]} {
+      lappend paired [dict get $seconds [$inst getName]]
+    }
+  }
+  if {[llength $paired] != [llength $order]} {
+    error "pairing the synchronizer stages lost flops: [llength $order] became [llength $paired]"
+  }
+  return $paired
+}
+
 # Order and cut
 # Branches follow each other by the x of their centres, and the domain's
 # list is cut into chains of equal length.
@@ -216,10 +276,14 @@ foreach domain $domains {
     set from [lrange [lindex $branch_order end] 1 2]
     lappend order {*}[lmap flop $branch_order {lindex $flop 0}]
   }
+  set order [pair_sync_stages $order]
   set total [llength $order]
   set start 0
   for {set i 0} {$i < $count} {incr i} {
     set end [expr {($i + 1) * $total / $count}]
+    if {$end < $total && $end > $start && [first_sync_stage [lindex $order [expr {$end - 1}]]]} {
+      incr end
+    }
     set chain [lrange $order $start [expr {$end - 1}]]
     set start $end
     set last [expr {[llength $chain] - 1}]
