@@ -55,6 +55,30 @@ foreach marker [[$block findMarkerCategory fill_check] getAllMarkers] {
     }
   }
 }
+# The smallest drive strengths (and2_0, or2_0, o21ai_0 and the like) draw
+# nitride poly cut close to their edges, and a decap beside one breaks
+# npc.2, which the router's check does not see. Such decaps give way to
+# fill too.
+set edges [dict create]
+foreach inst [$block getInsts] {
+  if {[string match *_0 [[$inst getMaster] getName]]} {
+    set cell [$inst getBBox]
+    dict set edges [$cell yMin],[$cell xMin] 1
+    dict set edges [$cell yMin],[$cell xMax] 1
+  }
+}
+set beside_small 0
+dict for {row insts} $decaps {
+  foreach inst $insts {
+    set cell [$inst getBBox]
+    if {$inst ni $replaced && ([dict exists $edges $row,[$cell xMin]] || [dict exists $edges $row,[$cell xMax]])} {
+      lappend replaced $inst
+      incr beside_small
+    }
+  }
+}
+puts "decap cells beside the smallest drive strengths: $beside_small"
+
 foreach inst $replaced {
   replace_with_fill $inst
 }
