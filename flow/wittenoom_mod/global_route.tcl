@@ -73,7 +73,12 @@ report_wns
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+
+# Sign-off's extraction gave a few long nets 5% to 13% more slew than
+# this estimate, so slew and capacitance are repaired with a margin. A
+# wire-length bound (600 and 400 um) and a larger margin (20%) were tried
+# as well: each moved the misses to other nets and cost setup slack.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
