@@ -21,6 +21,6 @@ cts-lanes5-own,2026-12-20,e46a278,cts,-0.021,-0.021,-0.350,,,1048212,95737,LANES
 post-cts-lanes5-own,2026-12-20,e46a278,post_cts,0.483,0.0,0.142,,,1062917,96025,LANES=5 own synthesis on the old outline; 207 hold buffers; clock checks pass; before the leaf twins
 cts-lanes5,2026-12-20,09c99c2,cts,-0.145,-0.264,-0.249,,,1059087,96474,LANES=5 flow placement on 3136 x 2833 in build/pnr; mean insertion 3.9 ns at ss; clk_cfg held back by 3 delay cells; 289 leaf twins; sample counter and one shaper multiplier fail by logic; offsets all zero
 post-cts-lanes5,2026-12-20,09c99c2,post_cts,0.727,0.0,0.150,,,1075518,96819,LANES=5; 4 scenes; 272 hold buffers (0.14% of cell area) at a 0.15 ns margin; skew 0.29 and 0.23 ns at ss; typical clock slew 137 ps; clock checks pass
-route-lanes5,2026-12-20,db9fc68,detail_route,0.42,0.0,0.12,0,104,1083912,98562,flow's own trees; 104 router markers all at the frame pins on the notch edge; routed clock checks pass
-signoff-first,2026-12-20,db9fc68,signoff,0.498,0.0,0.128,0,129,1083912,98562,SIGNOFF FAIL: 22 passed; structure crossings electrical gatesim power ir drc failed (runs/signoff-first.rst)
+route-lanes5,2026-12-20,db9fc68,detail_route,0.42,0.0,0.12,0,104,1083910,,flow's own trees; 104 router markers all at the frame pins on the notch edge; routed clock checks pass
+signoff-first,2026-12-20,db9fc68,signoff,0.498,0.0,0.128,0,129,1083910,,SIGNOFF FAIL: 22 passed; structure crossings electrical gatesim power ir drc failed (runs/signoff-first.rst)
 route-slew-margin,2026-12-20,3ce53f2,detail_route,0.59,0.0,0.09,0,104,,98562,global-route repair with 10% slew margin; scan enable free in the flow; ports buffered; 4 pins over slew at ss (runs/route-slew.rst)
