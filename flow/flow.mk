@@ -27,12 +27,13 @@ pnr_stage = mkdir -p $(PNR_DIR)/logs && \
 	|| { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }
 
 .PHONY: pnr-floorplan pnr-place pnr-picture pnr-congestion pnr-check pnr-clean pnr-cts pnr-clock-check \
-	pnr-route pnr-final pnr-views pnr-power-sources pnr-clock-check-routed
+	pnr-route pnr-eco pnr-final pnr-views pnr-power-sources pnr-clock-check-routed
 
 pnr-floorplan: $(PNR_DIR)/5_pdn.odb
 pnr-place: $(PNR_DIR)/7_detail_place.odb
 pnr-cts: $(PNR_DIR)/10_post_cts.odb
 pnr-route: $(PNR_DIR)/12_detail_route.odb
+pnr-eco: $(PNR_DIR)/12_eco.odb
 pnr-final: $(PNR_DIR)/final.gds
 pnr-power-sources: $(PNR_DIR)/power_sources.toml
 	@cat $<
@@ -96,7 +97,12 @@ $(PNR_DIR)/11_global_route.odb: $(PNR_SCRIPTS)/global_route.tcl $(PNR_DIR)/10_po
 $(PNR_DIR)/12_detail_route.odb: $(PNR_SCRIPTS)/detail_route.tcl $(PNR_DIR)/11_global_route.odb
 	$(call pnr_stage,detail_route)
 
-$(PNR_DIR)/13_finish.odb: $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/12_detail_route.odb
+# Slew and load repair on the extracted wires, which read above the
+# global-route estimate on a few long nets
+$(PNR_DIR)/12_eco.odb: $(PNR_SCRIPTS)/eco.tcl $(PNR_DIR)/12_detail_route.odb
+	$(call pnr_stage,eco)
+
+$(PNR_DIR)/13_finish.odb: $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/12_eco.odb
 	$(call pnr_stage,finish)
 
 # GDS

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 12_detail_route
+load_stage 12_eco
 file mkdir $build_dir/reports
 
 # Decap and fill

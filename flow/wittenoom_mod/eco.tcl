@@ -1,0 +1,183 @@
+# ECO on the routed layout: slew and load repair on extracted parasitics
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 12_detail_route
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build_dir/reports $build_dir/spef
+
+# Scenes
+# Each corner is timed on its own extraction, with the rules of the
+# hand-off views (max at ss, min at ff), as sign-off does.
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty $fast_lib
+set rc_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict create ss $rc_dir/rules.openrcx.sky130A.max.calibre \
+  ff $rc_dir/rules.openrcx.sky130A.min.calibre]
+set func_sdc $::env(PNR_SDC)
+set shift_sdc [env_or PNR_SHIFT_SDC [string map {.func. .shift.} $func_sdc]]
+set ::clock_tree_built 1
+
+proc read_modes {} {
+  set_mode func
+  read_sdc -mode func $::func_sdc
+  set_mode shift
+  read_sdc -mode shift $::shift_sdc
+}
+
+proc library_names {cell_lib} {
+  set names [list [file rootname [file tail $cell_lib]]]
+  foreach lib $::macro_libs {
+    lappend names [file rootname [file tail $lib]]_lib
+  }
+  return $names
+}
+
+proc extract_corners {label} {
+  foreach corner {ss ff} {
+    set spef $::build_dir/spef/$label.$corner.spef
+    extract_parasitics -ext_model_file [dict get $::rc_rules $corner]
+    write_spef $spef
+    read_spef -name $corner $spef
+  }
+}
+
+proc report_limits {label} {
+  set slew_pins 0
+  set cap_pins 0
+  foreach mode {func shift} {
+    set_mode $mode
+    set slew_pins [expr {max($slew_pins, [sta::max_slew_violation_count])}]
+    set cap_pins [expr {max($cap_pins, [sta::max_capacitance_violation_count])}]
+  }
+  puts "$label: pins over max transition $slew_pins, over max capacitance $cap_pins"
+  report_check_types -scenes {ss_func ss_shift} -max_slew -max_capacitance -max_count 6 -digits 3
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_tns -min -digits 3
+}
+
+read_modes
+extract_corners 12_detail_route
+foreach {corner lib} [list ss $slow_lib ff $fast_lib] {
+  foreach mode {func shift} {
+    define_scene ${corner}_$mode -mode $mode -liberty [library_names $lib] -spef $corner
+  }
+}
+
+# The port budgets count from the clock arrivals, so the SDCs are read
+# again on the extracted tree.
+read_modes
+report_limits "before the ECO"
+
+# Repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 3 -cap_margin 3
+
+# The repair shrinks some drivers behind its new buffers, which took 0.19 ns
+# off a clk_cfg to clk_dac max-delay path. Setup repair by sizing and
+# buffering alone wins that back, and with an aim below the slack before
+# the ECO (0.46 ns) it touches no other path.
+repair_timing -setup -setup_margin 0.4 -sequence {size buffer} -skip_pin_swap -skip_gate_cloning -skip_remap
+
+set changed {}
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unchanged $inst
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "ECO cells: [llength $changed] new or resized, $removed removed"
+foreach inst $changed {
+  set name [$inst getName]
+  set was [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : "new"}]
+  puts [format "  %-24s %-30s %s" $name $was [[$inst getMaster] getName]]
+}
+
+# Placement
+# Only new and resized cells may move, so every other cell is locked
+# while the rows are legalized.
+foreach inst $unchanged {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of the touched nets
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO nets rerouted: [dict size $touched]"
+
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
+# Detailed route
+# The count is fixed for the same reason as in the routing stage.
+set_thread_count 8
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 0 \
+  -output_drc $build_dir/reports/detail_route_eco_drc.rpt -verbose 1
+
+# Antennas
+# Rerouted long nets can break the antenna rule again, so repair and
+# route again while any net is over, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  check_antennas
+  set violations [ant::antenna_violation_count]
+  puts "ECO antenna round $round: $violations nets over"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 0 \
+    -output_drc $build_dir/reports/detail_route_eco_drc.rpt -verbose 1
+}
+
+# Checks
+check_antennas -report_file $build_dir/reports/antenna_eco.rpt
+check_wiring
+drt::check_drc -output_file $build_dir/reports/drc_eco.rpt
+
+save_stage 12_eco
+
+# Reports
+extract_corners 12_eco
+read_modes
+report_design_area
+puts [format "cell area %.0f um2, cells %d" [std_cell_area] [llength [$block getInsts]]]
+report_wire_length -summary -detailed_route
+report_limits "after the ECO"
