@@ -4,10 +4,12 @@
 # flow/flow.mk. Every generated file goes under build/.
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 .SHELLFLAGS := -o pipefail -ec
 
 include tools/tools.mk
 include tests/scan/scan.mk
+include tests/cases/cases.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)

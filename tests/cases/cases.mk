@@ -1,0 +1,98 @@
+# Each of the project's own checks must fail on its bad input
+
+CASES_DIR ?= build/cases
+CASES := skew-offset skew-group xprop floorplan route
+CASE_INPUTS := tests/cases
+
+.PHONY: cases $(addprefix case-,$(CASES))
+
+cases:
+	@failed=0; \
+	for case in $(CASES); do \
+	  $(MAKE) -s --no-print-directory case-$$case || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "cases: $$failed of $(words $(CASES)) did not fail as expected"; exit 1; fi; \
+	echo "cases: all $(words $(CASES)) failed as expected"
+
+# $(call case_inputs,CASE,FILES) stops a case whose layout input is missing.
+# The layout is never rebuilt from here.
+case_inputs = for file in $(2); do \
+	  test -f $$file || { echo "case $(1): missing input $$file, build the layout first"; exit 1; }; \
+	done
+
+# $(call case_verdict,CASE,CHECK,STATUS,LOG,PATTERNS) passes when the
+# check exited with STATUS and its log matches every pattern
+case_verdict = if [ $$status -eq 0 ]; then \
+	  echo "case $(1): $(2) passed on its bad input ($(4))"; exit 1; \
+	fi; \
+	if [ $$status -ne $(3) ]; then \
+	  echo "case $(1): $(2) exited $$status, not $(3) ($(4))"; tail -n 5 $(4); exit 1; \
+	fi; \
+	for pattern in $(5); do \
+	  grep -qE "$$pattern" $(4) || { echo "case $(1): $(2) printed no line like '$$pattern' ($(4))"; exit 1; }; \
+	done; \
+	echo "case $(1): $(2) failed as expected"
+
+# Clock checks on the post-CTS layout, with a plan other than the flow's
+CASE_CLOCK_DB = $(PNR_DIR)/10_post_cts.odb
+
+# cs_read planned at +0.5 ns, which the tree was never built for
+case-skew-offset:
+	@$(call case_inputs,skew-offset,$(CASE_CLOCK_DB) $(PNR_VIEWS))
+	@mkdir -p $(CASES_DIR)
+	@$(CLOCK_CHECK_PLAN_ENV) CLOCK_CHECK_PLAN=$(CASE_INPUTS)/skew_plan_offset.csv CLOCK_CHECK_DB=$(CASE_CLOCK_DB) \
+	  $(PNR_RUN) signoff/clock_checks.tcl > $(CASES_DIR)/skew_offset.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,skew-offset,clock checks,1,$(CASES_DIR)/skew_offset.log,'^FAIL plan cs_read ')
+
+# cs_read put on clk_dac, so it matches no clock pin and nothing can be checked
+case-skew-group:
+	@$(call case_inputs,skew-group,$(CASE_CLOCK_DB) $(PNR_VIEWS))
+	@mkdir -p $(CASES_DIR)
+	@$(CLOCK_CHECK_PLAN_ENV) CLOCK_CHECK_PLAN=$(CASE_INPUTS)/skew_plan_group.csv CLOCK_CHECK_DB=$(CASE_CLOCK_DB) \
+	  $(PNR_RUN) signoff/clock_checks.tcl > $(CASES_DIR)/skew_group.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,skew-group,clock checks,2,$(CASES_DIR)/skew_group.log,'^FAIL cannot check: plan group cs_read matches no clock pin')
+
+# Four-state reset check on a copy of the RTL whose frm_ready resets to X.
+# The copy keeps the paths that xprop_run expects, so the command is the
+# same as in make xprop.
+CASE_XPROP_DIR = $(CASES_DIR)/xprop
+
+case-xprop:
+	@rm -rf $(CASE_XPROP_DIR)
+	@mkdir -p $(CASE_XPROP_DIR)/tb $(CASE_XPROP_DIR)/tests
+	@cp -r rtl $(CASE_XPROP_DIR)/
+	@cp -r tb/models $(CASE_XPROP_DIR)/tb/
+	@cp -r tests/xprop $(CASE_XPROP_DIR)/tests/
+	@sed -i -f $(CASE_INPUTS)/frame_input_reset.sed $(CASE_XPROP_DIR)/rtl/frame_input.sv
+	@grep -q "frm_ready <= 1'bx;" $(CASE_XPROP_DIR)/rtl/frame_input.sv || \
+	  { echo "case xprop: frame_input_reset.sed no longer matches rtl/frame_input.sv"; exit 1; }
+	@(cd $(CASE_XPROP_DIR) && $(call xprop_run,xprop.log)) && status=0 || status=$$?; \
+	$(call case_verdict,xprop,four-state reset check,1,$(CASE_XPROP_DIR)/xprop.log,'^XPROP after reset: frm_ready unknown' '^XPROP FAIL')
+
+# Floorplan check on a placed DEF with the symbol table's SRAM turned and
+# cfg_ack on the right edge
+case-floorplan:
+	@$(call case_inputs,floorplan,$(PNR_DIR)/placed.def)
+	@mkdir -p $(CASES_DIR)
+	@sed -f $(CASE_INPUTS)/floorplan.sed $(PNR_DIR)/placed.def > $(CASES_DIR)/placed.def
+	@test $$(diff $(PNR_DIR)/placed.def $(CASES_DIR)/placed.def | grep -c '^>') -eq 2 || \
+	  { echo "case floorplan: floorplan.sed no longer makes its two changes to $(PNR_DIR)/placed.def"; exit 1; }
+	@$(PYTHON) flow/check_floorplan.py $(CASES_DIR)/placed.def > $(CASES_DIR)/floorplan.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,floorplan,floorplan check,1,$(CASES_DIR)/floorplan.log,'^FAIL u_symbol_table.u_mt.u_sram is S' '^FAIL pin cfg_ack is not on the left edge')
+
+# The route check of .ci/run, taken from its script as it stands and run in
+# a folder that holds only a short router log and a pending list. The log
+# has 3 met2 spacing faults besides the listed met3 shorts.
+CASE_ROUTE_DIR = $(CASES_DIR)/route
+
+case-route:
+	@rm -rf $(CASE_ROUTE_DIR)
+	@mkdir -p $(CASE_ROUTE_DIR)/build/pnr/logs $(CASE_ROUTE_DIR)/signoff
+	@awk '/^# The detailed route/ {found = 1; next} found && /^EOF$$/ {exit} body {print} found && /<<.EOF./ {body = 1}' \
+	  .ci/run > $(CASE_ROUTE_DIR)/route_check.py
+	@grep -q 'detail_route.log' $(CASE_ROUTE_DIR)/route_check.py || \
+	  { echo "case route: no route check found in .ci/run"; exit 1; }
+	@cp $(CASE_INPUTS)/detail_route.log $(CASE_ROUTE_DIR)/build/pnr/logs/detail_route.log
+	@cp $(CASE_INPUTS)/route_pending $(CASE_ROUTE_DIR)/signoff/pending
+	@(cd $(CASE_ROUTE_DIR) && $(PYTHON) route_check.py $(TOP)) > $(CASE_ROUTE_DIR)/route.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,route,CI route check,1,$(CASE_ROUTE_DIR)/route.log,'^route: router markers not listed')
