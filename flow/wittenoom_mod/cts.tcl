@@ -29,7 +29,14 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.30
 set clock_max_slew 0.22
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# The levels above the leaves are built of clkbuf_16 alone. With the whole
+# list the builder put clkbuf_4 on long trunk wires, three of them in a row
+# on the DAC tree at 0.42 to 0.58 ns each at ss, and the latest DAC sink
+# came 0.175 ns over the 4.5 ns ceiling once routed. Leaving clkbuf_4 out
+# of the whole list fixed that but made the shaper's gated branch late
+# (clk_core skew 0.618 ns routed), since its leaves then lost the small size.
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
 
 # A clock of a few registers can be left without a tree, which the clock
