@@ -327,8 +327,10 @@ Scan
 ----
 
 Every flip-flop is a scan flop. In shift mode ``scan_mode`` and
-``scan_en`` are 1, the reset synchronizers are bypassed and one 25 MHz
-test clock drives ``clk_core``, ``clk_dac`` and ``clk_cfg``. There are 16
+``scan_en`` are 1 and one 25 MHz test clock drives ``clk_core``,
+``clk_dac`` and ``clk_cfg``. Whenever ``scan_mode`` is 1, in shift and in
+capture alike, the reset synchronizers are bypassed, so each domain's
+reset pin acts on its registers at once and is released at once. There are 16
 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, none crossing a clock
 domain. Clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on
 ``scan_en``, one for each lane and one for the shaper. The RTL ties
@@ -397,3 +399,13 @@ Context
   (12 symbols of two 12-bit components), 480 bits in all, which fits in 8
   store words of 64 bits. At most 16 words move between the store and
   the registers in one slice of 132 cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e46a278 (LANES = 5 by default, ring flush
+without UNDERFLOW). The whole sign-off run on the layout built from it
+passed the structure, crossings, equivalence, coverage and mutant checks,
+and found no path that skew or placement could not close. A later change
+to ``rtl/`` must name the report line, review finding or failing test that
+calls for it.

@@ -1,6 +1,10 @@
 // Self-checking top-level testbench of the modulator core
 module wittenoom_mod_tb;
 
+  // The DAC half-period (4.8828125 ns) needs a picosecond grid
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import wittenoom_model_pkg::*;
   import bench_pkg::*;
 
@@ -141,6 +145,10 @@ module wittenoom_mod_tb;
   int ack_rises = 0;
   logic ack_prev = 1'b0;
 
+  // A register read cut by a reset, answered from a process of its own
+  bit cut_done = 1'b0;
+  logic [31:0] slices_cut;
+
   // A fault that leaves the run worth finishing; the run still fails at the end
   int faults = 0;
 
@@ -238,11 +246,12 @@ module wittenoom_mod_tb;
     space_seen = frm_space;
     core_cycles++;
 
-    // frm_ready: 0 in reset, 1 from the second cycle after the release
-    if (core_high_edges < 2 && core_cycles > 4 && frm_ready !== 1'b0) begin
+    // frm_ready: 0 in reset, 1 from the second cycle after the release. Test
+    // mode takes the resets straight from the pins, so it has its own timing.
+    if (!scan_mode && core_high_edges < 2 && core_cycles > 4 && frm_ready !== 1'b0) begin
       fail("frm_ready high while the core datapath is in reset");
     end
-    if (core_high_edges >= 3 && rst_core_n && rst_dac_n && frm_ready !== 1'b1) begin
+    if (!scan_mode && core_high_edges >= 3 && rst_core_n && rst_dac_n && frm_ready !== 1'b1) begin
       fail($sformatf("frm_ready low in cycle %0d after the core datapath left reset", core_high_edges - 1));
     end
     if (rst_core_n && rst_dac_n) core_high_edges++;
@@ -733,6 +742,19 @@ module wittenoom_mod_tb;
     expect_no_underflow(32'hff, "alone at R = 4");
     disable_carrier(solo);
 
+    // With 0x7fff the fraction under the rounding point is minus the term,
+    // which never comes near the rounding step, so an error in a low partial
+    // product is rounded away. 0x7313 spreads the fractions, with row 4 on
+    // and row 5 off.
+    set_plan(solo, '{1, 0}, '{2, 1}, '{1'b0, 1'b0});
+    enable_carrier(solo, scramble_for(solo), 4);
+    supply[solo] = 1'b1;
+    program_lane(solo, 4, 32'h7313, unity_shift(4), freq_for(solo));
+    start_lanes(one, PLAY_STRICT, start);
+    wait_count(start + LATENCY + 6000);
+    expect_no_underflow(32'hff, "alone at R = 4, second gain");
+    disable_carrier(solo);
+
     solo = lanes - 1;
     one = '{solo};
     cfg_write_reg(REG_UNDERFLOW, 32'hff);
@@ -974,13 +996,40 @@ module wittenoom_mod_tb;
     expect_no_underflow(32'h7, "alternate");
   endtask
 
-  task automatic run_reenable();
-    longint start;
+  // Carrier 0 disabled and enabled again at once, then fed a fresh stream
+  task automatic reenable_zero();
+    carrier_stream stream;
     longint low;
-    int two [];
-    int lane_zero [];
     realtime off_time;
     realtime on_time;
+    hold[0] = 1'b1;
+    supply[0] = 1'b0;
+    wait_core(3);
+    feed_q[0].delete();
+    low = dac_count;
+    cfg_write_reg(reg_carrier(0, CARRIER_ENABLE), 0);
+    off_time = cfg_ack_time;
+    cfg_write_reg(reg_carrier(0, CARRIER_ENABLE), 1);
+    on_time = cfg_ack_time;
+    $display("BENCH disable and enable %.0f core cycles apart", (on_time - off_time) / (core_period * 1ns));
+    poll_reg(reg_lane(0, LANE_CTRL), 3, 0, 400, "lane 0 stopped by the flush");
+    stop_play(0, low, cfg_ack_count + 48);
+    expect_no_underflow(32'h1, "lane 0 flushed with samples in its ring");
+    cfg_write_reg(REG_UNDERFLOW, 32'h1);
+    poll_reg(REG_ACTIVE, 1, 1, 400, "carrier 0 active again");
+    #(2.0 * 1us);
+    stream = new(scramble_of[0]);
+    streams[0] = stream;
+    set_plan(0, '{1, 0}, '{1, 2}, '{1'b0, 1'b1});
+    hold[0] = 1'b0;
+    supply[0] = 1'b1;
+  endtask
+
+  task automatic run_reenable();
+    longint start;
+    longint start_one;
+    int two [];
+    int lane_zero [];
     two = '{0, 1};
     lane_zero = '{0};
     table_load(0, 12);
@@ -994,33 +1043,26 @@ module wittenoom_mod_tb;
     program_unity_lane(0, 4, 1.0);
     program_unity_lane(1, 8, 1.0);
     start_lanes(two, PLAY_STRICT, start);
+    start_one = start;
 
     for (int round = 0; round < 4; round++) begin
-      carrier_stream stream;
       wait_count(dac_count + 2500 + 137 * round);
-      hold[0] = 1'b1;
-      supply[0] = 1'b0;
-      wait_core(3);
-      feed_q[0].delete();
-      low = dac_count;
-      cfg_write_reg(reg_carrier(0, CARRIER_ENABLE), 0);
-      off_time = cfg_ack_time;
-      cfg_write_reg(reg_carrier(0, CARRIER_ENABLE), 1);
-      on_time = cfg_ack_time;
-      $display("BENCH disable and enable %.0f core cycles apart", (on_time - off_time) / (core_period * 1ns));
-      poll_reg(reg_lane(0, LANE_CTRL), 3, 0, 400, "lane 0 stopped by the flush");
-      stop_play(0, low, cfg_ack_count + 48);
-      expect_no_underflow(32'h1, "lane 0 flushed with samples in its ring");
-      cfg_write_reg(REG_UNDERFLOW, 32'h1);
-      poll_reg(REG_ACTIVE, 1, 1, 400, "carrier 0 active again");
-      #(2.0 * 1us);
-      stream = new(scramble_of[0]);
-      streams[0] = stream;
-      set_plan(0, '{1, 0}, '{1, 2}, '{1'b0, 1'b1});
-      hold[0] = 1'b0;
-      supply[0] = 1'b1;
+      reenable_zero();
       start_lanes(lane_zero, PLAY_STRICT, start);
       wait_count(start + LATENCY + 500);
+    end
+
+    // Disables that land after the decision for carrier 0's next slice, while
+    // carrier 1's slice is still on its way to the ring: two slices in flight.
+    // Lane 0 restarts 40 DAC cycles behind lane 1's phase, so that every 1024
+    // cycles carrier 1 is decided first and carrier 0 right after it, and the
+    // disables step across that decision in 12-cycle steps.
+    for (int trial = 0; trial <= 9; trial++) begin
+      if (trial > 0) wait_count(start + 1024 + 24 + 12 * trial);
+      reenable_zero();
+      start = start_one + 40 + 1024 * ((dac_count + 800 - start_one) / 1024 + 1);
+      arm_lane(0, start, PLAY_STRICT);
+      if (dac_count + 20 >= start) fail("lane 0 armed too late for its START");
     end
     wait_count(start + LATENCY + 4000);
     expect_no_underflow(32'h3, "re-enable");
@@ -1187,6 +1229,39 @@ module wittenoom_mod_tb;
     start_traffic(start);
     wait_count(start + LATENCY + 4000);
     expect_no_underflow(32'h3, "after the core reset");
+
+    // A SLICES read whose acknowledge is on its way to the register port
+    // when the core reset falls. The reset falls a quarter core cycle ahead
+    // of the first register edge that could take the acknowledge, so the
+    // read waits for the reset and reads the value after it.
+    begin
+      logic [31:0] slices_before;
+      cfg_read_reg(REG_SLICES, slices_before);
+      if (slices_before == 0) fail("no slices before the second core reset");
+      cut_done = 1'b0;
+      fork
+        begin
+          logic [31:0] value;
+          cfg_read_reg(REG_SLICES, value);
+          slices_cut = value;
+          cut_done = 1'b1;
+        end
+      join_none
+      wait (cfg_req === 1'b1);
+      @(posedge clk_cfg);
+      #((cfg_period - core_period / 4.0) * 1ns);
+      rst_core_n = 1'b0;
+      enter_datapath_reset();
+      wait_core(20);
+      quiet_point();
+      rst_core_n = 1'b1;
+      for (int c = 0; c < 8; c++) enabled[c] = 1'b0;
+      drops_expected = 0;
+      wait (cut_done);
+      if (slices_cut != 0) begin
+        fail($sformatf("SLICES read across the core reset reads %0d, %0d before it", slices_cut, slices_before));
+      end
+    end
   endtask
 
   task automatic run_reset_dac();
@@ -1259,6 +1334,26 @@ module wittenoom_mod_tb;
     end
     wait_count(start + LATENCY + 4000);
     expect_no_underflow(32'h3, "after the DAC reset");
+
+    // Test mode bypasses the reset synchronizers. A DAC reset pulse that
+    // falls between two clock edges, while both lanes play, must still leave
+    // the composite at zero, as every lane is disarmed by it.
+    enter_datapath_reset();
+    capture_on = 1'b0;
+    scan_mode = 1'b1;
+    do quiet_point(); while (dac_i === 16'd0 || dac_q === 16'd0);
+    rst_dac_n = 1'b0;
+    #(1.0 * 1ns);
+    rst_dac_n = 1'b1;
+    for (int edge_index = 0; edge_index < 8; edge_index++) begin
+      @(posedge clk_dac);
+      if (dac_i !== 16'd0 || dac_q !== 16'd0) begin
+        fail($sformatf("composite (%0d, %0d) in DAC cycle %0d after a reset pulse in test mode",
+                       $signed(dac_i), $signed(dac_q), edge_index));
+      end
+    end
+    wait_core(8);
+    scan_mode = 1'b0;
   endtask
 
   task automatic run_reset_cfg();
