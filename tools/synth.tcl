@@ -16,7 +16,8 @@ foreach memory $memories {
     read_lef $kit/sky130_sram_macros/lef/$memory.lef
 }
 
-set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+# and2_0 breaks npc.2 beside most cells (see the layout's dont-use list)
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set_thread_count $threads
 
 # Registers keep their names and stored polarity for the RTL comparison
