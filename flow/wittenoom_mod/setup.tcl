@@ -78,9 +78,15 @@ set tap_distance 14
 set place_density 0.60
 set adder_band 120.0
 set tie_cell sky130_fd_sc_hd__conb_1
+# and2_0 draws its nitride poly cut 0.16 um inside its left edge between
+# y = 1.345 and 1.9 um, and beside a cell whose cut reaches the edge there
+# (o21ai_0, buf_1 and most others) the gap breaks npc.2, which only the
+# sign-off deck sees. Of the cells in use no other one does this but
+# conb_1, which gets placement padding instead.
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # Timing
