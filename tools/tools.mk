@@ -71,12 +71,20 @@ KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 EQUIV_DIR = $(realpath build)/synth/equiv
+EQUIV_NETLIST = $(SYNTH_NETLIST)
+EQUIV_REF_ARGS =
 
 equiv_ref = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 	$(SYNTH_TOOL) ref --top $(TOP) -f $(FILE_LIST) -G LANES=$(LANES) $(addprefix --lib ,$(KIT_LIBS)) \
-	-o $(EQUIV_DIR)/in/ref.v > $(EQUIV_DIR)/ref.log 2>&1 && \
+	$(EQUIV_REF_ARGS) -o $(EQUIV_DIR)/in/ref.v > $(EQUIV_DIR)/ref.log 2>&1 && \
 	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages && \
-	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+
+# The routed netlist drives scan_out from the chains, which the RTL ties
+# low, so the port is taken off both sides.
+EQUIV_ROUTED_DIR = $(realpath build)/pnr/equiv
+equiv_routed_vars = EQUIV_DIR=$(EQUIV_ROUTED_DIR) EQUIV_NETLIST=$(EQUIV_ROUTED_DIR).v \
+	EQUIV_REF_ARGS="--remove-port scan_out"
 
 equiv_job = printf '%s\n' \
 	"input_paths:" \
