@@ -16,7 +16,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip(
 PERIOD_NS := 10
 LANES_SWEEP := 3 4 5 6 7 8
 
-.PHONY: all test xprop sim lanes synth synth-lanes netlist-def equiv floorplan place cts route final views signoff early placed-slack check-tools print-early design-files power-sources ci clean
+.PHONY: all test xprop sim lanes synth synth-lanes netlist-def equiv equiv-routed equiv-run floorplan place cts route final views signoff early placed-slack check-tools print-early design-files power-sources ci clean
 
 all: synth
 
@@ -74,6 +74,17 @@ netlist-def: $(SYNTH_NETLIST)
 	$(netlist_def_run)
 
 equiv: $(SYNTH_NETLIST)
+	$(equiv_ref)
+	$(equiv_job)
+	$(equiv_run)
+	tail -n 5 $(EQUIV_DIR)/check.log
+
+# The routed netlist, scan held off, against the RTL
+equiv-routed: build/pnr/final.v
+	python3 flow/strip_ports.py $< build/pnr/equiv.v scan_out
+	$(MAKE) --no-print-directory equiv-run $(equiv_routed_vars)
+
+equiv-run:
 	$(equiv_ref)
 	$(equiv_job)
 	$(equiv_run)
