@@ -103,7 +103,8 @@ cts route final views: $(SYNTH_NETLIST)
 # The whole sign-off: the layout rebuilt to GDS and views, the sign-off
 # command, then the project's own checks of what the command does not
 # measure (floorplan, clock trees and skew plan, scan shift, four-state
-# reset). Every part runs, and any failure fails the target.
+# reset) and the equivalence of the routed netlist with the RTL. Every
+# part runs, and any failure fails the target.
 signoff: $(SYNTH_NETLIST)
 	$(MAKE) -f flow/flow.mk pnr-final pnr-views
 	status=0; \
@@ -111,6 +112,7 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed || status=1; \
 	$(MAKE) scan SCAN_LAYOUT=build/pnr SCAN_STAGE=13_finish || status=1; \
 	$(MAKE) xprop || status=1; \
+	$(MAKE) equiv-routed || status=1; \
 	exit $$status
 
 EARLY_INPUT ?= $(firstword $(wildcard build/pnr/placed.def) $(SYNTH_NETLIST))
