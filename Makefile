@@ -178,7 +178,7 @@ xprop:
 # The project's test command: sign-off's source checks, the bench runs and
 # the LANES test
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-test
 	$(MAKE) sim
 	$(MAKE) lanes
 	$(MAKE) xprop
