@@ -16,7 +16,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip(
 PERIOD_NS := 10
 LANES_SWEEP := 3 4 5 6 7 8
 
-.PHONY: all test xprop sim lanes synth synth-lanes netlist-def equiv equiv-routed equiv-run floorplan place cts route final views signoff early placed-slack check-tools print-early design-files power-sources ci clean
+.PHONY: all test xprop sim lanes synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views signoff early placed-slack check-tools print-early design-files power-sources ci clean
 
 all: synth
 
@@ -89,6 +89,18 @@ equiv-run:
 	$(equiv_job)
 	$(equiv_run)
 	tail -n 5 $(EQUIV_DIR)/check.log
+
+# Mutant 110 of the sign-off draw (second_last loaded on the inverted
+# condition) survives the bench because no output can tell it: an
+# induction over the shaper's slice sequencing proves it
+PROOF_SOURCE ?= tests/formal/second_last.sv
+PROOF_LOG ?= build/formal/second_last.log
+proof-second-last:
+	mkdir -p $(dir $(PROOF_LOG))
+	yosys -q -l $(PROOF_LOG) -p "read_slang $(PROOF_SOURCE) --top seq_miter; prep -top seq_miter; \
+	  async2sync; dffunmap; sat -tempinduct -prove differ 0 -set-init-zero -maxsteps 8 seq_miter" > /dev/null
+	grep -q 'Induction step proven: SUCCESS' $(PROOF_LOG)
+	@echo "second_last: the inverted load condition is proved equivalent"
 
 # Layout stages, from flow/flow.mk
 -include flow/flow.mk
@@ -182,6 +194,7 @@ test:
 	$(MAKE) sim
 	$(MAKE) lanes
 	$(MAKE) xprop
+	$(MAKE) proof-second-last
 
 ci:
 	bash .ci/run

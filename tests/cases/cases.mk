@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= build/cases
-CASES := skew-offset skew-group xprop floorplan route
+CASES := skew-offset skew-group xprop floorplan route proof
 CASE_INPUTS := tests/cases
 
 .PHONY: cases $(addprefix case-,$(CASES))
@@ -96,3 +96,15 @@ case-route:
 	@cp $(CASE_INPUTS)/route_pending $(CASE_ROUTE_DIR)/signoff/pending
 	@(cd $(CASE_ROUTE_DIR) && $(PYTHON) route_check.py $(TOP)) > $(CASE_ROUTE_DIR)/route.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,route,CI route check,1,$(CASE_ROUTE_DIR)/route.log,'^route: router markers not listed')
+
+# The mutant proof with the mutant loading on remaining = 2, which must
+# tell the two versions apart
+case-proof:
+	@mkdir -p $(CASES_DIR)/proof
+	@sed "s/second_last_mutant <= (remaining == 7'd1)/second_last_mutant <= (remaining == 7'd2)/" \
+	  tests/formal/second_last.sv > $(CASES_DIR)/proof/second_last.sv
+	@grep -q "remaining == 7'd2" $(CASES_DIR)/proof/second_last.sv || \
+	  { echo "case proof: the sed script no longer matches tests/formal/second_last.sv"; exit 1; }
+	@$(MAKE) -s --no-print-directory proof-second-last PROOF_SOURCE=$(CASES_DIR)/proof/second_last.sv \
+	  PROOF_LOG=$(CASES_DIR)/proof/proof.log > $(CASES_DIR)/proof/make.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,proof,mutant proof,2,$(CASES_DIR)/proof/proof.log,'failed')
