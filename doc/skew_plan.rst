@@ -272,39 +272,36 @@ same corner.
 Routed arrivals
 ---------------
 
-The same checks were run on the routed layout of commit 3ce53f2 with the
-parasitics extracted for the hand-off views (``make -f flow/flow.mk
-pnr-clock-check-routed``). Every group stays within 0.1 ns of its zero
-offset, and skew and hold buffers pass, but the DAC tree's latest sink
-arrives after the 4.5 ns ceiling.
+The same checks run on the routed layout with the parasitics extracted for
+the hand-off views (``make -f flow/flow.mk pnr-clock-check-routed``). The
+figures below come from the signed-off layout of commit 0f50434, whose
+trees use clkbuf_16 on every level above the leaves
+(``runs/cts-trunk.rst``). Every group stays within 0.16 ns of its zero
+offset, and every check passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        +0.005    +0.002
-mt_read         clk_core  0        -0.091    -0.031
-cs_read         clk_core  0        -0.087    -0.007
-sb_read         clk_dac   0        -0.057    -0.025
-sb_write        clk_core  0        +0.030    +0.015
-context_loop    clk_core  0        +0.094    +0.026
-lane_loops      clk_dac   0        -0.007    -0.000
-sample_counter  clk_dac   0        -0.033    -0.019
+ib_read         clk_core  0        -0.073    -0.015
+mt_read         clk_core  0        -0.025    -0.000
+cs_read         clk_core  0        -0.103    -0.027
+sb_read         clk_dac   0        -0.015    +0.002
+sb_write        clk_core  0        -0.150    -0.051
+context_loop    clk_core  0        -0.006    +0.005
+lane_loops      clk_dac   0        +0.008    +0.002
+sample_counter  clk_dac   0        -0.021    -0.000
 ==============  ========  =======  ========  ========
 
 ========  ============  ===============  ==============  =============
 clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
 ========  ============  ===============  ==============  =============
-clk_core  3.648         3.918            0.460           0.141
-clk_dac   4.425         4.675 (over)     0.515           0.164
-clk_cfg   4.083         4.091            0.038           0.032
+clk_core  3.811         3.919            0.309           0.088
+clk_dac   3.825         3.949            0.342           0.134
+clk_cfg   3.839         3.849            0.039           0.022
 ========  ============  ===============  ==============  =============
 
-Hold buffers came to 244 cells and 1,909 um2, 0.17% of the standard-cell
-area. The DAC tree of this placement has 626 buffers and 138 mm of wire,
-against 450 buffers and a latest sink at 4.005 ns on the earlier placement
-of commit db9fc68, and the same tree comes out with the scan enable held
-or free, so the change follows from the placement (port buffers and the
-repair of the scan enable tree) rather than from the constraints. The miss
-stays open in ``signoff/pending`` until the tree is brought back under the
-ceiling.
+Hold buffers came to 232 cells and 1,408 um2, 0.13% of the standard-cell
+area. With the tree builder's stock choice of buffers, three clkbuf_4
+stages on the DAC trunk had put the latest DAC sink at 4.675 ns, over the
+4.5 ns ceiling.

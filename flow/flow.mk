@@ -26,7 +26,7 @@ pnr_stage = mkdir -p $(PNR_DIR)/logs && \
 	$(PNR_ENV) $(PNR_RUN) $(PNR_SCRIPTS)/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: pnr-floorplan pnr-place pnr-picture pnr-congestion pnr-check pnr-clean pnr-cts pnr-clock-check \
+.PHONY: pnr-floorplan pnr-place pnr-picture pnr-picture-routed pnr-congestion pnr-check pnr-clean pnr-cts pnr-clock-check \
 	pnr-route pnr-eco pnr-final pnr-views pnr-power-sources pnr-clock-check-routed
 
 pnr-floorplan: $(PNR_DIR)/5_pdn.odb
@@ -38,6 +38,7 @@ pnr-final: $(PNR_DIR)/final.gds
 pnr-power-sources: $(PNR_DIR)/power_sources.toml
 	@cat $<
 pnr-picture: $(PNR_DIR)/placed.png
+pnr-picture-routed: $(PNR_DIR)/routed.png
 pnr-congestion: $(PNR_DIR)/congestion.png
 
 # The SRAM views lose their 0.04 ns pin slew limit, which no cell can meet
@@ -176,6 +177,9 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(OPENROAD) -gui -exit -no_sp
 
 $(PNR_DIR)/placed.png: $(PNR_SCRIPTS)/picture.tcl $(PNR_DIR)/7_detail_place.odb
 	$(PICTURE_RUN) $< > $(PNR_DIR)/logs/picture.log 2>&1
+
+$(PNR_DIR)/routed.png: $(PNR_SCRIPTS)/picture_routed.tcl $(PNR_DIR)/12_eco.odb
+	$(PICTURE_RUN) $< > $(PNR_DIR)/logs/picture_routed.log 2>&1
 
 $(PNR_DIR)/congestion.png: $(PNR_SCRIPTS)/congestion.tcl $(PNR_DIR)/7_detail_place.odb
 	$(PICTURE_RUN) $< > $(PNR_DIR)/logs/congestion.log 2>&1

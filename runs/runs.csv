@@ -24,3 +24,8 @@ post-cts-lanes5,2026-12-20,09c99c2,post_cts,0.727,0.0,0.150,,,1075518,96819,LANE
 route-lanes5,2026-12-20,db9fc68,detail_route,0.42,0.0,0.12,0,104,1083910,,flow's own trees; 104 router markers all at the frame pins on the notch edge; routed clock checks pass
 signoff-first,2026-12-20,db9fc68,signoff,0.498,0.0,0.128,0,129,1083910,,SIGNOFF FAIL: 22 passed; structure crossings electrical gatesim power ir drc failed (runs/signoff-first.rst)
 route-slew-margin,2026-12-20,3ce53f2,detail_route,0.59,0.0,0.09,0,104,,98562,global-route repair with 10% slew margin; scan enable free in the flow; ports buffered; 4 pins over slew at ss (runs/route-slew.rst)
+eco-slew,2026-12-20,ff9b5f0,eco,0.436,0.0,0.089,0,104,,,ECO on the routed layout of 3ce53f2's flow: 7 pins over slew by its own extraction before and 0 after; 13 cells changed; 19 nets rerouted
+cts-no-clkbuf4,2026-12-20,ff9b5f0,eco,0.563,0.0,0.073,0,104,,,trees without clkbuf_4; clk_dac insertion 4.183 ns; clk_core skew 0.618 ns fails (runs/cts-trunk.rst)
+cts-trunk16,2026-12-20,5640f40,eco,0.415,0.0,0.086,0,104,,,trees with clkbuf_16 trunk levels; every routed clock check passes; clk_dac insertion 4.086 ns (runs/cts-trunk.rst)
+signoff-second,2026-12-20,c3917e3,signoff,0.440,0.0,0.093,0,14,1098595,98562,SIGNOFF FAIL: 27 passed; electrical (4 pins over slew) and drc (14 npc.2 at and2_0) failed (runs/signoff-second.rst)
+signoff-final,2026-12-20,0f50434,signoff,0.599,0.0,0.088,0,0,1081251,97566,SIGNOFF PASS: 29 passed (runs/signoff-final.rst)
