@@ -67,7 +67,8 @@ What is open or outside the command:
 - The requirement of about 88,000 placed cells: the nearest LANES from
   above gives 95,491 and the next one down about 81,000. The locked limits
   set `cells = 176000`, which bounds only the synthesized count from above,
-  so the command does not measure the requirement; the table above does.
+  so the command does not measure the requirement; the table above does,
+  and `placed_cells` in `signoff/pending` keeps the item open.
 - Mutant survivors: `pl_mapper.sv:580` has no check (only the timing of
   `frm_space` and the order of tied slices move, which the specification
   leaves free); lane 2's capture register is equivalent at LANES = 5 only;
