@@ -81,3 +81,9 @@ max = 132
 [[goal]]
 figure = "bench_swap_gap_cycles"
 max = 4
+
+# Outline at RTL freeze: the L-shaped core holds cells and macros at 56%
+# utilization, in a bounding box of 3,136 x 2,833 um
+[[goal]]
+figure = "die_area_um2"
+max = 8884288
