@@ -60,6 +60,33 @@ while the last of ten carriers that became eligible together waits
 24 + 9 x 132 = 1,212 cycles. The RTL refuses LANES outside 3 to 8 at
 elaboration.
 
+Planned size
+------------
+
+The block's size was first estimated at about 88,000 cells as placed for
+the planned eight lanes, with three lanes removing about a third of them.
+That puts each lane near 9,800 cells and the shared part (frame input,
+mapper, shaper, scheduler, buffers and register port) near 9,800 as well.
+Synthesis and placement at every LANES from 3 to 8
+(``runs/synthesis-lanes.rst``) measured much more for both, while the
+fraction held: three lanes are 30% of the placed cells at LANES = 8.
+
+==================  ==============  ==============  ==============
+cells               estimate        synthesized     placed
+==================  ==============  ==============  ==============
+one lane            9,800           12,250          13,700
+shared part         9,800           21,400          26,000
+LANES = 8           88,000          119,413         135,738
+LANES = 5           58,700          82,940          94,795
+==================  ==============  ==============  ==============
+
+Counts leave out the SRAMs, taps and fill. Placement adds about 14% more
+cells, nearly all of them buffers and inverters of timing-driven placement
+and its repairs. LANES is set to 5, the value whose placed count comes
+nearest the estimate's 88,000, and the planned size follows from the
+measured costs: 26,000 + 5 x 13,700 = 94,500 cells as placed. The final
+layout holds 95,491 placed cells without taps, and its synthesis 82,842.
+
 Frame format
 ------------
 
