@@ -187,10 +187,10 @@ xprop:
 	grep -E '^XPROP' build/xprop/xprop.log
 	grep -q '^XPROP PASS' build/xprop/xprop.log
 
-# The project's test command: sign-off's source checks, the bench runs and
-# the LANES test
+# The project's test command: sign-off's source checks with coverage, the
+# bench runs and the LANES test
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-test
 	$(MAKE) sim
 	$(MAKE) lanes
 	$(MAKE) xprop
