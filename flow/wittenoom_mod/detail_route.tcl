@@ -14,9 +14,6 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 0 \
   -output_drc $build_dir/reports/detail_route_drc.rpt -verbose 1
 
 # Checks
-# The router takes the notch for an obstruction, so the frame pins and the
-# met5 strap ends on its inner edge show as shorts against it (about 200
-# markers at x = notch_x). Sign-off's routing check does not count them.
 check_antennas -report_file $build_dir/reports/antenna_detail_route.rpt
 check_wiring
 drt::check_drc -output_file $build_dir/reports/drc.rpt

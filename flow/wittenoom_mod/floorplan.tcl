@@ -12,10 +12,7 @@ initialize_floorplan -die_area $die_outline -core_area $core_outline -site $site
 source $platform/make_tracks.tcl
 
 # Notch
-# The notch lies outside the polygon die already. The blockage and the
-# obstructions on the signal layers keep cells and wires out of it in tools
-# that see only the bounding box.
-add_hard_blockage $notch_x $notch_y $die_width $die_height {met1 met2 met3 met4}
+redraw_notch_obstructions
 
 # Macros
 set macros [sram_macros]

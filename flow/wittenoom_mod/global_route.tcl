@@ -15,6 +15,7 @@ foreach lib $macro_libs {
   read_liberty $lib
 }
 read_def $build_dir/10_post_cts.def
+redraw_notch_obstructions
 
 # Scenes
 # Repair sees both modes at both corners, as after the tree, so that it

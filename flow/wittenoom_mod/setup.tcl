@@ -32,6 +32,37 @@ set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y \
   $notch_x $die_height 0 $die_height]
 set core_outline [inset_outline $die_outline $core_margin]
 
+# The polygon die comes with a placement blockage and an obstruction on
+# every layer over the notch, from the floorplan and again from every DEF
+# read, which keep tools that see only the bounding box out of it.
+# Obstructions that start on the notch edge touch the frame pins and the
+# strap ends there, and the router counts each as a short. They are drawn
+# again from one wide-shape spacing of the kit's rules inside the notch, so
+# that the pins keep the edge and no wire fits in the strip.
+set notch_spacing {li1 0.17 met1 0.28 met2 0.28 met3 0.4 met4 0.4 met5 1.6}
+
+proc redraw_notch_obstructions {} {
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set name [$layer getName]
+    if {[dict exists $::notch_spacing $name]} {
+      set gap [dbu [dict get $::notch_spacing $name]]
+    } elseif {[$layer getType] eq "CUT"} {
+      set gap [$layer getSpacing]
+    } else {
+      continue
+    }
+    odb::dbObstruction_create $block $layer [expr {[dbu $::notch_x] + $gap}] [dbu $::notch_y] \
+      [dbu $::die_width] [dbu $::die_height]
+  }
+  if {![llength [$block getBlockages]]} {
+    odb::dbBlockage_create $block [dbu $::notch_x] [dbu $::notch_y] [dbu $::die_width] [dbu $::die_height]
+  }
+}
+
 # Macro plan
 set macro_edge_gap 30.0
 set macro_notch_gap 40.0
