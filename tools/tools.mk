@@ -48,6 +48,12 @@ sim_run = mkdir -p $(SIM_DIR) && \
 	$(SIM_TOOL) sim $(SIM_FILES) --top $(SIM_TOP) --threads $(THREADS) \
 	--cache $(SIM_DIR)/cache $(2) > $(SIM_DIR)/$(1).log 2>&1
 
+# $(call slice_rate_run,RTL_LIST,DIR,NAME,PLUSARGS) is one bench run with
+# the shaper's slice-rate check bound in
+slice_rate_run = mkdir -p $(2) && \
+	$(SIM_TOOL) sim -f $(1) -f tb/files.f tests/whitebox/slice_rate_check.sv --top $(SIM_TOP) \
+	--threads $(THREADS) --cache $(2)/cache $(4) > $(2)/$(3).log 2>&1
+
 # $(call lanes_run,LANES) builds and runs the RTL alone at that size
 lanes_run = mkdir -p $(SIM_DIR)/lanes && \
 	$(SIM_TOOL) sim -f rtl/files.f $(SIM_MODELS) tests/lanes_tb.sv --top lanes_tb -G LANES=$(1) \
