@@ -27,7 +27,7 @@ pnr_stage = mkdir -p $(PNR_DIR)/logs && \
 	|| { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }
 
 .PHONY: pnr-floorplan pnr-place pnr-picture pnr-picture-routed pnr-congestion pnr-check pnr-clean pnr-cts pnr-clock-check \
-	pnr-route pnr-eco pnr-final pnr-views pnr-power-sources pnr-clock-check-routed
+	pnr-route pnr-eco pnr-final pnr-views pnr-power-sources pnr-clock-check-routed views-check
 
 pnr-floorplan: $(PNR_DIR)/5_pdn.odb
 pnr-place: $(PNR_DIR)/7_detail_place.odb
@@ -123,15 +123,17 @@ $(PNR_DIR)/power_sources.toml: $(PNR_SCRIPTS)/power_sources.py $(PNR_DIR)/13_fin
 
 # Hand-off views
 # Each corner and mode gets a session of its own. The constraints session
-# writes the corner's parasitics (in func mode) and the SDC, and the timing
-# session then writes the Liberty view from that SDC less its driving cells.
+# writes the corner's parasitics (in func mode), the SDC as the layout reads
+# it and a copy on the ports alone for the chip. The timing session then
+# writes the Liberty view from the full SDC less its driving cells.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
 VIEW_DIR := $(PNR_DIR)/handoff
-VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP).$(corner).lib \
-	$(VIEW_DIR)/$(TOP).func.$(corner).sdc $(VIEW_DIR)/$(TOP).shift.$(corner).sdc)
+VIEW_COMMITTED := $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP).$(corner).lib \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP).$(mode).$(corner).sdc))
+VIEW_FILES := $(VIEW_COMMITTED) $(VIEW_DIR)/$(TOP).v $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP).%.spef)
 
-pnr-views: $(VIEW_FILES)
+pnr-views: $(PNR_DIR)/final.gds $(VIEW_FILES)
 
 # $(call view_session,CORNER,MODE,STEP)
 view_session = mkdir -p $(PNR_DIR)/logs && \
@@ -147,9 +149,41 @@ $(VIEW_DIR)/$(TOP).shift.%.sdc: $(VIEW_DIR)/$(TOP).func.%.sdc
 $(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/$(TOP).func.%.sdc
 	$(call view_session,$*,func,timing)
 
-# The typical session writes the abstract and the netlist beside its SDC.
+# The func session of each corner writes its parasitics, and the typical
+# one the abstract and the netlist too.
+$(VIEW_DIR)/$(TOP).%.spef: $(VIEW_DIR)/$(TOP).func.%.sdc
+	test -f $@
+
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP).func.tt_025C_1v80.sdc
 	test -f $@
+
+# Read-back of the views as a chip would use them: at each corner, the
+# block as its abstract and timing model in a wrapper against the routed
+# netlist with its parasitics, under the hand-off SDC of func mode
+VIEWS_CHECK_DIR ?= $(PNR_DIR)/views_check
+VIEWS_CHECK_LIB_DIR ?= $(VIEW_DIR)
+
+# $(call views_check_session,CORNER,LIBERTY,WORK) checks one corner and
+# leaves its wrapper in WORK and its log in WORK.log
+views_check_session = mkdir -p $(3) && PNR_BUILD=$(PNR_DIR) VIEWS_CHECK_CORNER=$(1) VIEWS_CHECK_MODEL=$(2) \
+	VIEWS_CHECK_LEF=$(VIEW_DIR)/$(TOP).lef VIEWS_CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v \
+	VIEWS_CHECK_SPEF=$(VIEW_DIR)/$(TOP).$(1).spef VIEWS_CHECK_SDC=$(VIEW_DIR)/$(TOP).func.$(1).sdc \
+	VIEWS_CHECK_WORK=$(3) $(PNR_RUN) flow/views_check.tcl > $(3).log 2>&1
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS_CHECK_DIR)/$$corner.log; \
+	  $(call views_check_session,$$corner,$(VIEWS_CHECK_LIB_DIR)/$(TOP).$$corner.lib,$(VIEWS_CHECK_DIR)/$$corner) \
+	    && status=0 || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $$log || true; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $$log; then \
+	    echo "FAIL $$corner: the check stopped with status $$status ($$log)"; tail -n 2 $$log; \
+	  fi; \
+	  if [ $$status -ne 0 ] || grep -q '^FAIL' $$log; then failed=1; fi; \
+	done; \
+	exit $$failed
 
 # Clock checks on the repaired tree, with wires estimated from the placement
 CLOCK_CHECK_PLAN_ENV = CLOCK_CHECK_PLAN=$(PNR_SCRIPTS)/skew_plan.csv \

@@ -164,6 +164,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, and functional comparisons hold the test inputs off"
 
+# Hand-off views, committed from the final layout by make views
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.lef"
+built = "build/pnr/handoff/wittenoom_mod.lef"
+
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.ss_100C_1v60.lib"
+built = "build/pnr/handoff/wittenoom_mod.ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.tt_025C_1v80.lib"
+built = "build/pnr/handoff/wittenoom_mod.tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.ff_n40C_1v95.lib"
+built = "build/pnr/handoff/wittenoom_mod.ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.func.ss_100C_1v60.sdc"
+built = "build/pnr/handoff/wittenoom_mod.func.ss_100C_1v60.sdc"
+
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.func.tt_025C_1v80.sdc"
+built = "build/pnr/handoff/wittenoom_mod.func.tt_025C_1v80.sdc"
+
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.func.ff_n40C_1v95.sdc"
+built = "build/pnr/handoff/wittenoom_mod.func.ff_n40C_1v95.sdc"
+
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.shift.ss_100C_1v60.sdc"
+built = "build/pnr/handoff/wittenoom_mod.shift.ss_100C_1v60.sdc"
+
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.shift.tt_025C_1v80.sdc"
+built = "build/pnr/handoff/wittenoom_mod.shift.tt_025C_1v80.sdc"
+
+[[rebuilt]]
+committed = "handoff/wittenoom_mod.shift.ff_n40C_1v95.sdc"
+built = "build/pnr/handoff/wittenoom_mod.shift.ff_n40C_1v95.sdc"
+
 # Power
 [power]
 mode = "func"
