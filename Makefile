@@ -16,7 +16,7 @@ BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip(
 PERIOD_NS := 10
 LANES_SWEEP := 3 4 5 6 7 8
 
-.PHONY: all test xprop sim lanes synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views signoff early placed-slack check-tools print-early design-files power-sources ci clean
+.PHONY: all test xprop sim slice-rate lanes synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
 
 all: synth
 
@@ -29,6 +29,24 @@ sim:
 	    echo "pass $$run"; \
 	  else \
 	    echo "FAIL $$run ($(SIM_DIR)/$$run.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# The shaper's slice rate inside the design, beside every bench run. The
+# check binds into rrc_shaper, which the sign-off bench may not do.
+SLICE_RATE_RTL ?= rtl/files.f
+SLICE_RATE_DIR ?= build/slice_rate
+slice-rate:
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$${run//,/ +} +period_ns=$(PERIOD_NS)"; \
+	  if $(call slice_rate_run,$(SLICE_RATE_RTL),$(SLICE_RATE_DIR),$$run,$$args) \
+	    && tail -n 1 $(SLICE_RATE_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run ($(SLICE_RATE_DIR)/$$run.log)"; grep -m 1 '^BENCH FAIL' $(SLICE_RATE_DIR)/$$run.log; \
+	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	test $$failed -eq 0
@@ -114,17 +132,21 @@ cts route final views: $(SYNTH_NETLIST)
 # Sign-off
 # The whole sign-off: the layout rebuilt to GDS and views, the sign-off
 # command, then the project's own checks of what the command does not
-# measure (floorplan, clock trees and skew plan, scan shift, four-state
-# reset) and the equivalence of the routed netlist with the RTL. Every
-# part runs, and any failure fails the target.
+# measure (floorplan, clock trees and skew plan, hand-off views, scan
+# shift, four-state reset, slice rate), the equivalence of the synthesized and routed
+# netlists with the RTL, and each own check on its bad input. Every part
+# runs, and any failure fails the target.
 signoff: $(SYNTH_NETLIST)
 	$(MAKE) -f flow/flow.mk pnr-final pnr-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed || status=1; \
+	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
 	$(MAKE) scan SCAN_LAYOUT=build/pnr SCAN_STAGE=13_finish || status=1; \
 	$(MAKE) xprop || status=1; \
+	$(MAKE) slice-rate || status=1; \
+	$(MAKE) equiv || status=1; \
 	$(MAKE) equiv-routed || status=1; \
+	$(MAKE) cases || status=1; \
 	exit $$status
 
 EARLY_INPUT ?= $(firstword $(wildcard build/pnr/placed.def) $(SYNTH_NETLIST))
@@ -192,6 +214,7 @@ xprop:
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-test
 	$(MAKE) sim
+	$(MAKE) slice-rate
 	$(MAKE) lanes
 	$(MAKE) xprop
 	$(MAKE) proof-second-last
@@ -201,3 +224,4 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SIM_DIR)
+

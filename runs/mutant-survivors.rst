@@ -25,8 +25,14 @@ Survivors and checks
      - failing message on the mutated copy
    * - 2, ``pl_mapper.sv:580``, ``pop_count[1]`` inverted in the
        ``words_reserved`` update
-     - none, see below
-     - (all twelve runs pass)
+     - ``make slice-rate``: every bench run with a check bound into
+       ``rrc_shaper`` that each slice writes its 128 samples in 128
+       consecutive core cycles. It runs outside the sign-off bench, whose
+       design check refuses a bench that reaches inside the design
+     - ``BENCH FAIL slice of carrier 1: no sample in its core cycle 5,
+       after 4 of 128`` in ``reset_cfg``, and the same in
+       ``constellations``, ``table_writes``, ``alternate`` and
+       ``reenable``
    * - 19, ``lane_sum.sv:84``, ``u_lane_adder.u_sum_q.total`` never reset
      - ``reset_dac``: in test mode (``scan_mode`` = 1) a 1 ns pulse on
        ``rst_dac_n`` between two DAC edges while two lanes play, then
@@ -109,23 +115,72 @@ Why the old runs missed them
   after it, and step the disable across that point. On the real RTL three
   of the nine disables fell inside the window.
 
-Not caught
-----------
+Not caught by the bench
+-----------------------
 
-2 (timing only)
-  ``words_reserved`` never exceeds 3 in the design (seen over workload,
-  constellations, frame_port and alone), so the check against the word
-  queue depth never stalls the framer. The mutant's count wraps and stalls
-  it for one or two cycles at a time, and never for good, because the
-  count falls by two in every cycle without a pop. The mapper runs at
-  twice the shaper's symbol rate, so the shaper never waits: the ring
-  writes were the same, cycle for cycle, at full load with QPSK, 128APSK
-  and 256APSK frames, and ``FIGURE slice_cycles`` stayed 128. What moves
-  is the cycle in which some payload words are read. That shows at the
-  ports only as ``frm_space`` edges a cycle or two apart and, where two
-  carriers tie, another slice order, and the specification fixes neither.
-  We found no check that follows the specification and sees it, so this
-  mutant stays a survivor.
+2 (one core cycle inside a slice, not seen at the ports)
+  The specification does not describe the mapper's word queue. Its depth,
+  the reservation and the framer's wait for it are the RTL's own design,
+  so there is no rule of the specification to check them against. On the
+  RTL the reservation never exceeds 3 and always equals the words held
+  plus the payload reads on their way (checked in every cycle of all
+  twelve runs), so the depth test never holds the framer. The mutant takes
+  two off the count in every cycle without a pop, so it wraps through 6,
+  4, 2 and 0 from the first cycle after reset. It then holds the framer
+  while the queue has room (7 to 387 times a run) and skips prefetches (8
+  to 551 times a run).
+
+  The first answer said that the shaper never waits. That holds at full
+  load, where the first symbols of the next slice wait in the shaper's
+  FIFO before the swap. It does not hold for a slice that starts on an
+  idle shaper, which takes the first symbol as soon as it arrives while
+  the mapper is only a symbol or two ahead of it. After a swap to a context
+  without a partly used word the reservation starts at 0, and the
+  mutant's count is 6 and then 4 in the next two cycles, so it skips the
+  prefetch for the first data symbol that needs a word and holds the
+  framer for a cycle at that symbol. The word lands two cycles late, the
+  shaper has no symbol for sample 5, and the slice takes 129 core cycles.
+  This happened in 17 slices of ``reset_cfg``, ``constellations``,
+  ``table_writes``, ``alternate`` and ``reenable``. The specification
+  (Data flow) says that a slice "gives 128 samples at one sample per core
+  cycle", so this is a specified rule that the mutant breaks.
+
+  We wrote a check of that rule and bound it into ``rrc_shaper``
+  (``tests/whitebox/slice_rate_check.sv``). After the first ring write of
+  a slice, each of the next 127 core cycles must write a sample of the
+  same carrier, and a datapath reset starts the count again. It passes all
+  twelve runs on the RTL. On a copy of ``rtl/`` whose line 580 reads
+  ``- {1'b0, ~pop_count[1], pop_count[0]}``, simulated from its own file
+  list, it fails in those five runs with the message in the table. The
+  project's simulator and Verilator, built as the sign-off bench builds
+  it, gave the same results. The sign-off command's bench passed with the
+  check in (17 of 17 items), but its design check failed with
+  ``bench/inside: 1 places where the bench reaches inside the design:
+  tb/slice_rate_check.sv:56 bind rrc_shaper``. The bench must not reach
+  inside ``dut``, because the gate-level runs repeat it on the flat
+  netlist. The check therefore runs as its own target, ``make
+  slice-rate``, in ``make test``, CI and ``make signoff``, and ``make
+  case-slice-rate`` shows it failing on the mutated copy
+  (``tests/cases/words_reserved.sed``). A reservation check bound into
+  ``pl_mapper`` (the reservation at most the depth and equal to the words
+  held plus those on their way) also fails on the mutant in the first
+  cycles after reset, but it comes from the RTL and not from the
+  specification, so it was not kept.
+
+  At the ports the missing cycle cannot show. A lane takes one sample
+  every R DAC cycles, at least 4 DAC cycles or 3.9 core cycles apart,
+  while the shaper writes one in every core cycle. So a lane that had
+  sample 0 of a slice in time needs sample j at least 3.9 j core cycles
+  later, and the mutant writes it at most j + 2 cycles later. Traces of
+  both versions over all twelve runs had the same ring data in the same
+  order and the same order of slices. In four runs the decisions after
+  such a slice came one core cycle later (15 decisions in all), ring
+  writes came one or two cycles later in five runs, and ``frm_space``
+  changed in other cycles in eleven. The specification fixes none of
+  these. It gives the decision as "about 24 core cycles before the swap"
+  and the latency to the ring as "about 20 cycles", and it allows 132
+  cycles for a slice. The sign-off command's mutant check therefore still
+  counts this mutant as a survivor, while ``make slice-rate`` catches it.
 
 93 (equivalent at LANES = 5)
   Lane 2 reads ring 2 in bank 2, which it shares with no lane below
@@ -196,10 +251,14 @@ of 26 and 14.
 Not done
 --------
 
-Survivor 2 has no check, and survivor 93 is equivalent only at the LANES
-the sign-off command checks. The hand-made mutant copies were run in the
-project's simulator only; the sign-off command ran its own mutants of the
-same places in Verilator, with the result above.
+Survivor 2 is caught by ``make slice-rate`` and not by the sign-off
+bench, so the sign-off mutant check still counts it as a survivor.
+Survivor 93 is equivalent only at the LANES the sign-off command checks.
+The hand-made mutant copies were run in the project's simulator only,
+apart from the copy of survivor 2, which also ran in Verilator. The
+sign-off command ran its own mutants of the same places in Verilator, with
+the result above. The mutant check was not run again for survivor 2, since
+neither the bench nor the RTL changed.
 
 The project's simulator had run the bench without a time unit, so it
 rounded the DAC half period of 4.883 ns to 5 ns and ``clk_dac`` ran at

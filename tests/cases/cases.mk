@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= build/cases
-CASES := skew-offset skew-group xprop floorplan route proof
+CASES := skew-offset skew-group xprop floorplan route proof views-ideal slice-rate
 CASE_INPUTS := tests/cases
 
 .PHONY: cases $(addprefix case-,$(CASES))
@@ -108,3 +108,38 @@ case-proof:
 	@$(MAKE) -s --no-print-directory proof-second-last PROOF_SOURCE=$(CASES_DIR)/proof/second_last.sv \
 	  PROOF_LOG=$(CASES_DIR)/proof/proof.log > $(CASES_DIR)/proof/make.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,proof,mutant proof,2,$(CASES_DIR)/proof/proof.log,'failed')
+
+# Read-back of the hand-off views at the slow corner with a timing model
+# written from the functional SDC as it stands, with ideal clocks, so that
+# the model lacks the clock tree delay
+CASE_VIEWS_DIR = $(CASES_DIR)/views
+CASE_VIEWS_CORNER = ss_100C_1v60
+CASE_VIEWS_INPUTS = $(PNR_DIR)/13_finish.odb $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
+	$(VIEW_DIR)/$(TOP).$(CASE_VIEWS_CORNER).spef $(VIEW_DIR)/$(TOP).func.$(CASE_VIEWS_CORNER).sdc
+
+case-views-ideal:
+	@$(call case_inputs,views-ideal,$(CASE_VIEWS_INPUTS) $(PNR_VIEWS))
+	@rm -rf $(CASE_VIEWS_DIR)
+	@mkdir -p $(CASE_VIEWS_DIR)
+	@PNR_BUILD=$(PNR_DIR) CASE_VIEW_CORNER=$(CASE_VIEWS_CORNER) CASE_VIEW_LIB=$(CASE_VIEWS_DIR)/$(TOP).$(CASE_VIEWS_CORNER).lib \
+	  $(PNR_RUN) $(CASE_INPUTS)/views_ideal_model.tcl > $(CASE_VIEWS_DIR)/model.log 2>&1 || \
+	  { echo "case views-ideal: the model was not written ($(CASE_VIEWS_DIR)/model.log)"; exit 1; }
+	@$(call views_check_session,$(CASE_VIEWS_CORNER),$(CASE_VIEWS_DIR)/$(TOP).$(CASE_VIEWS_CORNER).lib,$(CASE_VIEWS_DIR)/check) \
+	  && status=0 || status=$$?; \
+	$(call case_verdict,views-ideal,views read-back,1,$(CASE_VIEWS_DIR)/check.log,'^FAIL $(CASE_VIEWS_CORNER) frm_out ')
+
+# Slice-rate check on a copy of the RTL whose word queue reservation is
+# miscounted, the mutant that no port of the bench can tell apart
+CASE_SLICE_DIR = $(CASES_DIR)/slice_rate
+
+case-slice-rate:
+	@rm -rf $(CASE_SLICE_DIR)
+	@mkdir -p $(CASE_SLICE_DIR)
+	@cp -r rtl $(CASE_SLICE_DIR)/
+	@sed -i -f $(CASE_INPUTS)/words_reserved.sed $(CASE_SLICE_DIR)/rtl/pl_mapper.sv
+	@grep -q "~pop_count\[1\], pop_count\[0\]" $(CASE_SLICE_DIR)/rtl/pl_mapper.sv || \
+	  { echo "case slice-rate: words_reserved.sed no longer matches rtl/pl_mapper.sv"; exit 1; }
+	@sed 's|^rtl/|$(CASE_SLICE_DIR)/rtl/|' rtl/files.f > $(CASE_SLICE_DIR)/files.f
+	@$(MAKE) -s --no-print-directory slice-rate SLICE_RATE_RTL=$(CASE_SLICE_DIR)/files.f \
+	  SLICE_RATE_DIR=$(CASE_SLICE_DIR)/sim > $(CASE_SLICE_DIR)/slice_rate.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,slice-rate,slice-rate check,2,$(CASE_SLICE_DIR)/slice_rate.log,'^BENCH FAIL slice of carrier')
