@@ -67,8 +67,9 @@ foreach lib $libraries {
 }
 
 # Abstract
-# The outline is an L, every obstruction stays out of the notch, every
-# signal pin touches an edge of the L, and the supplies are met5 pins.
+# The outline is an L, every obstruction stays out of the notch and off
+# the pins, every signal pin touches an edge of the L, and the supplies are
+# met5 pins.
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
   puts "FAIL $corner lef: no macro $design in $abstract"
@@ -84,12 +85,33 @@ if {$width != [dbu $die_width] || $height != [dbu $die_height]} {
 }
 set obstructions 0
 set notch_layers {}
+set obstruction_boxes {}
 foreach box [$master getObstructions] {
   incr obstructions
+  set layer [[$box getTechLayer] getName]
   if {[$box xMax] > $cut_x && [$box yMax] > $cut_y} {
-    lappend notch_layers [[$box getTechLayer] getName]
+    lappend notch_layers $layer
   }
+  dict lappend obstruction_boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# A pin under an obstruction of its own layer is out of the chip router's
+# reach
+proc covered {box} {
+  set layer [[$box getTechLayer] getName]
+  if {![dict exists $::obstruction_boxes $layer]} {
+    return 0
+  }
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  foreach other [dict get $::obstruction_boxes $layer] {
+    lassign $other ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+set covered_pins {}
 if {!$obstructions} {
   lappend lef_faults "no obstructions"
 }
@@ -119,6 +141,12 @@ foreach mterm [$master getMTerms] {
     lappend lef_faults "$name has no shape"
     continue
   }
+  foreach box $boxes {
+    if {[covered $box]} {
+      lappend covered_pins $name
+      break
+    }
+  }
   if {$type eq "POWER" || $type eq "GROUND"} {
     foreach box $boxes {
       if {[[$box getTechLayer] getName] ne "met5"} {
@@ -136,6 +164,9 @@ foreach mterm [$master getMTerms] {
     }
   }
 }
+if {[llength $covered_pins]} {
+  lappend lef_faults "[llength $covered_pins] pins under obstructions of their layer ([lrange $covered_pins 0 4])"
+}
 if {[llength $off_edge]} {
   lappend lef_faults "[llength $off_edge] signal pins off the edges ([lrange $off_edge 0 4])"
 }
@@ -144,7 +175,7 @@ foreach {name type} {VDD POWER VSS GROUND} {
     lappend lef_faults "$name is not a $type pin"
   }
 }
-set lef_summary [format "%d obstructions outside the notch, %d signal pins on the edges, VDD %d and VSS %d met5 shapes" \
+set lef_summary [format "%d obstructions outside the notch and clear of the pins, %d signal pins on the edges, VDD %d and VSS %d met5 shapes" \
   $obstructions $signal_pins [lindex [dict get [dict merge {VDD {- 0} VSS {- 0}} $supplies] VDD] 1] \
   [lindex [dict get [dict merge {VDD {- 0} VSS {- 0}} $supplies] VSS] 1]]
 set failed 0

@@ -132,27 +132,15 @@ switch $step {
     report_worst_slack -min
 
     if {$corner eq "tt_025C_1v80" && $mode eq "func"} {
-      set lef $views_dir/$design.lef
-      write_abstract_lef -bloat_occupied_layers $lef
+      # The abstract as written blocks the whole bounding box on every
+      # layer, the notch and the pins included. flow/abstract_obstructions.py
+      # cuts it to the L and clears the pins for the chip's router.
+      write_abstract_lef -bloat_occupied_layers $views_dir/$design.raw.lef
+      set file [open $views_dir/$design.notch w]
+      puts $file "$notch_x $notch_y"
+      close $file
       write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*} \
         $views_dir/$design.v
-
-      # The abstract blocks the whole bounding box, notch included, where
-      # the encoder sits. Each blockage is cut back to the L.
-      set text [read_text $lef]
-      set whole [format {RECT  0 0 %g %g ;} $die_width $die_height]
-      set lower [format {RECT  0 0 %g %g ;} $die_width $notch_y]
-      set upper [format {RECT  0 %g %g %g ;} $notch_y $notch_x $die_height]
-      set layers [regexp -all -- $whole $text]
-      if {$layers == 0} {
-        error "no bounding-box obstruction ($whole) found in $lef"
-      }
-      set text [string map [list $whole "$lower\n     $upper"] $text]
-      set file [open $lef w]
-      puts -nonewline $file $text
-      close $file
-      puts "abstract: $layers obstruction layers cut back to the L"
-      stamp_view $lef "# " ""
     }
   }
   timing {

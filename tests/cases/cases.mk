@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= build/cases
-CASES := skew-offset skew-group xprop floorplan route proof views-ideal slice-rate
+CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate
 CASE_INPUTS := tests/cases
 
 .PHONY: cases $(addprefix case-,$(CASES))
@@ -127,6 +127,17 @@ case-views-ideal:
 	@$(call views_check_session,$(CASE_VIEWS_CORNER),$(CASE_VIEWS_DIR)/$(TOP).$(CASE_VIEWS_CORNER).lib,$(CASE_VIEWS_DIR)/check) \
 	  && status=0 || status=$$?; \
 	$(call case_verdict,views-ideal,views read-back,1,$(CASE_VIEWS_DIR)/check.log,'^FAIL $(CASE_VIEWS_CORNER) frm_out ')
+
+# Read-back of the abstract as the layout tool writes it, whose
+# obstructions cover the whole bounding box, the notch and the pins included
+case-views-lef:
+	@$(call case_inputs,views-lef,$(CASE_VIEWS_INPUTS) $(VIEW_DIR)/$(TOP).raw.lef $(VIEW_DIR)/$(TOP).tt_025C_1v80.lib $(PNR_VIEWS))
+	@rm -rf $(CASE_VIEWS_DIR)-lef
+	@mkdir -p $(CASE_VIEWS_DIR)-lef
+	@$(MAKE) -s --no-print-directory -f flow/flow.mk views-check VIEW_CORNERS=tt_025C_1v80 \
+	  VIEWS_CHECK_ABSTRACT=$(VIEW_DIR)/$(TOP).raw.lef VIEWS_CHECK_DIR=$(CASE_VIEWS_DIR)-lef \
+	  > $(CASE_VIEWS_DIR)-lef/check.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,views-lef,views read-back,2,$(CASE_VIEWS_DIR)-lef/check.log,'^FAIL tt_025C_1v80 lef: .*obstructions in the notch' 'pins under obstructions of their layer')
 
 # Slice-rate check on a copy of the RTL whose word queue reservation is
 # miscounted, the mutant that no port of the bench can tell apart
