@@ -12,10 +12,22 @@ below.
 
 .. image:: layout.png
 
-The picture shows the placement density of the placed layout, from dark
-(empty) to yellow (full). Macros are red and the notch is brown. ``make
-pnr-picture`` draws it from ``build/pnr/placed.def``, and ``make
-pnr-congestion`` draws the global route's congestion beside it.
+The picture is the routed layout of commit 0f50434 after the ECO stage and
+before fill. The eleven SRAMs are pink under their instance names, the
+signal wires on met1 to met4 are drawn in the viewer's layer colours, and
+the notch is the dark box at the upper right, which no wire enters. The
+supply grid, met5, and the tap and filler cells are hidden. The wiring is
+densest in the lane band along the bottom edge and in the elbow under the
+IB block, and long vertical bundles run through the channels between the SB
+banks and beside MT, where the nets between the lanes and the rest of the
+block cross the macro rows. The pin groups show on the left edge and at the
+middle of the bottom edge, while the frame pins on the notch's inner edge
+are too small to see at this scale. ``make -f flow/flow.mk
+pnr-picture-routed`` draws it from ``build/pnr/12_eco.def`` with
+``flow/wittenoom_mod/picture_routed.tcl`` (``PNR_PICTURE_STAGE`` picks
+another stage). The placement density and the global route's congestion of
+the placed layout are drawn by ``make pnr-picture`` and ``make
+pnr-congestion``.
 
 Outline
 -------
@@ -24,9 +36,19 @@ The die is the polygon (0, 0) (W, 0) (W, Y) (X, Y) (X, H) (0, H), so the
 notch is the box from (X, Y) to (W, H). The notch always takes 40% of the
 width and 45% of the height, which leaves an L of 0.82 W H. The core is the
 same L drawn 5 um inside the die. The router takes the polygon as it is,
-so rows, straps and pins follow the notch. The notch also carries a hard
-placement blockage and routing obstructions on met1 to met4, so that a tool
-that reads only the bounding box keeps out of it too.
+so rows, straps and pins follow the notch. The polygon die also brings a
+placement blockage and an obstruction on every layer over the notch, so
+that a tool that reads only the bounding box keeps out of it too.
+
+These obstructions are drawn again so that they start one wide-metal
+spacing inside the notch edge: 0.17 um on li1, 0.28 um on met1 and met2,
+0.4 um on met3 and met4, 1.6 um on met5, and a cut layer's own spacing
+(``notch_spacing`` and ``redraw_notch_obstructions`` in
+``flow/wittenoom_mod/setup.tcl``). The frame pins and the met5 strap ends
+on the notch's inner edge then keep the edge without touching an
+obstruction, which the router counted as a short, and the strip is too
+narrow for any other shape. Reading a DEF brings back the obstructions on
+the edge, so the floorplan and the global route stage both draw them again.
 
 Utilization is the area of the standard cells (logic, flip-flops, buffers
 and taps) and the macros over the area of the L-shaped core. Filler and
