@@ -225,3 +225,34 @@ ci:
 clean:
 	rm -rf $(SYNTH_DIR) $(SIM_DIR)
 
+# Integration notes
+# Outline and pin table of the routed block, the insertion delay of each
+# tree at the three corners from the hand-off parasitics, and sign-off's
+# drop analysis with the notch edge left unfed
+INTEGRATION_DIR ?= build/integration
+INTEGRATION_LAYOUT ?= build/pnr/final
+INTEGRATION_VIEWS ?= build/pnr/handoff
+INSERTION_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: integration-tables integration-insertion ir-notch-unfed
+
+integration-tables:
+	python3 flow/pin_table.py $(INTEGRATION_LAYOUT).def --out doc/integration_pins.inc
+
+integration-insertion:
+	mkdir -p $(INTEGRATION_DIR)
+	for corner in $(INSERTION_CORNERS); do \
+	  INSERTION_CORNER=$$corner INSERTION_NETLIST=$(INTEGRATION_VIEWS)/$(TOP).v \
+	  INSERTION_SPEF=$(INTEGRATION_VIEWS)/$(TOP).$$corner.spef INSERTION_SDC=constraints/$(TOP).flow.sdc \
+	  INSERTION_SRAM_VIEWS=build/pnr/views $(PNR_RUN) flow/clock_insertion.tcl \
+	    > $(INTEGRATION_DIR)/insertion_$$corner.log 2>&1 \
+	    || { tail -5 $(INTEGRATION_DIR)/insertion_$$corner.log; exit 1; }; \
+	  grep '^insertion' $(INTEGRATION_DIR)/insertion_$$corner.log; \
+	done
+
+ir-notch-unfed:
+	mkdir -p $(INTEGRATION_DIR)/notch_unfed
+	python3 flow/notch_unfed.py --config $(SIGNOFF_CONFIG) --def $(INTEGRATION_LAYOUT).def \
+	  --out $(INTEGRATION_DIR)/notch_unfed/$(TOP).toml
+	signoff run $(INTEGRATION_DIR)/notch_unfed/$(TOP).toml --only ir -j 4 -D layout=$(INTEGRATION_LAYOUT) \
+	  --out $(INTEGRATION_DIR)/ir_unfed

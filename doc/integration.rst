@@ -1,0 +1,403 @@
+Wittenoom-MOD integration notes
+===============================
+
+``wittenoom_mod`` is an L-shaped hard block that is placed beside the
+encoder. The encoder sits in the notch cut from the block's upper right
+corner and talks to it through the frame port, whose pins face it across
+the notch's inner edge. The chip drives three unrelated clocks into the
+block's left edge, collects the composite DAC stream at the middle of its
+bottom edge, and feeds the supplies at the ends of the met5 straps. This
+page gives what the chip team needs to place, clock, feed and test the
+block, and says which figures come from which run, so that they can be
+refreshed from the release run.
+
+Unless a row says otherwise, figures come from one of two layouts:
+
+* the signed-off layout of commit 0f50434, recorded in
+  ``runs/signoff-final.rst`` and ``runs/signoff.csv`` (called *0f50434*
+  below), and
+* the layout built from commit a84db43, where the notch obstructions
+  start inside the notch edge (called *a84db43* below). It has the same
+  netlist of 15,907 flip-flops, and no sign-off run yet.
+
+Outline and pins
+----------------
+
+The outline is the polygon below. The notch is a box of 1,254 x 1,275 um,
+so the encoder's outline must fit inside it with the chip's own spacing
+from the two notch edges. The block's abstract
+(``handoff/wittenoom_mod.lef``) cuts its obstructions back to the L, so a
+chip-level placer sees the notch as free.
+
+Only the notch's inner edge (x = 1,882 um) carries pins toward the encoder:
+the 52 frame pins on met3 and the met5 strap ends. Inside the block the
+obstructions over the notch start one wide-metal spacing inside this edge
+(0.4 um on met3 and 1.6 um on met5, see ``floorplan.rst``), so the encoder's
+wires can reach the frame pins from the notch side without meeting a block
+shape. The notch's lower edge (y = 1,558 um) has no pins, and no cell,
+pin or wire of the block lies inside the notch (``make pnr-check`` fails
+on one).
+
+The frame pins span about 208 um of the inner edge at a pitch of 4.08 um.
+The encoder's frame port should face them, so that the 3.5 ns budgets
+below are spent on logic rather than wire.
+
+The outline and the pin table are generated from the routed DEF and
+included here.
+
+.. include:: integration_pins.inc
+
+Signal pins are 2 um long and end on the die edge. They are 0.3 um wide on
+met3 and 0.14 um on met2. Supply pins are 3.2 x 1.6 um met5 strap ends.
+
+Clocks
+------
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each clock has its own tree from its pin. The chip's trees balance against
+the mean arrival at the block's flip-flops, because every port budget below
+counts from it. The latest sink includes the SRAM clock pins.
+
+========  =====================  =====================  =====================
+clock     ss_100C_1v60 (ns)      tt_025C_1v80 (ns)      ff_n40C_1v95 (ns)
+          mean / latest          mean / latest          mean / latest
+========  =====================  =====================  =====================
+clk_core  3.793 / 3.914          2.089 / 2.164          1.384 / 1.436
+clk_dac   4.255 / 4.422          2.333 / 2.413          1.530 / 1.577
+clk_cfg   3.990 / 4.004          2.211 / 2.219          1.478 / 1.482
+========  =====================  =====================  =====================
+
+The figures are for a84db43, counted from the clock pin to each
+register's clock pin as the midpoint of the early and late arrival. The ss
+and ff means and the ss latest come from ``make -f flow/flow.mk
+pnr-clock-check-routed`` (``build/pnr/logs/clock_checks_routed.log``). The
+tt figures and the latest at ff come from ``make integration-insertion``
+(``flow/clock_insertion.tcl`` in OpenSTA, log
+``build/integration/insertion_<corner>.log``), which reads the netlist and
+SPEF of the hand-off views in ``build/pnr/handoff`` with the layout flow's
+SDC, and agrees with the clock checks to 1 ps at ss and ff.
+
+The trees move from one layout to the next. On 0f50434 the ss means were
+3.811, 3.825 and 3.839 ns, so ``clk_dac`` came 0.43 ns later on
+a84db43. The chip's trees should be balanced against the release run's
+figures.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the delay outside the block, as ``set_input_delay`` and
+``set_output_delay`` give it, and counts from the clock's arrival at the
+block's register nearest the domain's mean arrival at every corner (the
+reference pin that ``at_mean_arrival`` of ``/opt/signoff/sdc.tcl`` picks).
+A launching or capturing flip-flop on the chip therefore sees the budget
+when its clock arrives at the same time as the block's mean in the table
+above. The figures are set in ``constraints/ports.sdc``,
+``constraints/scan.sdc`` and ``constraints/wittenoom_mod.shift.sdc``, and
+sign-off holds them no easier than the limits file
+(``signoff/wittenoom_mod.limits.toml``) and the ``[[timing.port]]``
+entries of ``signoff/wittenoom_mod.toml``. A chip that holds the block as
+one cell cannot name that reference pin, so the hand-off SDC of each mode
+and corner replaces it by its clock arrival at that corner, which makes
+the outputs up to 0.35 ns pessimistic (``runs/handoff-views.rst``).
+
+==============================  =====  =========  ===========  ===========
+ports                           mode   clock      input (ns)   output (ns)
+                                                  max / min    max / min
+==============================  =====  =========  ===========  ===========
+``frm_`` inputs                 func   clk_core   3.5 / 0
+``frm_ready``, ``frm_space``    func   clk_core                3.5 / 0
+``dac_i``, ``dac_q``            func   clk_dac                 4.9 / 0
+``cfg_`` inputs                 func   clk_cfg    18.0 / 0
+``cfg_ack``, ``cfg_rdata``      func   clk_cfg                 18.0 / 0
+``scan_in``, ``scan_out``       func   own chain  1.0 / 0      1.0 / 0
+every data port                 shift  clk_scan   20.0 / 0     20.0 / 0
+==============================  =====  =========  ===========  ===========
+
+The ``frm_`` inputs are ``frm_valid``, ``frm_data``, ``frm_carrier``,
+``frm_pls`` and ``frm_start``, and the ``cfg_`` inputs are ``cfg_req``,
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. In func mode each scan port
+is timed against the clock of its own chain, so that none is left
+untimed. In shift mode the data ports are ``scan_in``, ``scan_out`` and
+every ``frm_``, ``cfg_`` and ``dac_`` port.
+
+Inputs are timed with a sky130_fd_sc_hd__buf_2 driver (buf_4 on the
+clocks), and outputs with 10 fF (30 fF on ``dac_i`` and ``dac_q``). Setup
+uncertainty is 0.30 ns on ``clk_core``, 0.293 ns on ``clk_dac`` and 1.2 ns
+on ``clk_cfg`` and ``clk_scan``, and hold uncertainty 0.05 ns, which the
+chip's jitter and skew at the clock pins must stay within. Cells and wires
+carry a 5% on-chip derate (``constraints/electrical.sdc``). Every minimum
+is 0 ns. An input path on the chip may therefore be as short as zero from
+the reference arrival, and on the outputs the chip's own wire delay must
+cover the hold time of its capturing flip-flop.
+
+The resets are asynchronous and reach only the reset synchronizers. Their
+paths are bounded to 5 ns from the pin (``constraints/crossings.sdc``) and
+have no hold check. ``scan_mode`` is static. ``scan_en`` is held constant
+in both modes, so its switch is not timed (see Scan).
+
+The DAC bus
+~~~~~~~~~~~
+
+``dac_i`` and ``dac_q`` go to the DAC serializer elsewhere on the chip.
+The limits file gives them 4.9 ns of the 9.766 ns ``clk_dac`` period
+("Composite output to the DAC serializer"), ``constraints/ports.sdc`` sets
+it as the output delay, and ``interface.rst`` states it. The block uses
+the rest of the period and meets it with room to spare, since the
+``dac_out`` group has +2.909 ns of setup slack at ss under the hand-off
+SDC (``runs/handoff-views.rst``, 0f50434). The 4.9 ns belong to the chip
+and cover the wire from the bottom edge to the serializer, the
+serializer's setup, and any difference between the serializer's
+``clk_dac`` arrival and the block's mean arrival. The outputs come
+straight from flip-flops, with 30 fF of load assumed. As an example, if
+the serializer's clock arrives 0.2 ns before the block's mean and its
+setup is 0.1 ns, the 32 wires may take 4.6 ns at ss.
+
+The test clock
+~~~~~~~~~~~~~~
+
+In shift mode one 40 ns test clock (``clk_scan``, 25 MHz) drives all three
+clock pins, and paths between the three trees, for example where core and
+DAC registers meet in the sample buffer, become paths of one clock. A
+delay chain at the root of ``clk_cfg`` brings that tree near the two fast
+ones (``skew_plan.rst``), and hold repair covers what remains. On
+a84db43 the ss means lie 0.46 ns apart (table above), and the worst hold
+slack over both modes at ss and ff is +0.078 ns in the flow's own report
+after the ECO stage (``build/pnr/logs/eco.log``). Sign-off found +0.088 ns
+(shift, ff) on 0f50434. Both assume that the test clock reaches the three
+pins at the same instant, so the skew between the three pins on the chip's
+test clock must stay below that margin. Hold buffers on the chip cannot
+mend a larger skew, because the paths that it breaks run between the
+block's own trees.
+
+Power
+-----
+
+The block has no supply ring. The chip feeds ``VDD`` and ``VSS`` at the
+ends of the met5 straps, 1.6 um wide at a pitch of 27.6 um with the two
+nets alternating every 13.8 um. Every strap runs from the left edge to the
+right edge below y = 1,558 um and to the notch's inner edge above it, and
+has a 3.2 um pin at each end. The pin table above lists them by edge.
+Sign-off's drop analysis puts an ideal source at each strap end, as listed
+in ``sources.VDD`` and ``sources.VSS`` of ``signoff/wittenoom_mod.toml``
+(written from the layout's grid by ``make power-sources``).
+
+===================  ========  ========  ====================
+edge                 VDD ends  VSS ends  y range (um)
+===================  ========  ========  ====================
+left, x = 1.6        102       103       6.9 to 2,822.1
+right, x = 3,134.4   56        57        6.9 to 1,552.5
+notch, x = 1,880.4   46        46        1,566.3 to 2,822.1
+===================  ========  ========  ====================
+
+The x of a strap end is the centre of its pin. The drop check holds each
+rail to 3% of 1.8 V (``ir_drop_pct`` in the limits file), statically, at
+the power of the bench's workload at tt.
+
+============================================  ===========  ===========  =============================
+case                                          VDD          VSS          source
+============================================  ===========  ===========  =============================
+every strap end fed, sign-off                 0.578%       0.567%       ``runs/signoff-final.rst``
+                                              (10.4 mV)    (10.2 mV)    (0f50434)
+every strap end fed                           0.585%       0.576%       ``runs/ir-notch-unfed.rst``
+                                              (10.5 mV)    (10.4 mV)    (a84db43)
+notch edge unfed                              0.596%       0.585%       ``runs/ir-notch-unfed.rst``
+                                              (10.7 mV)    (10.5 mV)    (a84db43, ``make
+                                                                        ir-notch-unfed``)
+============================================  ===========  ===========  =============================
+
+The worst drop lies in the lane band near the bottom edge, which the left
+and right feeds serve, so the notch edge hardly matters to it. Without
+that edge the upper bar is fed from the left alone and its worst drop
+rises from 0.28% to 0.59%, still below the lane band's 0.60%. The encoder
+may therefore cover the notch edge. Every strap end on the left and right
+edges must be fed, and the drop of the chip's own grid up to them comes on
+top of these figures.
+
+Reset and start-up
+------------------
+
+Each domain has an asynchronous, active-low reset (``rst_core_n``,
+``rst_dac_n``, ``rst_cfg_n``), asserted at once and released through a
+two-flop synchronizer on its own clock. The core and DAC datapaths are
+reset by either ``rst_core_n`` or ``rst_dac_n``, the registers written
+through the register port only by their own domain's reset, and the
+register port only by ``rst_cfg_n``. A release therefore takes effect on the
+second edge of the domain's clock, so the clocks must run while the resets
+are released.
+
+A start-up goes as follows:
+
+#. Hold ``scan_mode`` and ``scan_en`` at 0 and all three resets low while
+   the supplies and the three clocks settle. The four-state reset check
+   holds them for 200 ns (``runs/xprop.rst``), at least five cycles of
+   each clock.
+#. Release the resets in any order. While any reset is low, ``dac_i`` and
+   ``dac_q`` are 0. ``frm_ready`` stays 0 while ``rst_core_n`` or
+   ``rst_dac_n`` is low, and ``cfg_ack`` while ``rst_cfg_n`` is low.
+#. ``frm_ready`` rises on the second core cycle after the core datapath
+   leaves reset, and the sample counter starts from 0 once both
+   ``rst_core_n`` and ``rst_dac_n`` are high.
+#. Software writes the symbol table, the carrier and lane registers, and
+   arms the lanes with a START some way ahead of COUNT
+   (``interface.rst``). The outputs stay 0 until a lane plays.
+
+Register port across domain resets
+----------------------------------
+
+The register port on ``clk_cfg`` reaches the core and DAC registers over
+bridges with two-flop synchronizers each way. A transfer is a four-phase
+level handshake: the controller raises ``cfg_req`` with the other request
+inputs held, the block raises ``cfg_ack``, the controller drops
+``cfg_req``, and the block drops ``cfg_ack``. A core register takes about
+4 core and 4 register cycles.
+
+======================================  =============================================
+case                                    outcome
+======================================  =============================================
+access to a core or DAC register        waits, and completes exactly once after the
+while that domain is in reset           domain leaves reset
+``rst_cfg_n`` during a transfer         the request is dropped, and a write into the
+                                        core or DAC has taken effect once or not at
+                                        all
+``rst_core_n`` alone                    core registers reset, every carrier disabled,
+                                        both datapaths reset, DAC registers kept
+``rst_dac_n`` alone                     DAC registers reset, every lane disarmed, both
+                                        datapaths reset, core registers kept
+register port in reset                  ``cfg_ack`` stays 0
+address that no register decodes        reads 0, writes are ignored
+======================================  =============================================
+
+The controller must hold the request inputs until it sees ``cfg_ack`` and
+keep ``cfg_req`` low until ``cfg_ack`` has fallen. An access to a domain
+in reset waits as long as that reset lasts, and the port takes no other
+transfer meanwhile, so software that holds a domain in reset should leave
+its registers alone until the reset is released.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, stitched in the layout into 16 chains
+on ``scan_in[15:0]`` and ``scan_out[15:0]``. No chain crosses a clock
+domain. Chains that pass from one clock-gate branch to another hold the
+bit of the earlier branch in a lock-up latch (sky130_fd_sc_hd__dlxtn_1,
+named ``scan_lockup_*``). The lengths below come from the stitch report of
+a84db43 (``build/scan/chains.txt``, written by
+``flow/wittenoom_mod/scan_stitch.tcl``).
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A lock-up latch adds
+no shift cycle, so the longest chain sets a load at 1,066 test clock
+cycles, or 42.6 us at 25 MHz.
+
+=======  ========  ====================  ===================
+chains   domain    length (flip-flops)   lock-up latches
+=======  ========  ====================  ===================
+0 to 5   clk_core  1,065 or 1,066        one, in chain 3
+6 to 14  clk_dac   1,043 or 1,044        one each in chains
+                                         7, 9, 10, 11 and 13
+15       clk_cfg   120                   none
+=======  ========  ====================  ===================
+
+The 15,907 scan flip-flops split into 6,392 on ``clk_core``, 9,395 on
+``clk_dac`` and 120 on ``clk_cfg``, and each domain has chains in
+proportion to its flip-flops.
+
+The test inputs work as follows:
+
+* ``scan_mode`` = 1 selects test mode. It bypasses the reset synchronizers,
+  so each reset pin acts on its registers at once, and it must stay 1
+  through shift and capture.
+* ``scan_en`` = 1 shifts and opens every clock gate, and ``scan_en`` = 0
+  with ``scan_mode`` = 1 captures. It drives a tree of 1,715 buffers and
+  inverters in 32 levels (``build/pnr/logs/scan_stitch.log`` of a84db43),
+  whose delay neither mode times (see the last section).
+* The tester holds every reset high during shift, and drives the 40 ns
+  test clock into ``clk_core``, ``clk_dac`` and ``clk_cfg`` together.
+* In normal operation ``scan_mode`` and ``scan_en`` are tied to 0, and
+  ``scan_out`` shows the state of each chain's last flip-flop, which has
+  no meaning.
+
+The tester gets 20 ns of the 40 ns test clock on every ``scan_`` port and
+on the functional ports in shift mode (``constraints/wittenoom_mod.shift.sdc``,
+``[[timing.port]]`` with ``modes = ["shift"]`` in the sign-off
+configuration). ``runs/scan-shift.rst`` shows every chain shifting a
+marked pattern through at exactly its length, and ``make scan`` on the
+finished netlist of 0f50434 passed 16 of 16.
+
+Hand-off views
+--------------
+
+The committed views lie in ``handoff/``, and sign-off's ``rebuilt`` check
+holds them equal to a fresh build. The GDS, the netlist and the parasitics
+are built but not committed. The corners are ss_100C_1v60, tt_025C_1v80
+and ff_n40C_1v95, with the max, nominal and min extraction rules.
+``runs/handoff-views.rst`` records the read-back on a84db43.
+
+=================================================  ==================  ==============  ======================================
+file                                               corner and mode     make target     checked by
+=================================================  ==================  ==============  ======================================
+``handoff/wittenoom_mod.lef``                      none                ``make views``  abstract line of ``make views-check``,
+                                                                                       sign-off ``rebuilt``
+``handoff/wittenoom_mod.<corner>.lib``             each corner, func   ``make views``  ``make views-check`` (within 20 ps),
+                                                                                       sign-off ``rebuilt``
+``handoff/wittenoom_mod.func.<corner>.sdc``        each corner, func   ``make views``  ``make views-check``, sign-off
+                                                                                       ``rebuilt``
+``handoff/wittenoom_mod.shift.<corner>.sdc``       each corner, shift  ``make views``  sign-off ``rebuilt`` only
+``build/pnr/final.gds``                            none                ``make final``  sign-off ``drc`` and ``lvs`` (0f50434)
+``build/pnr/handoff/wittenoom_mod.v``              none                ``make views``  flat side of ``make views-check``,
+                                                                                       ``make equiv-routed`` (on ``final.v``
+                                                                                       of the same database)
+``build/pnr/handoff/wittenoom_mod.<corner>.spef``  each corner         ``make views``  flat side of ``make views-check``,
+                                                                                       ``pnr-clock-check-routed`` (ss,
+                                                                                       ff), ``make integration-insertion``
+=================================================  ==================  ==============  ======================================
+
+The Liberty views are timing models of func mode. Shift mode has none, so
+the chip times scan shift on the netlist with its parasitics under the
+shift SDC.
+
+Estimates and unchecked items
+-----------------------------
+
+The following rest on estimates, or were not checked by any run named on
+this page:
+
+* SRAM timing. The kit's SRAMs have a typical Liberty view only
+  (TT_1p8V_25C), which every corner uses. Their cell delays carry a 10%
+  derate instead of the 5% of the standard cells
+  (``constraints/electrical.sdc``), which is an estimate of the slow and
+  fast corners, not a characterization. Their 0.04 ns slew limit on address
+  and mask pins, the last point of their own tables, is replaced by the
+  0.75 ns of the SDC (``[[timing.macro_pin]]`` in the sign-off
+  configuration).
+* SRAM internals. DRC and LVS take the macros as black boxes, so only
+  their abstracts and pins are checked.
+* Metal density. Nothing checked it, and the block has no metal fill. The
+  chip's fill must bring every layer to the kit's density rules, and the
+  fill's parasitics are not in the SPEF.
+* Drop analysis. The IR figures are static, at the workload's power at tt,
+  with ideal sources at the strap ends. The chip's own grid up to those
+  ends, dynamic drop and electromigration are not included.
+* Power. The 215.4 mW of sign-off is the tt figure on the bench's workload
+  (0f50434), and the drop analysis of a84db43 computed 216 mW the same
+  way. No other corner or workload was run.
+* Scan capture and ``scan_en``. Only func and shift are timed. The capture
+  cycle (``scan_mode`` = 1, ``scan_en`` = 0) is not a mode of the SDC, and
+  the switch of ``scan_en`` between shift and capture is timed in neither
+  mode. Until it is timed, the tester should change ``scan_en`` a whole
+  test clock period before the next active edge. The shift runs of ``runs/scan-shift.rst`` have
+  no cell delays, so the lock-up latches were only seen to pass data.
+* Insertion delay at tt. The tt figures come from the project's own
+  report on the hand-off SPEF (``make integration-insertion``), not from a
+  sign-off check. Its ss and ff figures match those of
+  ``pnr-clock-check-routed`` to 1 ps.
+* The layout of a84db43. It has had no sign-off run. Its figures on this
+  page come from the flow's own reports, the project's own checks and the
+  drop analysis of ``runs/ir-notch-unfed.rst``. Timing, DRC, LVS and power
+  in sign-off are those of 0f50434. The router's own check on a84db43 ends
+  with no violation, where 0f50434 ended with 104 met3 shorts at the frame
+  pins, which sign-off's routing check did not count.
+* Hand-off views. Shift mode has no timing model, and the ``rst_`` and
+  ``scan_`` ports are not in the read-back of ``make views-check``
+  (``runs/handoff-views.rst``).

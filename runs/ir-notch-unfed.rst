@@ -1,0 +1,66 @@
+Drop analysis with the notch edge unfed
+=======================================
+
+The chip feeds the block at the ends of its met5 straps, and sign-off's
+drop analysis puts an ideal source at each of them. 92 of the 410 strap
+ends (46 on ``VDD``, 46 on ``VSS``) lie on the notch's inner edge, at
+x = 1,880.4 um from y = 1,566.3 to 2,822.1 um, where the encoder sits and
+may leave no room for the chip's straps. We ran sign-off's IR check
+without them to see what the 3% limit rests on.
+
+``make ir-notch-unfed`` writes a copy of ``signoff/wittenoom_mod.toml``
+under ``INTEGRATION_DIR`` (``build/integration`` by default) whose
+``sources.VDD`` and ``sources.VSS`` lack every point within a strap-end
+length (3.2 um) inside the notch's inner edge, and runs ``signoff run
+<copy> --only ir`` on it. ``flow/notch_unfed.py`` takes the edge from the
+DEF's die polygon (x = 1,882 um), and stops when the configuration's
+sources are not exactly the DEF's strap ends or when no point is removed.
+For a comparison on the same layout, the check also ran with every feed
+(``signoff run signoff/wittenoom_mod.toml --only ir``).
+
+Both runs read a copy of ``build/pnr/final.def`` of the layout built from
+commit a84db43 (sha256 990efad3...), passed as ``-D layout=``, and
+computed their own power on the bench's workload at tt (216 mW). They took
+967 s (fed) and 983 s (unfed), most of it in the workload simulation.
+
+::
+
+    fed:    drop/VDD 0.58517 % (at most 3), 10.5 mV at clkbuf_3_4__f__000707_ (1702, 242.08)
+            drop/VSS 0.57556 % (at most 3), 10.4 mV at clkbuf_3_6__f__000707_ (1731.44, 244.8)
+            note: static, with ideal supplies: VDD at the 204 points of power.sources; VSS at the 206 points of power.sources
+    unfed:  drop/VDD 0.59583 % (at most 3), 10.7 mV at clkbuf_3_4__f__000707_ (1702, 242.08)
+            drop/VSS 0.58478 % (at most 3), 10.5 mV at clkbuf_3_6__f__000707_ (1731.44, 244.8)
+            note: static, with ideal supplies: VDD at the 158 points of power.sources; VSS at the 160 points of power.sources
+
+=====================================  ==================  ==================
+figure (a84db43)                       every feed          notch edge unfed
+=====================================  ==================  ==================
+feed points VDD / VSS                  204 / 206           158 / 160
+worst drop VDD                         0.585% (10.5 mV)    0.596% (10.7 mV)
+worst drop VSS                         0.576% (10.4 mV)    0.585% (10.5 mV)
+average drop VDD / VSS                 4.40 / 4.34 mV      6.09 / 5.90 mV
+worst drop above y = 1,558 um, VDD     0.281% (5.1 mV)     0.586% (10.6 mV)
+worst drop above y = 1,558 um, VSS     0.282% (5.1 mV)     0.573% (10.3 mV)
+=====================================  ==================  ==================
+
+The worst and average figures are the check's own (items and the
+``Average IR drop`` line of ``ir/VDD.log`` and ``ir/VSS.log``). The rows
+above y = 1,558 um are the worst terminal voltage in the upper bar, read
+from the run's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. Sign-off
+on 0f50434 gave 0.578% and 0.567% with every feed
+(``runs/signoff-final.rst``).
+
+The block's worst drop is in the lane band, about 240 um above the bottom
+edge and near the middle between the left and right feeds, so losing the
+notch edge moves it by only 0.01 points. The upper bar is then fed from
+the left edge alone, and its worst drop doubles, to about the value of the
+lane band, at two clock buffers of the elbow near x = 1,690 um
+(``clkbuf_4_13__f__000705_`` and ``clkbuf_4_8__f__000705_``). The block
+therefore stays at 0.6% against its 3% limit with the notch edge unfed, as
+long as every strap end on the left and right edges is fed. If the chip
+holds the cells to 3% in all, the other 2.4 points are left for its own
+grid up to the strap ends, which the check does not see.
+
+Not checked: the drop is static, at tt power on one workload, with ideal
+sources. Dynamic drop, electromigration, the other corners and a chip that
+also leaves part of the left or right edge unfed were not run.
