@@ -29,3 +29,6 @@ cts-no-clkbuf4,2026-12-20,ff9b5f0,eco,0.563,0.0,0.073,0,104,,,trees without clkb
 cts-trunk16,2026-12-20,5640f40,eco,0.415,0.0,0.086,0,104,,,trees with clkbuf_16 trunk levels; every routed clock check passes; clk_dac insertion 4.086 ns (runs/cts-trunk.rst)
 signoff-second,2026-12-20,c3917e3,signoff,0.440,0.0,0.093,0,14,1098595,98562,SIGNOFF FAIL: 27 passed; electrical (4 pins over slew) and drc (14 npc.2 at and2_0) failed (runs/signoff-second.rst)
 signoff-final,2026-12-20,0f50434,signoff,0.599,0.0,0.088,0,0,1081251,97566,SIGNOFF PASS: 29 passed (runs/signoff-final.rst)
+route-notch,2026-12-21,a84db43,eco,0.406,0.0,0.078,0,0,1086302,,notch obstructions one wide-shape spacing inside the edge; router markers 104 -> 0 (runs/route-notch.rst)
+signoff-notch,2026-12-21,a84db43,signoff,0.484,0.0,0.116,0,,1086302,,--only all but bench coverage mutants gatesim drc lvs; electrical (SRAM output 27.64 fF) and clocks (163.28 ps at tt) failed (runs/eco-clock-leaves.rst)
+eco-leaves,2026-12-21,a84db43+eco,signoff,0.485,0.0,0.097,0,0,1086500,,--only electrical clocks slack corners pass; clock slew 141.28 ps at tt (runs/eco-clock-leaves.rst)

@@ -80,8 +80,95 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+# SRAM outputs
+# This extraction reads the load on an SRAM output about a fifth under
+# sign-off's (23.0 against 27.6 fF on u_cs1's dout1[16], whose limit is
+# 27.56 fF). Repair holds these pins to 22 fF, so that it buffers them in
+# time.
+set sram_outputs [get_pins *u_sram/dout*]
+if {[llength $sram_outputs] != 11 * 64} {
+  error "found [llength $sram_outputs] SRAM output pins, not [expr {11 * 64}]"
+}
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_capacitance 0.022 $sram_outputs
+}
+
 global_route -start_incremental
 repair_design -slew_margin 3 -cap_margin 3
+
+# Clock leaves
+# Sign-off holds clock pins to 150 ps at tt, about 240 ps at ss on these
+# leaves, and a few leaves run along a row of capture registers (one spans
+# 580 um and read 163 ps at tt). A leaf whose worst pin reads over 235 ps at
+# ss gets clkbuf_16 as its driver, and its pins over 150 um from the driver
+# go, side by side, to a twin clkbuf_16 at their centre. The twin is fed
+# from the leaf's own input, so that those pins keep their depth in the
+# tree, because the DAC tree's latest pins sit close to the 4.5 ns ceiling.
+set leaf_slew_limit 0.235
+set leaf_reach [dbu 150]
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $leaf_slew_limit} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict set leaves [get_full_name [$driver instance]] 1
+  }
+}
+set resized 0
+set split 0
+set leaf_nets {}
+foreach name [dict keys $leaves] {
+  set leaf [$block findInst $name]
+  if {$leaf eq "NULL" || ![regexp {__clkbuf_[0-9]+$} [[$leaf getMaster] getName]]} {
+    continue
+  }
+  lassign [[$leaf findITerm X] getAvgXY] - leaf_x leaf_y
+  set sides [dict create]
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set dx [expr {$x - $leaf_x}]
+    set dy [expr {$y - $leaf_y}]
+    if {abs($dx) + abs($dy) <= $leaf_reach} {
+      continue
+    }
+    if {abs($dx) >= abs($dy)} {
+      set side [expr {$dx < 0 ? "west" : "east"}]
+    } else {
+      set side [expr {$dy < 0 ? "south" : "north"}]
+    }
+    dict lappend sides $side [list $x $y \
+      [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  }
+  dict for {side loads} $sides {
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      set sum_x [expr {$sum_x + [lindex $load 0]}]
+      set sum_y [expr {$sum_y + [lindex $load 1]}]
+    }
+    set count [llength $loads]
+    set twin [insert_buffer -load_pins [lmap load $loads {lindex $load 2}] -buffer_cell $leaf_buffer \
+      -buffer_name clkbuf_reach -net_name clknet_reach \
+      -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]]
+    set input [$twin findITerm A]
+    $input disconnect
+    $input connect [[$leaf findITerm A] getNet]
+    lappend leaf_nets [[$leaf findITerm X] getNet]
+    incr split
+  }
+  if {[[$leaf getMaster] getName] ne $leaf_buffer} {
+    replace_cell $name $leaf_buffer
+    incr resized
+  }
+}
+puts "clock leaves: [dict size $leaves] over [expr {round(1000 * $leaf_slew_limit)}] ps at ss, $resized drivers resized, $split far groups given a twin"
 
 # The repair shrinks some drivers behind its new buffers, which took 0.19 ns
 # off a clk_cfg to clk_dac max-delay path. Setup repair by sizing and
@@ -135,6 +222,9 @@ foreach inst $changed {
     }
     dict set touched [$net getName] $net
   }
+}
+foreach net $leaf_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
