@@ -133,13 +133,15 @@ cts route final views: $(SYNTH_NETLIST)
 # The whole sign-off: the layout rebuilt to GDS and views, the sign-off
 # command, then the project's own checks of what the command does not
 # measure (floorplan, clock trees and skew plan, hand-off views, scan
-# shift, four-state reset, slice rate), the equivalence of the synthesized and routed
-# netlists with the RTL, and each own check on its bad input. Every part
-# runs, and any failure fails the target.
+# shift, four-state reset, slice rate), the equivalence of the synthesized
+# and routed netlists with the RTL, and each own check on its bad input.
+# Every part runs, and any failure fails the target. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST)
 	$(MAKE) -f flow/flow.mk pnr-final pnr-views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
 	$(MAKE) scan SCAN_LAYOUT=build/pnr SCAN_STAGE=13_finish || status=1; \
 	$(MAKE) xprop || status=1; \
