@@ -61,6 +61,13 @@ long as every strap end on the left and right edges is fed. If the chip
 holds the cells to 3% in all, the other 2.4 points are left for its own
 grid up to the strap ends, which the check does not see.
 
+The unfed run was repeated on the layout with the ECO of commit c5b8784,
+which the release run rebuilds (``make ir-notch-unfed`` on its
+``final.def``, 1,001 s), with the same result::
+
+    unfed:  drop/VDD 0.59606 % (at most 3), 10.7 mV at clkbuf_3_4__f__000707_ (1702, 242.08)
+            drop/VSS 0.585 % (at most 3), 10.5 mV at clkbuf_3_6__f__000707_ (1731.44, 244.8)
+
 Not checked: the drop is static, at tt power on one workload, with ideal
 sources. Dynamic drop, electromigration, the other corners and a chip that
 also leaves part of the left or right edge unfed were not run.
