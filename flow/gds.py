@@ -37,8 +37,11 @@ text = re.sub(r"(\s*<lef-files>[^<]*</lef-files>)+", lef_list, text, count=1)
 text = text.replace("<read-lef-with-def>true</read-lef-with-def>", "<read-lef-with-def>false</read-lef-with-def>")
 
 # Placement blockages and regions have no mask layer, and would be given a
-# free layer number of their own.
-for item in ("produce-placement-blockages", "produce-regions"):
+# free layer number of their own. Routing blockages are left out too,
+# because they are no mask geometry and the platform's map puts those of
+# mcon on its drawing layer (67/44), where the notch's blockage became one
+# cut of 1,254 x 1,275 um (DRC ct.1_b, ct.4 and m1.4).
+for item in ("produce-placement-blockages", "produce-regions", "produce-blockages"):
     text = text.replace(f"<{item}>true</{item}>", f"<{item}>false</{item}>")
 runtime_lyt = out.with_suffix(".lyt")
 runtime_lyt.write_text(text)
