@@ -65,7 +65,8 @@ away, which left such pins at up to 181 ps of slew at typical in the first
 trials. A macro pin that shares its leaf with another and lies over 100 um
 from it gets a clkbuf_8 of its own.
 
-The table gives the trees of the last run (see Arrivals below).
+The table gives the trees of the run ``cts-lanes5`` on placement wires
+(see Arrivals below). The routed trees are at the end of this page.
 
 ========  ======  =====  =====  =======  =======  =======  =======  =======
 clock     sinks   SRAM   gates  mean ss  latest   skew ss  mean ff  skew ff
@@ -83,15 +84,15 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The plan assumed a mean of about 3.0 ns at ss, and the trees came out at
-3.9 ns. The trees are 8 to 13 levels deep, because the die is
-3.1 mm wide and the core and DAC registers spread over all of it. The root
-buffer alone
-drives two long trunks and takes about 0.5 ns, and every further level
-costs 0.2 to 0.6 ns at ss. Looser slew aims and smaller leaf clusters gave
-later trees, and a longer spacing between buffers gained 0.15 ns on
-``clk_core`` at LANES = 8 and nothing at LANES = 5. This leaves about
-0.4 ns below the 4.5 ns ceiling for a late offset on flip-flops, while an
-early offset is limited only by the tree above the group.
+3.8 to 4.3 ns (see Routed arrivals). The trees are 8 to 13 levels deep,
+because the die is 3.1 mm wide and the core and DAC registers spread over
+all of it. The root buffer alone drives two long trunks and takes about
+0.5 ns, and every further level costs 0.2 to 0.6 ns at ss. Looser slew
+aims and smaller leaf clusters gave later trees, and a longer spacing
+between buffers gained 0.15 ns on ``clk_core`` at LANES = 8 and nothing at
+LANES = 5. The DAC tree's latest sink leaves only 0.08 ns below the 4.5 ns
+ceiling, so no late offset can go on a DAC group, while an early offset is
+limited only by the tree above the group.
 
 The register clock
 ~~~~~~~~~~~~~~~~~~
@@ -274,34 +275,41 @@ Routed arrivals
 
 The same checks run on the routed layout with the parasitics extracted for
 the hand-off views (``make -f flow/flow.mk pnr-clock-check-routed``). The
-figures below come from the signed-off layout of commit 0f50434, whose
-trees use clkbuf_16 on every level above the leaves
-(``runs/cts-trunk.rst``). Every group stays within 0.16 ns of its zero
-offset, and every check passes.
+figures below come from the release run, on the layout built from commit
+9091daa (``runs/release-1.0.rst``). Its trees use clkbuf_16 on every level
+above the leaves (``runs/cts-trunk.rst``), and the ECO stage gave ten
+leaves a clkbuf_16 driver and three rows of far pins a twin of their leaf
+(``runs/eco-clock-leaves.rst``). Every group stays within 0.21 ns of its
+zero offset, and every check passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        -0.073    -0.015
-mt_read         clk_core  0        -0.025    -0.000
-cs_read         clk_core  0        -0.103    -0.027
-sb_read         clk_dac   0        -0.015    +0.002
-sb_write        clk_core  0        -0.150    -0.051
-context_loop    clk_core  0        -0.006    +0.005
-lane_loops      clk_dac   0        +0.008    +0.002
-sample_counter  clk_dac   0        -0.021    -0.000
+ib_read         clk_core  0        -0.043    -0.000
+mt_read         clk_core  0        -0.023    -0.001
+cs_read         clk_core  0        -0.202    -0.062
+sb_read         clk_dac   0        -0.012    +0.010
+sb_write        clk_core  0        -0.151    -0.052
+context_loop    clk_core  0        +0.063    +0.032
+lane_loops      clk_dac   0        +0.004    -0.000
+sample_counter  clk_dac   0        -0.000    +0.004
 ==============  ========  =======  ========  ========
 
 ========  ============  ===============  ==============  =============
 clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
 ========  ============  ===============  ==============  =============
-clk_core  3.811         3.919            0.309           0.088
-clk_dac   3.825         3.949            0.342           0.134
-clk_cfg   3.839         3.849            0.039           0.022
+clk_core  3.795         3.914            0.365           0.130
+clk_dac   4.258         4.421            0.295           0.090
+clk_cfg   3.990         4.004            0.057           0.030
 ========  ============  ===============  ==============  =============
 
-Hold buffers came to 232 cells and 1,408 um2, 0.13% of the standard-cell
-area. With the tree builder's stock choice of buffers, three clkbuf_4
-stages on the DAC trunk had put the latest DAC sink at 4.675 ns, over the
-4.5 ns ceiling.
+Hold buffers came to 228 cells and 1,610 um2, 0.15% of the standard-cell
+area. The latest DAC sink is 4.421 ns at ss, 0.08 ns under the 4.5 ns
+ceiling. On the layout of 0f50434, the last one before the notch's
+obstructions were redrawn, the same tree reached 3.949 ns. The placement
+moved with the obstructions and the DAC tree came out 0.47 ns later, a
+cause that we did not trace further. The chip's trees balance against the
+insertion delays of ``integration.rst``. With the tree builder's stock choice of buffers,
+three clkbuf_4 stages on the DAC trunk had put the latest DAC sink at
+4.675 ns, over the ceiling.
