@@ -8,17 +8,10 @@ the notch's inner edge. The chip drives three unrelated clocks into the
 block's left edge, collects the composite DAC stream at the middle of its
 bottom edge, and feeds the supplies at the ends of the met5 straps. This
 page gives what the chip team needs to place, clock, feed and test the
-block, and says which figures come from which run, so that they can be
-refreshed from the release run.
+block.
 
-Unless a row says otherwise, figures come from one of two layouts:
-
-* the signed-off layout of commit 0f50434, recorded in
-  ``runs/signoff-final.rst`` and ``runs/signoff.csv`` (called *0f50434*
-  below), and
-* the layout built from commit a84db43, where the notch obstructions
-  start inside the notch edge (called *a84db43* below). It has the same
-  netlist of 15,907 flip-flops, and no sign-off run yet.
+Figures come from the release run of release 1.0 (``runs/release-1.0.rst``),
+on the layout built from commit 9091daa, unless a row names another run.
 
 Outline and pins
 ----------------
@@ -64,25 +57,25 @@ counts from it. The latest sink includes the SRAM clock pins.
 clock     ss_100C_1v60 (ns)      tt_025C_1v80 (ns)      ff_n40C_1v95 (ns)
           mean / latest          mean / latest          mean / latest
 ========  =====================  =====================  =====================
-clk_core  3.793 / 3.914          2.089 / 2.164          1.384 / 1.436
-clk_dac   4.255 / 4.422          2.333 / 2.413          1.530 / 1.577
-clk_cfg   3.990 / 4.004          2.211 / 2.219          1.478 / 1.482
+clk_core  3.795 / 3.914          2.090 / 2.163          1.384 / 1.436
+clk_dac   4.258 / 4.421          2.334 / 2.413          1.531 / 1.576
+clk_cfg   3.990 / 4.004          2.212 / 2.220          1.478 / 1.483
 ========  =====================  =====================  =====================
 
-The figures are for a84db43, counted from the clock pin to each
-register's clock pin as the midpoint of the early and late arrival. The ss
+The figures are counted from the clock pin to each register's clock pin
+as the midpoint of the early and late arrival. The ss
 and ff means and the ss latest come from ``make -f flow/flow.mk
 pnr-clock-check-routed`` (``build/pnr/logs/clock_checks_routed.log``). The
 tt figures and the latest at ff come from ``make integration-insertion``
-(``flow/clock_insertion.tcl`` in OpenSTA, log
+(``flow/clock_insertion.tcl`` in the layout tool's timer, log
 ``build/integration/insertion_<corner>.log``), which reads the netlist and
 SPEF of the hand-off views in ``build/pnr/handoff`` with the layout flow's
 SDC, and agrees with the clock checks to 1 ps at ss and ff.
 
-The trees move from one layout to the next. On 0f50434 the ss means were
-3.811, 3.825 and 3.839 ns, so ``clk_dac`` came 0.43 ns later on
-a84db43. The chip's trees should be balanced against the release run's
-figures.
+The trees move from one layout to the next. On the earlier layout of
+0f50434 the ss means were 3.811, 3.825 and 3.839 ns, so ``clk_dac`` now
+comes 0.43 ns later. The chip's trees balance against the figures above,
+which belong to the released layout.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -145,8 +138,8 @@ The limits file gives them 4.9 ns of the 9.766 ns ``clk_dac`` period
 ("Composite output to the DAC serializer"), ``constraints/ports.sdc`` sets
 it as the output delay, and ``interface.rst`` states it. The block uses
 the rest of the period and meets it with room to spare, since the
-``dac_out`` group has +2.909 ns of setup slack at ss under the hand-off
-SDC (``runs/handoff-views.rst``, 0f50434). The 4.9 ns belong to the chip
+``dac_out`` group has +2.936 ns of setup slack at ss under the hand-off
+SDC (``make views-check`` in the release run). The 4.9 ns belong to the chip
 and cover the wire from the bottom edge to the serializer, the
 serializer's setup, and any difference between the serializer's
 ``clk_dac`` arrival and the block's mean arrival. The outputs come
@@ -161,11 +154,9 @@ In shift mode one 40 ns test clock (``clk_scan``, 25 MHz) drives all three
 clock pins, and paths between the three trees, for example where core and
 DAC registers meet in the sample buffer, become paths of one clock. A
 delay chain at the root of ``clk_cfg`` brings that tree near the two fast
-ones (``skew_plan.rst``), and hold repair covers what remains. On
-a84db43 the ss means lie 0.46 ns apart (table above), and the worst hold
-slack over both modes at ss and ff is +0.078 ns in the flow's own report
-after the ECO stage (``build/pnr/logs/eco.log``). Sign-off found +0.088 ns
-(shift, ff) on 0f50434. Both assume that the test clock reaches the three
+ones (``skew_plan.rst``), and hold repair covers what remains. The ss
+means lie 0.46 ns apart (table above), and sign-off's worst hold slack
+over both modes and all corners is +0.097 ns, in shift at ff. It assumes that the test clock reaches the three
 pins at the same instant, so the skew between the three pins on the chip's
 test clock must stay below that margin. Hold buffers on the chip cannot
 mend a larger skew, because the paths that it breaks run between the
@@ -198,13 +189,10 @@ the power of the bench's workload at tt.
 ============================================  ===========  ===========  =============================
 case                                          VDD          VSS          source
 ============================================  ===========  ===========  =============================
-every strap end fed, sign-off                 0.578%       0.567%       ``runs/signoff-final.rst``
-                                              (10.4 mV)    (10.2 mV)    (0f50434)
-every strap end fed                           0.585%       0.576%       ``runs/ir-notch-unfed.rst``
-                                              (10.5 mV)    (10.4 mV)    (a84db43)
+every strap end fed, sign-off                 0.585%       0.576%       ``runs/release-1.0.rst``
+                                              (10.5 mV)    (10.4 mV)    (release run)
 notch edge unfed                              0.596%       0.585%       ``runs/ir-notch-unfed.rst``
-                                              (10.7 mV)    (10.5 mV)    (a84db43, ``make
-                                                                        ir-notch-unfed``)
+                                              (10.7 mV)    (10.5 mV)    (``make ir-notch-unfed``)
 ============================================  ===========  ===========  =============================
 
 The worst drop lies in the lane band near the bottom edge, which the left
@@ -283,7 +271,7 @@ on ``scan_in[15:0]`` and ``scan_out[15:0]``. No chain crosses a clock
 domain. Chains that pass from one clock-gate branch to another hold the
 bit of the earlier branch in a lock-up latch (sky130_fd_sc_hd__dlxtn_1,
 named ``scan_lockup_*``). The lengths below come from the stitch report of
-a84db43 (``build/scan/chains.txt``, written by
+the released layout (``build/scan/chains.txt``, written by
 ``flow/wittenoom_mod/scan_stitch.tcl``).
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A lock-up latch adds
@@ -310,7 +298,7 @@ The test inputs work as follows:
   through shift and capture.
 * ``scan_en`` = 1 shifts and opens every clock gate, and ``scan_en`` = 0
   with ``scan_mode`` = 1 captures. It drives a tree of 1,715 buffers and
-  inverters in 32 levels (``build/pnr/logs/scan_stitch.log`` of a84db43),
+  inverters in 32 levels (``build/pnr/logs/scan_stitch.log``),
   whose delay neither mode times (see the last section).
 * The tester holds every reset high during shift, and drives the 40 ns
   test clock into ``clk_core``, ``clk_dac`` and ``clk_cfg`` together.
@@ -323,7 +311,7 @@ on the functional ports in shift mode (``constraints/wittenoom_mod.shift.sdc``,
 ``[[timing.port]]`` with ``modes = ["shift"]`` in the sign-off
 configuration). ``runs/scan-shift.rst`` shows every chain shifting a
 marked pattern through at exactly its length, and ``make scan`` on the
-finished netlist of 0f50434 passed 16 of 16.
+finished netlist of the release run passed 16 of 16.
 
 Hand-off views
 --------------
@@ -332,7 +320,7 @@ The committed views lie in ``handoff/``, and sign-off's ``rebuilt`` check
 holds them equal to a fresh build. The GDS, the netlist and the parasitics
 are built but not committed. The corners are ss_100C_1v60, tt_025C_1v80
 and ff_n40C_1v95, with the max, nominal and min extraction rules.
-``runs/handoff-views.rst`` records the read-back on a84db43.
+``runs/handoff-views.rst`` records the read-back of the release run.
 
 =================================================  ==================  ==============  ======================================
 file                                               corner and mode     make target     checked by
@@ -344,7 +332,7 @@ file                                               corner and mode     make targ
 ``handoff/wittenoom_mod.func.<corner>.sdc``        each corner, func   ``make views``  ``make views-check``, sign-off
                                                                                        ``rebuilt``
 ``handoff/wittenoom_mod.shift.<corner>.sdc``       each corner, shift  ``make views``  sign-off ``rebuilt`` only
-``build/pnr/final.gds``                            none                ``make final``  sign-off ``drc`` and ``lvs`` (0f50434)
+``build/pnr/final.gds``                            none                ``make final``  sign-off ``drc`` and ``lvs``          
 ``build/pnr/handoff/wittenoom_mod.v``              none                ``make views``  flat side of ``make views-check``,
                                                                                        ``make equiv-routed`` (on ``final.v``
                                                                                        of the same database)
@@ -379,25 +367,22 @@ this page:
 * Drop analysis. The IR figures are static, at the workload's power at tt,
   with ideal sources at the strap ends. The chip's own grid up to those
   ends, dynamic drop and electromigration are not included.
-* Power. The 215.4 mW of sign-off is the tt figure on the bench's workload
-  (0f50434), and the drop analysis of a84db43 computed 216 mW the same
-  way. No other corner or workload was run.
+* Power. The 216.0 mW of sign-off is the tt figure on the bench's
+  workload. No other corner or workload was run.
 * Scan capture and ``scan_en``. Only func and shift are timed. The capture
   cycle (``scan_mode`` = 1, ``scan_en`` = 0) is not a mode of the SDC, and
   the switch of ``scan_en`` between shift and capture is timed in neither
   mode. Until it is timed, the tester should change ``scan_en`` a whole
-  test clock period before the next active edge. The shift runs of ``runs/scan-shift.rst`` have
-  no cell delays, so the lock-up latches were only seen to pass data.
+  test clock period before the next active edge. The shift runs of
+  ``runs/scan-shift.rst`` have no cell delays, so the lock-up latches were
+  only seen to pass data.
 * Insertion delay at tt. The tt figures come from the project's own
   report on the hand-off SPEF (``make integration-insertion``), not from a
   sign-off check. Its ss and ff figures match those of
   ``pnr-clock-check-routed`` to 1 ps.
-* The layout of a84db43. It has had no sign-off run. Its figures on this
-  page come from the flow's own reports, the project's own checks and the
-  drop analysis of ``runs/ir-notch-unfed.rst``. Timing, DRC, LVS and power
-  in sign-off are those of 0f50434. The router's own check on a84db43 ends
-  with no violation, where 0f50434 ended with 104 met3 shorts at the frame
-  pins, which sign-off's routing check did not count.
+* GDS. The GDS holds mask layers only. The routing blockages of the
+  layout database, the notch's among them, are not streamed, so a tool that
+  reads the GDS alone does not see the notch as blocked.
 * Hand-off views. Shift mode has no timing model, and the ``rst_`` and
   ``scan_`` ports are not in the read-back of ``make views-check``
   (``runs/handoff-views.rst``).

@@ -84,8 +84,9 @@ Counts leave out the SRAMs, taps and fill. Placement adds about 14% more
 cells, nearly all of them buffers and inverters of timing-driven placement
 and its repairs. LANES is set to 5, the value whose placed count comes
 nearest the estimate's 88,000, and the planned size follows from the
-measured costs: 26,000 + 5 x 13,700 = 94,500 cells as placed. The final
-layout holds 95,491 placed cells without taps, and its synthesis 82,842.
+measured costs: 26,000 + 5 x 13,700 = 94,500 cells as placed. The
+released layout holds 95,486 cells without taps after placement (98,396
+after the clock trees, repairs and ECO), and its synthesis 82,842.
 
 Frame format
 ------------

@@ -32,3 +32,5 @@ signoff-final,2026-12-20,0f50434,signoff,0.599,0.0,0.088,0,0,1081251,97566,SIGNO
 route-notch,2026-12-21,a84db43,eco,0.406,0.0,0.078,0,0,1086302,,notch obstructions one wide-shape spacing inside the edge; router markers 104 -> 0 (runs/route-notch.rst)
 signoff-notch,2026-12-21,a84db43,signoff,0.484,0.0,0.116,0,,1086302,,--only all but bench coverage mutants gatesim drc lvs; electrical (SRAM output 27.64 fF) and clocks (163.28 ps at tt) failed (runs/eco-clock-leaves.rst)
 eco-leaves,2026-12-21,a84db43+eco,signoff,0.485,0.0,0.097,0,0,1086500,,--only electrical clocks slack corners pass; clock slew 141.28 ps at tt (runs/eco-clock-leaves.rst)
+release-1,2026-12-21,9091daa,signoff,0.485,0.0,0.097,0,6,1086500,98396,clean checkout make signoff --record: SIGNOFF FAIL 29 passed; drc 6 markers from the mcon routing blockage in the GDS; every own check passed (runs/release-1.0.rst)
+release-2,2026-12-21,182cc5b,signoff,0.485,0.0,0.097,0,0,1086500,98396,same checkout make signoff --release: SIGNOFF PASS 31 passed; GDS rebuilt without routing blockages (runs/release-1.0.rst)
