@@ -24,14 +24,18 @@ pnr-picture-routed` from `flow/wittenoom_mod/picture_routed.tcl`.
 Release 1.0 is the routed block with its hand-off views (`handoff/`), the
 constraints of both modes, the skew plan with routed arrivals and the
 integration notes (`doc/integration.rst`). It is **signed off**. A clean
-checkout of commit 182cc5b, with `build/` linked to an empty folder
-under `/var/cache`, ran `make signoff SIGNOFF_ARGS=--release`: the whole
-sign-off under the release bars read `SIGNOFF PASS wittenoom_mod: 31 passed; not applicable: frozen, levels, faults`, and every own check
-passed. The run and the one before it, which found the GDS fault that
-182cc5b mends, are recorded in `runs/release-1.0.rst`, and
-`doc/release-1.0.rst` lists what the release contains, the tools that
-built it and its known limitations. Commits after 182cc5b change only
-documents and run records.
+checkout of the project, with `build/` linked to an empty folder under
+`/var/cache`, built the block and ran `make signoff` on commit 9091daa,
+where every check passed but DRC, on a fault of the GDS merge that commit
+b05cd45 mends. Brought to commit 182cc5b, the same checkout ran `make
+signoff SIGNOFF_ARGS=--release`, which rebuilt the GDS, ran the whole
+sign-off under the release bars and every own check again. Sign-off read
+
+    SIGNOFF PASS wittenoom_mod: 31 passed; not applicable: frozen, levels, faults
+
+Both runs are recorded in `runs/release-1.0.rst`, and `doc/release-1.0.rst`
+lists what the release contains, the tools that built it and its known
+limitations. Commits after 182cc5b change only documents and run records.
 
 What stays open, each with its reason:
 
