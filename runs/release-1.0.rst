@@ -49,7 +49,7 @@ The checkout was brought to 182cc5b with ``git pull``, which changed
 only the GDS merge script, ``runs/signoff.csv`` and files that no build
 reads. ``make signoff SIGNOFF_ARGS=--release`` then rebuilt the GDS alone
 (every other target was up to date), ran the whole sign-off under the
-release bars and every own check again. It took @RUN2_TIME@.
+release bars and every own check again. It took 1 h 51 min, and the make exited 0.
 
 ::
 
@@ -73,7 +73,26 @@ release bars and every own check again. It took @RUN2_TIME@.
 Own checks of the second run
 ----------------------------
 
-@OWN_CHECKS@
+==========================================  ====================================================
+check                                       result
+==========================================  ====================================================
+``make pnr-check`` (floorplan)              1841 passed, 0 failed; utilization 56.09% of the L core
+``pnr-clock-check-routed``                  every check passes; skew 0.365 / 0.295 / 0.057 ns and
+                                            insertion 3.914 / 4.421 / 4.004 ns at ss, worst plan
+                                            group 0.202 ns off, hold buffers 0.15%
+``make views-check``                        3 abstract lines and 15 port groups pass, model
+                                            against flat block within 4 ps
+``make scan`` on ``13_finish``              16 of 16 chains shift through, and chain 7 is seen to
+                                            fail with its last scan input cut
+``make xprop``                              XPROP PASS
+``make slice-rate``                         12 of 12 bench runs pass
+``make equiv``, ``make equiv-routed``       EQUIVALENT (exit 0) for both netlists
+``make cases``                              all 9 checks fail on their bad inputs
+==========================================  ====================================================
+
+The router's own check on this layout ends with 0 markers in the detailed
+route and in its rule check, both after routing and after the ECO stage
+(``build/pnr/logs/detail_route.log`` and ``eco.log``).
 
 Worst paths
 -----------
