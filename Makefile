@@ -246,7 +246,7 @@ integration-insertion:
 	for corner in $(INSERTION_CORNERS); do \
 	  INSERTION_CORNER=$$corner INSERTION_NETLIST=$(INTEGRATION_VIEWS)/$(TOP).v \
 	  INSERTION_SPEF=$(INTEGRATION_VIEWS)/$(TOP).$$corner.spef INSERTION_SDC=constraints/$(TOP).flow.sdc \
-	  INSERTION_SRAM_VIEWS=build/pnr/views $(PNR_RUN) flow/clock_insertion.tcl \
+	  INSERTION_SRAM_VIEWS=$(dir $(INTEGRATION_VIEWS))views $(PNR_RUN) flow/clock_insertion.tcl \
 	    > $(INTEGRATION_DIR)/insertion_$$corner.log 2>&1 \
 	    || { tail -5 $(INTEGRATION_DIR)/insertion_$$corner.log; exit 1; }; \
 	  grep '^insertion' $(INTEGRATION_DIR)/insertion_$$corner.log; \
