@@ -12,7 +12,8 @@ DRC on a fault of the GDS merge alone. In the same checkout, brought to
 182cc5b, ``make signoff SIGNOFF_ARGS=--release`` rebuilt the GDS, ran
 the whole sign-off under the release bars (``SIGNOFF PASS wittenoom_mod: 31 passed; not applicable: frozen, levels, faults``) and every own
 check again. Both runs are recorded in ``runs/release-1.0.rst``. Later
-commits change only documents and run records.
+commits change only documents, run records and the ``make
+integration-insertion`` target, which no release build reads.
 
 Contents
 --------

@@ -35,7 +35,8 @@ sign-off under the release bars and every own check again. Sign-off read
 
 Both runs are recorded in `runs/release-1.0.rst`, and `doc/release-1.0.rst`
 lists what the release contains, the tools that built it and its known
-limitations. Commits after 182cc5b change only documents and run records.
+limitations. Commits after 182cc5b change only documents, run records and the
+`make integration-insertion` target, which no release build reads.
 
 What stays open, each with its reason:
 
