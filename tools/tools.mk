@@ -4,18 +4,34 @@ TOP ?= wittenoom_mod
 LANES ?= 5
 THREADS ?= 4
 
+# Speed grade: 100 (release 1.0, clk_core at 10 ns) or 133 (clk_core at
+# 7.5 ns). Both build from one RTL; each grade has its own sign-off
+# configuration, functional constraints and build folder.
+GRADE ?= 100
+ifeq ($(GRADE),100)
+CONFIG_NAME := $(TOP)
+BUILD_DIR := build
+PERIOD_NS := 10
+else ifeq ($(GRADE),133)
+CONFIG_NAME := $(TOP)_133
+BUILD_DIR := build/g133
+PERIOD_NS := 7.5
+else
+$(error GRADE is 100 or 133)
+endif
+
 SYNTH_TOOL ?= gatesyn
 SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
 PNR_TOOL_EXE ?= laypnr
 TOOL_COMMANDS := $(SYNTH_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(PNR_TOOL_EXE)
 
-FUNC_SDC := constraints/$(TOP).func.sdc
+FUNC_SDC := constraints/$(CONFIG_NAME).func.sdc
 SHIFT_SDC := constraints/$(TOP).shift.sdc
 
 # Synthesis
 FILE_LIST ?= rtl/files.f
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_STAGES := $(SYNTH_DIR)/stages
@@ -34,11 +50,11 @@ export OPENROAD_EXE
 netlist_def_run = NETLIST=$(SYNTH_NETLIST) TOP=$(TOP) DEF=$(SYNTH_DIR)/netlist.def \
 	$(PNR_RUN) tools/netlist_def.tcl > $(SYNTH_DIR)/netlist_def.log 2>&1
 
-placed_slack_run = PLACED_DEF=$(PLACED_DEF) SDC=constraints/$(TOP).$(MODE).sdc MODE=$(MODE) \
+placed_slack_run = PLACED_DEF=$(PLACED_DEF) SDC=$(if $(filter func,$(MODE)),$(FUNC_SDC),$(SHIFT_SDC)) MODE=$(MODE) \
 	SLACK_REPORT=$(SLACK_REPORT) $(PNR_RUN) tools/placed_slack.tcl
 
 # Simulation
-SIM_DIR := build/synth/sim
+SIM_DIR := $(BUILD_DIR)/synth/sim
 SIM_TOP := $(TOP)_tb
 SIM_FILES := -f rtl/files.f -f tb/files.f
 SIM_MODELS := tb/models/*.v
@@ -76,7 +92,7 @@ lanes_lint = verilator --lint-only -f rtl/files.f $(SIM_MODELS) --top-module $(T
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-EQUIV_DIR = $(realpath build)/synth/equiv
+EQUIV_DIR = $(realpath $(BUILD_DIR))/synth/equiv
 EQUIV_NETLIST = $(SYNTH_NETLIST)
 EQUIV_REF_ARGS =
 
@@ -88,7 +104,7 @@ equiv_ref = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 
 # The routed netlist drives scan_out from the chains, which the RTL ties
 # low, so the port is taken off both sides.
-EQUIV_ROUTED_DIR = $(realpath build)/pnr/equiv
+EQUIV_ROUTED_DIR = $(realpath $(BUILD_DIR))/pnr/equiv
 equiv_routed_vars = EQUIV_DIR=$(EQUIV_ROUTED_DIR) EQUIV_NETLIST=$(EQUIV_ROUTED_DIR).v \
 	EQUIV_REF_ARGS="--remove-port scan_out"
 
@@ -118,5 +134,5 @@ equiv_run = cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1
 netlist_sim_run = $(SIM_TOOL) sim $(1) --top $(2) --threads $(THREADS) --cache $(5) $(3) > $(4) 2>&1
 
 # $(call xprop_run,LOG) runs the four-state reset check on the RTL
-xprop_run = mkdir -p build/xprop && \
+xprop_run = mkdir -p $(BUILD_DIR)/xprop && \
 	$(SIM_TOOL) sim -f rtl/files.f $(SIM_MODELS) tests/xprop/xprop_tb.sv --top xprop_tb --seed 1 > $(1) 2>&1
