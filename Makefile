@@ -11,9 +11,8 @@ include tools/tools.mk
 include tests/scan/scan.mk
 include tests/cases/cases.mk
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
-PERIOD_NS := 10
 LANES_SWEEP := 3 4 5 6 7 8
 
 .PHONY: all test xprop sim slice-rate lanes synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
@@ -36,7 +35,7 @@ sim:
 # The shaper's slice rate inside the design, beside every bench run. The
 # check binds into rrc_shaper, which the sign-off bench may not do.
 SLICE_RATE_RTL ?= rtl/files.f
-SLICE_RATE_DIR ?= build/slice_rate
+SLICE_RATE_DIR ?= $(BUILD_DIR)/slice_rate
 slice-rate:
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -98,8 +97,8 @@ equiv: $(SYNTH_NETLIST)
 	tail -n 5 $(EQUIV_DIR)/check.log
 
 # The routed netlist, scan held off, against the RTL
-equiv-routed: build/pnr/final.v
-	python3 flow/strip_ports.py $< build/pnr/equiv.v scan_out
+equiv-routed: $(BUILD_DIR)/pnr/final.v
+	python3 flow/strip_ports.py $< $(BUILD_DIR)/pnr/equiv.v scan_out
 	$(MAKE) --no-print-directory equiv-run $(equiv_routed_vars)
 
 equiv-run:
@@ -143,7 +142,7 @@ signoff: $(SYNTH_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
-	$(MAKE) scan SCAN_LAYOUT=build/pnr SCAN_STAGE=13_finish || status=1; \
+	$(MAKE) scan SCAN_LAYOUT=$(BUILD_DIR)/pnr SCAN_STAGE=13_finish || status=1; \
 	$(MAKE) xprop || status=1; \
 	$(MAKE) slice-rate || status=1; \
 	$(MAKE) equiv || status=1; \
@@ -151,7 +150,7 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) cases || status=1; \
 	exit $$status
 
-EARLY_INPUT ?= $(firstword $(wildcard build/pnr/placed.def) $(SYNTH_NETLIST))
+EARLY_INPUT ?= $(firstword $(wildcard $(BUILD_DIR)/pnr/placed.def) $(SYNTH_NETLIST))
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
@@ -179,7 +178,7 @@ design-files:
 
 # Power feed points for sign-off: the ends of the met5 straps, which are
 # the block's supply pins in the layout's DEF
-POWER_DEF ?= build/pnr/5_pdn.def
+POWER_DEF ?= $(BUILD_DIR)/pnr/5_pdn.def
 define power_sources_script
 import re
 text = open("$(POWER_DEF)").read()
@@ -207,14 +206,14 @@ power-sources:
 
 # Four-state check: no control output unknown after reset
 xprop:
-	$(call xprop_run,build/xprop/xprop.log) || true
-	grep -E '^XPROP' build/xprop/xprop.log
-	grep -q '^XPROP PASS' build/xprop/xprop.log
+	$(call xprop_run,$(BUILD_DIR)/xprop/xprop.log) || true
+	grep -E '^XPROP' $(BUILD_DIR)/xprop/xprop.log
+	grep -q '^XPROP PASS' $(BUILD_DIR)/xprop/xprop.log
 
 # The project's test command: sign-off's source checks with coverage, the
 # bench runs and the LANES test
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-test
 	$(MAKE) sim
 	$(MAKE) slice-rate
 	$(MAKE) lanes
@@ -231,9 +230,9 @@ clean:
 # Outline and pin table of the routed block, the insertion delay of each
 # tree at the three corners from the hand-off parasitics, and sign-off's
 # drop analysis with the notch edge left unfed
-INTEGRATION_DIR ?= build/integration
-INTEGRATION_LAYOUT ?= build/pnr/final
-INTEGRATION_VIEWS ?= build/pnr/handoff
+INTEGRATION_DIR ?= $(BUILD_DIR)/integration
+INTEGRATION_LAYOUT ?= $(BUILD_DIR)/pnr/final
+INTEGRATION_VIEWS ?= $(BUILD_DIR)/pnr/handoff
 INSERTION_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: integration-tables integration-insertion ir-notch-unfed

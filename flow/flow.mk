@@ -4,10 +4,10 @@ ifndef PNR_RUN
 include tools/tools.mk
 endif
 
-PNR_DIR := build/pnr
+PNR_DIR := $(BUILD_DIR)/pnr
 PNR_SCRIPTS := flow/$(TOP)
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-PNR_SDC ?= constraints/$(TOP).flow.sdc
+PNR_SDC ?= constraints/$(CONFIG_NAME).flow.sdc
 PNR_SDC_FILES := $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
 PNR_THREADS ?= 8
 OPENROAD ?= openroad
@@ -18,8 +18,12 @@ PNR_VIEWS := $(PNR_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib 
 	$(PNR_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 PNR_COMMON := flow/lib.tcl $(PNR_SCRIPTS)/setup.tcl $(PNR_VIEWS)
 
+# Each grade has a skew plan of its own
+SKEW_PLAN ?= $(PNR_SCRIPTS)/$(if $(filter 133,$(GRADE)),skew_plan_133.csv,skew_plan.csv)
+
 export PNR_THREADS
-PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC)
+PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \
+	PNR_SKEW_PLAN=$(SKEW_PLAN)
 
 # $(call pnr_stage,SCRIPT) runs one stage and keeps its log
 pnr_stage = mkdir -p $(PNR_DIR)/logs && \
@@ -74,7 +78,7 @@ $(PNR_DIR)/7_detail_place.odb: $(PNR_SCRIPTS)/detail_place.tcl $(PNR_DIR)/6_scan
 $(PNR_DIR)/8_cts.odb: $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/7_detail_place.odb $(PNR_SDC_FILES)
 	$(call pnr_stage,cts)
 
-$(PNR_DIR)/9_skew.odb: $(PNR_SCRIPTS)/skew.tcl $(PNR_SCRIPTS)/skew_plan.csv $(PNR_DIR)/8_cts.odb
+$(PNR_DIR)/9_skew.odb: $(PNR_SCRIPTS)/skew.tcl $(SKEW_PLAN) $(PNR_DIR)/8_cts.odb
 	$(call pnr_stage,skew)
 
 $(PNR_DIR)/10_post_cts.odb: $(PNR_SCRIPTS)/post_cts.tcl $(PNR_DIR)/9_skew.odb $(PNR_SDC_FILES)
@@ -191,7 +195,7 @@ views-check:
 	exit $$failed
 
 # Clock checks on the repaired tree, with wires estimated from the placement
-CLOCK_CHECK_PLAN_ENV = CLOCK_CHECK_PLAN=$(PNR_SCRIPTS)/skew_plan.csv \
+CLOCK_CHECK_PLAN_ENV = CLOCK_CHECK_PLAN=$(SKEW_PLAN) \
 	CLOCK_CHECK_SDC=$(PNR_SDC) CLOCK_CHECK_SRAM_VIEWS=$(PNR_DIR)/views
 
 pnr-clock-check: $(PNR_DIR)/10_post_cts.odb signoff/clock_checks.tcl

@@ -4,8 +4,8 @@ ifndef PNR_RUN
 include tools/tools.mk
 endif
 
-SCAN_DIR := build/scan
-SCAN_PNR_DIR ?= build/pnr
+SCAN_DIR := $(BUILD_DIR)/scan
+SCAN_PNR_DIR ?= $(BUILD_DIR)/pnr
 SCAN_LAYOUT ?= $(SCAN_DIR)
 SCAN_STAGE ?= 6_scan_stitch
 SCAN_CHAINS ?= $(SCAN_DIR)/chains.txt
