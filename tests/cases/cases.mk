@@ -1,6 +1,6 @@
 # Each of the project's own checks must fail on its bad input
 
-CASES_DIR ?= build/cases
+CASES_DIR ?= $(BUILD_DIR)/cases
 CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate
 CASE_INPUTS := tests/cases
 
