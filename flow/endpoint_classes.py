@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Group the failing endpoints of a timing report (report_checks -format end)
+"""Group the endpoints of a timing report (report_checks -format end)
 into classes: the register's name with indices and the cell suffix taken
 off, per path group. Prints count, worst slack and total negative slack of
 each class, worst first."""
@@ -13,7 +13,7 @@ parser.add_argument("report")
 parser.add_argument("--top", type=int, default=40)
 args = parser.parse_args()
 
-classes = defaultdict(lambda: [0, 0.0, 0.0])
+classes = defaultdict(lambda: [0, float("inf"), 0.0])
 group = None
 parsed = 0
 for line in open(args.report):
@@ -21,7 +21,7 @@ for line in open(args.report):
     if match:
         group = match.group(1)
         continue
-    match = re.match(r"(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)", line)
+    match = re.match(r"(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((?:VIOLATED|MET)\)", line)
     if not match:
         continue
     if group is None:
@@ -35,11 +35,11 @@ for line in open(args.report):
     slack = float(match.group(5))
     entry[0] += 1
     entry[1] = min(entry[1], slack)
-    entry[2] += slack
+    entry[2] += min(slack, 0.0)
     parsed += 1
 if parsed == 0:
-    sys.exit("no failing endpoint parsed from " + args.report)
-print(f"{parsed} failing endpoints in {len(classes)} classes")
+    sys.exit("no endpoint parsed from " + args.report)
+print(f"{parsed} endpoints in {len(classes)} classes")
 print(f"{'group':<14} {'count':>6} {'worst':>7} {'tns':>9}  class")
 for (group, name), (count, worst, tns) in sorted(classes.items(), key=lambda item: item[1][1])[:args.top]:
     print(f"{group:<14} {count:>6} {worst:>7.2f} {tns:>9.1f}  {name}")

@@ -1,5 +1,6 @@
 # Failing setup endpoints of a placed layout at the slow corner, ideal
-# clocks, with placement parasitics: one line per endpoint, and the worst
+# clocks, with placement parasitics: one line per endpoint below SLACK_MAX
+# (default 0), and the worst
 # path of each class that flow/endpoint_classes.py groups them into.
 # Environment: PLACED_DEF, SDC, ENDPOINT_REPORT, PATH_REPORT
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
@@ -24,6 +25,6 @@ estimate_parasitics -placement
 report_tns
 report_worst_slack -max
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0 -format end > $::env(ENDPOINT_REPORT)
+    -slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}] -format end > $::env(ENDPOINT_REPORT)
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 3 > $::env(PATH_REPORT)
