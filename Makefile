@@ -15,7 +15,7 @@ SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 LANES_SWEEP := 3 4 5 6 7 8
 
-.PHONY: all test xprop sim slice-rate lanes synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
+.PHONY: all test xprop sim slice-rate lanes release-rtl release-rtl-manifest synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
 
 all: synth
 
@@ -107,6 +107,24 @@ equiv-run:
 	$(equiv_run)
 	tail -n 5 $(EQUIV_DIR)/check.log
 
+# Both grades build from the RTL of release 1.0 (e46a278): every file of
+# rtl/ and no other must match the manifest. RELEASE_RTL_DIR points the
+# check at another copy.
+RELEASE_RTL_MANIFEST := tests/release/rtl_1.0.sha256
+RELEASE_RTL_DIR ?= .
+release-rtl:
+	@cd $(RELEASE_RTL_DIR) && grep -v '^#' $(CURDIR)/$(RELEASE_RTL_MANIFEST) | sha256sum --check --strict --quiet
+	@listed=$$(grep -v '^#' $(RELEASE_RTL_MANIFEST) | awk '{print $$2}' | sort); \
+	present=$$(cd $(RELEASE_RTL_DIR) && ls rtl/* | sort); \
+	test "$$listed" = "$$present" || { echo "FAIL rtl/ holds other files than release 1.0"; exit 1; }
+	@echo "release-rtl: rtl/ is the RTL of release 1.0"
+
+release-rtl-manifest:
+	(echo "# SHA-256 of rtl/ at e46a278, the RTL of release 1.0; written by make release-rtl-manifest"; \
+	for file in $$(git ls-tree --name-only e46a278 rtl/ | sort); do \
+	  printf "%s  %s\n" "$$(git show e46a278:$$file | sha256sum | cut -d' ' -f1)" "$$file"; \
+	done) > $(RELEASE_RTL_MANIFEST)
+
 # Mutant 110 of the sign-off draw (second_last loaded on the inverted
 # condition) survives the bench because no output can tell it: an
 # induction over the shaper's slice sequencing proves it
@@ -143,6 +161,7 @@ signoff: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
 	$(MAKE) scan SCAN_LAYOUT=$(BUILD_DIR)/pnr SCAN_STAGE=13_finish || status=1; \
+	$(MAKE) release-rtl || status=1; \
 	$(MAKE) xprop || status=1; \
 	$(MAKE) slice-rate || status=1; \
 	$(MAKE) equiv || status=1; \
@@ -214,6 +233,7 @@ xprop:
 # bench runs and the LANES test
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-test
+	$(MAKE) release-rtl
 	$(MAKE) sim
 	$(MAKE) slice-rate
 	$(MAKE) lanes

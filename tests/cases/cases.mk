@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= $(BUILD_DIR)/cases
-CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate
+CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate release-rtl
 CASE_INPUTS := tests/cases
 
 .PHONY: cases $(addprefix case-,$(CASES))
@@ -154,3 +154,18 @@ case-slice-rate:
 	@$(MAKE) -s --no-print-directory slice-rate SLICE_RATE_RTL=$(CASE_SLICE_DIR)/files.f \
 	  SLICE_RATE_DIR=$(CASE_SLICE_DIR)/sim > $(CASE_SLICE_DIR)/slice_rate.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,slice-rate,slice-rate check,2,$(CASE_SLICE_DIR)/slice_rate.log,'^BENCH FAIL slice of carrier')
+
+# The release RTL check on a copy of rtl/ with one tap of the shaper changed
+CASE_RELEASE_DIR = $(CASES_DIR)/release_rtl
+
+case-release-rtl:
+	@rm -rf $(CASE_RELEASE_DIR)
+	@mkdir -p $(CASE_RELEASE_DIR)
+	@cp -r rtl $(CASE_RELEASE_DIR)/
+	@sed -i '0,/16.sd/s/16.sd/16\x27sd1 + 16\x27sd/' $(CASE_RELEASE_DIR)/rtl/rrc_taps_pkg.sv
+	@! cmp -s rtl/rrc_taps_pkg.sv $(CASE_RELEASE_DIR)/rtl/rrc_taps_pkg.sv || \
+	  { echo "case release-rtl: the edit no longer changes rtl/rrc_taps_pkg.sv"; exit 1; }
+	@$(MAKE) -s --no-print-directory release-rtl RELEASE_RTL_DIR=$(CASE_RELEASE_DIR) \
+	  > $(CASE_RELEASE_DIR)/check.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,release-rtl,release RTL check,2,$(CASE_RELEASE_DIR)/check.log,'rrc_taps_pkg.sv: FAILED')
+
