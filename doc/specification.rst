@@ -437,3 +437,44 @@ passed the structure, crossings, equivalence, coverage and mutant checks,
 and found no path that skew or placement could not close. A later change
 to ``rtl/`` must name the report line, review finding or failing test that
 calls for it.
+
+133 MHz grade
+-------------
+
+The 133 MHz grade runs ``clk_core`` at 7.5 ns (133.3 MHz) with 0.225 ns
+of setup uncertainty. The DAC clock, the register port clock, scan shift
+at 25 MHz, the port budgets (the encoder keeps its own 3.5 ns on each side
+of the frame port), the outline, the corners and every other limit are
+those of the 100 MHz grade. Its sign-off configuration is
+``wittenoom_mod_133``, and ``make TARGET GRADE=133`` builds it in
+``build/g133``.
+
+The shaper still takes at most 132 core cycles for a slice of 64 symbols,
+so the faster clock raises the aggregate rate from 48.5 to 64.6 Msym/s at
+that bound (64,000 / (132 x 7.5 ns)), and to 66.7 Msym/s at the
+128-cycle slices that the bench measures. Five carriers at their top rate
+of 12.8 Msym/s need 64 Msym/s, so at LANES = 5 they can all run at full
+rate together.
+
+Both grades are built from the RTL of release 1.0 with the same
+parameters. The grade adds no register stage, faster structure or clock
+offset, and so has no elaboration parameter and no added latency. The
+release netlist timed at 7.5 ns failed by 2.23 ns in its adders and
+products, but those had been synthesized for 10 ns. Synthesized against
+the 7.5 ns clock, the same RTL placed with 0.13 ns to spare
+(``runs/placed-trial-133.rst``). ``make release-rtl`` holds ``rtl/`` to
+the release files.
+
+Admissible sets at 133 MHz
+  A ring's 128 samples last 128 x R DAC cycles, which at R = 4 is 5.0 us
+  or 666.7 core cycles of 7.5 ns (166.7 R in general). The wait is the
+  decision lead of 24 cycles, 132 cycles for each slice ahead, and about
+  20 cycles to the ring, and the grade adds nothing to either end. At
+  LANES = 5 with five carriers playing, the current slice belongs to one
+  of the other four, so the worst wait is 24 + 4 x 132 + 20 = 572
+  cycles, 94.7 cycles inside the drain time. Five carriers at R = 4 are
+  therefore admissible at LANES = 5. At LANES = 6 to 8 an enabled carrier
+  that is not playing can hold the current slice, the bound becomes
+  24 + 5 x 132 + 20 = 704 cycles, and only four carriers at R = 4 are
+  admissible. At 100 MHz the same five carriers wait 572 of a drain time
+  of 500 cycles and run dry.
