@@ -264,7 +264,7 @@ integration-insertion:
 	mkdir -p $(INTEGRATION_DIR)
 	for corner in $(INSERTION_CORNERS); do \
 	  INSERTION_CORNER=$$corner INSERTION_NETLIST=$(INTEGRATION_VIEWS)/$(TOP).v \
-	  INSERTION_SPEF=$(INTEGRATION_VIEWS)/$(TOP).$$corner.spef INSERTION_SDC=constraints/$(TOP).flow.sdc \
+	  INSERTION_SPEF=$(INTEGRATION_VIEWS)/$(TOP).$$corner.spef INSERTION_SDC=$(PNR_SDC) \
 	  INSERTION_SRAM_VIEWS=$(dir $(INTEGRATION_VIEWS))views $(PNR_RUN) flow/clock_insertion.tcl \
 	    > $(INTEGRATION_DIR)/insertion_$$corner.log 2>&1 \
 	    || { tail -5 $(INTEGRATION_DIR)/insertion_$$corner.log; exit 1; }; \

@@ -22,7 +22,7 @@ PNR_COMMON := flow/lib.tcl $(PNR_SCRIPTS)/setup.tcl $(PNR_VIEWS)
 SKEW_PLAN ?= $(PNR_SCRIPTS)/$(if $(filter 133,$(GRADE)),skew_plan_133.csv,skew_plan.csv)
 
 export PNR_THREADS
-PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \
+PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_FUNC_SDC=$(FUNC_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \
 	PNR_SKEW_PLAN=$(SKEW_PLAN)
 
 # $(call pnr_stage,SCRIPT) runs one stage and keeps its log

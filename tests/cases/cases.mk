@@ -121,7 +121,7 @@ case-views-ideal:
 	@$(call case_inputs,views-ideal,$(CASE_VIEWS_INPUTS) $(PNR_VIEWS))
 	@rm -rf $(CASE_VIEWS_DIR)
 	@mkdir -p $(CASE_VIEWS_DIR)
-	@PNR_BUILD=$(PNR_DIR) CASE_VIEW_CORNER=$(CASE_VIEWS_CORNER) CASE_VIEW_LIB=$(CASE_VIEWS_DIR)/$(TOP).$(CASE_VIEWS_CORNER).lib \
+	@PNR_BUILD=$(PNR_DIR) PNR_FUNC_SDC=$(FUNC_SDC) CASE_VIEW_CORNER=$(CASE_VIEWS_CORNER) CASE_VIEW_LIB=$(CASE_VIEWS_DIR)/$(TOP).$(CASE_VIEWS_CORNER).lib \
 	  $(PNR_RUN) $(CASE_INPUTS)/views_ideal_model.tcl > $(CASE_VIEWS_DIR)/model.log 2>&1 || \
 	  { echo "case views-ideal: the model was not written ($(CASE_VIEWS_DIR)/model.log)"; exit 1; }
 	@$(call views_check_session,$(CASE_VIEWS_CORNER),$(CASE_VIEWS_DIR)/$(TOP).$(CASE_VIEWS_CORNER).lib,$(CASE_VIEWS_DIR)/check) \

@@ -12,5 +12,5 @@ foreach lib $macro_libs {
 }
 read_db $build_dir/13_finish.odb
 read_spef $build_dir/handoff/$design.$corner.spef
-read_sdc constraints/$design.func.sdc
+read_sdc [env_or PNR_FUNC_SDC constraints/$design.func.sdc]
 write_timing_model -library_name ${design}_$corner $::env(CASE_VIEW_LIB)
