@@ -30,7 +30,7 @@ pnr_stage = mkdir -p $(PNR_DIR)/logs && \
 	$(PNR_ENV) $(PNR_RUN) $(PNR_SCRIPTS)/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: pnr-floorplan pnr-place pnr-picture pnr-picture-routed pnr-congestion pnr-check pnr-clean pnr-cts pnr-clock-check \
+.PHONY: pnr-group-slack pnr-floorplan pnr-place pnr-picture pnr-picture-routed pnr-congestion pnr-check pnr-clean pnr-cts pnr-clock-check \
 	pnr-route pnr-eco pnr-final pnr-views pnr-power-sources pnr-clock-check-routed views-check
 
 pnr-floorplan: $(PNR_DIR)/5_pdn.odb
@@ -235,3 +235,20 @@ pnr-check: $(PNR_DIR)/7_detail_place.odb
 
 pnr-clean:
 	rm -f $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.png
+
+# Worst slack into each skew-plan group on the routed layout: setup at ss
+# and hold at ff in func mode, and hold at ff in shift mode, a session each
+GROUP_SLACK_DIR := $(PNR_DIR)/group_slack
+GROUP_SLACK_RUNS := func.ss_100C_1v60.setup func.ff_n40C_1v95.hold shift.ff_n40C_1v95.hold
+
+pnr-group-slack: $(PNR_DIR)/13_finish.odb $(VIEW_DIR)/$(TOP).ss_100C_1v60.spef $(VIEW_DIR)/$(TOP).ff_n40C_1v95.spef flow/group_slack.tcl
+	mkdir -p $(GROUP_SLACK_DIR)
+	for run in $(GROUP_SLACK_RUNS); do \
+	  mode=$${run%%.*}; rest=$${run#*.}; corner=$${rest%%.*}; check=$${rest#*.}; \
+	  sdc=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ); \
+	  GROUP_SLACK_DB=$< GROUP_SLACK_SPEF=$(VIEW_DIR)/$(TOP).$$corner.spef GROUP_SLACK_SDC=$$sdc \
+	  GROUP_SLACK_CORNER=$$corner GROUP_SLACK_CHECK=$$check GROUP_SLACK_PLAN=$(SKEW_PLAN) \
+	  GROUP_SLACK_SRAM_VIEWS=$(PNR_DIR)/views $(PNR_RUN) flow/group_slack.tcl > $(GROUP_SLACK_DIR)/$$run.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(GROUP_SLACK_DIR)/*.log | grep -E '^(group|FAIL)'; exit $$status
