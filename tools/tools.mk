@@ -136,3 +136,14 @@ netlist_sim_run = $(SIM_TOOL) sim $(1) --top $(2) --threads $(THREADS) --cache $
 # $(call xprop_run,LOG) runs the four-state reset check on the RTL
 xprop_run = mkdir -p $(BUILD_DIR)/xprop && \
 	$(SIM_TOOL) sim -f rtl/files.f $(SIM_MODELS) tests/xprop/xprop_tb.sv --top xprop_tb --seed 1 > $(1) 2>&1
+
+# Five-carrier bench
+
+# $(call five_carriers_run,DIR,NAME,PLUSARGS) is one run with the ring fill
+# monitor bound into the sample buffer
+FIVE_CARRIERS_FILES := -f rtl/files.f $(SIM_MODELS) model/wittenoom_model_pkg.sv tb/bench_pkg.sv \
+	tests/five_carriers/five_carriers_tb.sv tests/five_carriers/ring_fill_monitor.sv
+
+five_carriers_run = mkdir -p $(1) && \
+	$(SIM_TOOL) sim $(FIVE_CARRIERS_FILES) --top five_carriers_tb --threads $(THREADS) \
+	--cache $(1)/cache $(3) > $(1)/$(2).log 2>&1
