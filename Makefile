@@ -10,6 +10,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tests/scan/scan.mk
 include tests/cases/cases.mk
+include tests/five_carriers/five_carriers.mk
 
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
@@ -162,6 +163,7 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
 	$(MAKE) scan SCAN_LAYOUT=$(BUILD_DIR)/pnr SCAN_STAGE=13_finish || status=1; \
 	$(MAKE) release-rtl || status=1; \
+	$(if $(filter 133,$(GRADE)),$(MAKE) five-carriers || status=1;) \
 	$(MAKE) xprop || status=1; \
 	$(MAKE) slice-rate || status=1; \
 	$(MAKE) equiv || status=1; \
@@ -234,6 +236,7 @@ xprop:
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-test
 	$(MAKE) release-rtl
+	$(if $(filter 133,$(GRADE)),$(MAKE) five-carriers)
 	$(MAKE) sim
 	$(MAKE) slice-rate
 	$(MAKE) lanes

@@ -22,6 +22,13 @@ sdc = ["constraints/wittenoom_mod_133.func.sdc"]
 name = "shift"
 sdc = ["constraints/wittenoom_mod.shift.sdc"]
 
+# Five carriers at R = 4 from one START, which the grade must carry without
+# underflow (the same run at 10 ns underflows: make case-five-carriers-100)
+[[extra_bench]]
+top = "five_carriers_tb"
+files = ["model/wittenoom_model_pkg.sv", "tb/bench_pkg.sv", "tests/five_carriers/five_carriers_tb.sv"]
+plusargs = ["+test=five_carriers"]
+
 # Hand-off views, committed from the final layout by make views GRADE=133
 [[rebuilt]]
 committed = "handoff/g133/wittenoom_mod.lef"

@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= $(BUILD_DIR)/cases
-CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate release-rtl
+CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate release-rtl five-carriers-100
 CASE_INPUTS := tests/cases
 
 .PHONY: cases $(addprefix case-,$(CASES))
