@@ -75,8 +75,25 @@ $(PNR_DIR)/6_scan_stitch.odb: $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_DIR)/6_global
 $(PNR_DIR)/7_detail_place.odb: $(PNR_SCRIPTS)/detail_place.tcl $(PNR_DIR)/6_scan_stitch.odb $(PNR_SDC_FILES)
 	$(call pnr_stage,detail_place)
 
-$(PNR_DIR)/8_cts.odb: $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/7_detail_place.odb $(PNR_SDC_FILES)
-	$(call pnr_stage,cts)
+# Three draws of the trees, each in a session of its own, and the one
+# whose latest core or DAC sink is earliest goes on (the first on a tie)
+CTS_DRAWS := 1 2 3
+CTS_DRAW_1 :=
+CTS_DRAW_2 := -sink_clustering_max_diameter 400
+CTS_DRAW_3 := -sink_clustering_size 28
+
+$(PNR_DIR)/8_cts_draw%.odb: $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/7_detail_place.odb $(PNR_SDC_FILES)
+	mkdir -p $(PNR_DIR)/logs && \
+	$(PNR_ENV) PNR_CTS_DRAW='$(CTS_DRAW_$*)' PNR_CTS_STAGE=8_cts_draw$* $(PNR_RUN) $(PNR_SCRIPTS)/cts.tcl \
+	  > $(PNR_DIR)/logs/cts_draw$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/cts_draw$*.log; exit 1; }
+
+$(PNR_DIR)/8_cts.odb: $(CTS_DRAWS:%=$(PNR_DIR)/8_cts_draw%.odb)
+	best=$$(for draw in $(CTS_DRAWS); do echo "$$(cat $(PNR_DIR)/8_cts_draw$$draw.latest) $$draw"; done \
+	  | sort -s -g -k1,1 | head -n 1 | cut -d' ' -f2) && \
+	for draw in $(CTS_DRAWS); do grep '^tree draw' $(PNR_DIR)/logs/cts_draw$$draw.log; done > $(PNR_DIR)/logs/cts.log && \
+	echo "kept draw $$best" >> $(PNR_DIR)/logs/cts.log && \
+	cp $(PNR_DIR)/8_cts_draw$$best.odb $@ && cp $(PNR_DIR)/8_cts_draw$$best.def $(PNR_DIR)/8_cts.def
+	cat $(PNR_DIR)/logs/cts.log
 
 $(PNR_DIR)/9_skew.odb: $(PNR_SCRIPTS)/skew.tcl $(SKEW_PLAN) $(PNR_DIR)/8_cts.odb
 	$(call pnr_stage,skew)

@@ -28,8 +28,9 @@ set_propagated_clock [all_clocks]
 read_spef $::env(GROUP_SLACK_SPEF)
 
 # Endpoints of a group: the data pins of its registers, and every timed
-# input of its SRAMs beside the named clock pin
-proc group_endpoints {patterns} {
+# input of its SRAMs beside the named clock pin. In func mode the scan
+# data pins are left out, since scan_en holds their multiplexers off.
+proc group_endpoints {patterns data_pins} {
   set endpoints {}
   foreach pattern $patterns {
     if {[string match */* $pattern]} {
@@ -47,7 +48,7 @@ proc group_endpoints {patterns} {
     } else {
       foreach cell [get_cells -quiet $pattern] {
         foreach pin [get_pins -quiet [get_name $cell]/*] {
-          if {[lsearch -exact {D SCD SCE DE} [get_property $pin lib_pin_name]] >= 0} {
+          if {[lsearch -exact $data_pins [get_property $pin lib_pin_name]] >= 0} {
             lappend endpoints $pin
           }
         }
@@ -58,6 +59,7 @@ proc group_endpoints {patterns} {
 }
 
 set property [expr {$check eq "setup" ? "slack_max" : "slack_min"}]
+set data_pins [expr {[string match *shift* $::env(GROUP_SLACK_SDC)] ? {D DE SCD} : {D DE}}]
 set handle [open $::env(GROUP_SLACK_PLAN)]
 gets $handle header
 set failures 0
@@ -66,17 +68,19 @@ while {[gets $handle line] >= 0} {
     continue
   }
   lassign [split $line ,] group domain patterns
-  set endpoints [group_endpoints $patterns]
+  set endpoints [group_endpoints $patterns $data_pins]
   if {[llength $endpoints] == 0} {
     puts "FAIL cannot check: group $group has no endpoints"
     incr failures
     continue
   }
   set worst 1e30
+  set worst_pin ""
   foreach pin $endpoints {
     set slack [get_property $pin $property]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
+      set worst_pin [get_full_name $pin]
     }
   }
   if {$worst == 1e30} {
@@ -84,7 +88,7 @@ while {[gets $handle line] >= 0} {
     incr failures
     continue
   }
-  puts [format "group %-15s %-8s %s %s %d endpoints worst %.3f" $group $domain $corner $check [llength $endpoints] $worst]
+  puts [format "group %-15s %-8s %s %s %d endpoints worst %.3f at %s" $group $domain $corner $check [llength $endpoints] $worst $worst_pin]
 }
 close $handle
 exit [expr {$failures ? 2 : 0}]

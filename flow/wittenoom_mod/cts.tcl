@@ -36,8 +36,16 @@ set clock_max_slew 0.22
 # of the whole list fixed that but made the shaper's gated branch late
 # (clk_core skew 0.618 ns routed), since its leaves then lost the small size.
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+# The builder picks the number of clkbuf_16 levels above the five DAC lane
+# gates itself, and small moves of the placement switch it between three
+# and five, about 0.4 ns each on every DAC register (the release layout got
+# one more than that of 0f50434, and its latest DAC sink came 0.47 ns
+# later). The flow therefore builds the trees in three sessions with other
+# sink clusterings (PNR_CTS_DRAW) and keeps the one whose latest core or
+# DAC sink is earliest (flow.mk, 8_cts.odb).
+set tree_draw [env_or PNR_CTS_DRAW ""]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only {*}$tree_draw
 
 # A clock of a few registers can be left without a tree, which the clock
 # checks of sign-off fail.
@@ -197,7 +205,22 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-save_stage 8_cts
+# Latest core or DAC register clock pin, the measure by which the flow
+# picks a draw; clock gates are left out
+estimate_parasitics -placement
+set latest 0.0
+foreach pin [all_registers -clock [get_clocks {clk_core clk_dac}] -clock_pins] {
+  if {![string match *dlclkp* [get_property [$pin instance] ref_name]]} {
+    set latest [expr {max($latest, ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2)}]
+  }
+}
+set stage [env_or PNR_CTS_STAGE 8_cts]
+puts [format "tree draw {%s}: latest core or DAC sink %.3f ns" $tree_draw $latest]
+set handle [open $build_dir/$stage.latest w]
+puts $handle [format %.4f $latest]
+close $handle
+
+save_stage $stage
 
 # Reports
 estimate_parasitics -placement
