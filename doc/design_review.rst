@@ -5,12 +5,12 @@ The plan was checked against the requirements before any RTL was written,
 by working concrete cases through it. Each row gives the case that broke
 the plan, how bad it was, what the specification now says, and the bench
 run or layout script that shows the fix holds. A second pass over the plan
-added rows S1 to S5. Bench runs are named by their plusargs
-(``+test=NAME``).
+added rows S1 to S5, and the plan of the 133 MHz grade rows G1 to G4.
+Bench runs are named by their plusargs (``+test=NAME``).
 
-======  ===================================================  ========  ==================================================  ==========================
+======  ====================================================  ========  ==================================================  ========================================
 id      failing case                                          severity  fix                                                 covered by
-======  ===================================================  ========  ==================================================  ==========================
+======  ====================================================  ========  ==================================================  ========================================
 R1      Deciding a whole slice ahead, three carriers at       high      The scheduler decides when the mapper has issued    ``workload`` (three
         R = 4 (79% load): the third is granted 396 cycles               the current slice's last symbol, about 24 cycles    carriers at R = 4, no
         after its ring reaches 128 samples and runs 4 to 7              before the swap. The admissible bound is a          underflow)
@@ -18,9 +18,9 @@ R1      Deciding a whole slice ahead, three carriers at       high      The sche
 R2      The room check ignored a granted slice not yet        high      Room counts granted, unwritten samples as used      ``alone`` at R = 4 and
         written: one carrier alone at R = 4 is granted                                                                      R = 32, bit-exact
         twice and overwrites about 19 unread samples
-R3      One ``frm_ready`` for every carrier: a slow carrier's high      Registered per-carrier ``frm_space``; words for a   ``frame_port``
-        full region stalls a fast one, which runs dry after             disabled carrier, a bad tag or a carrier awaiting
-        80 us; a bad tag stalls the port for good                       a descriptor are accepted, dropped and counted
+R3      One ``frm_ready`` for every carrier: a slow           high      Registered per-carrier ``frm_space``; words for a   ``frame_port``
+        carrier's full region stalls a fast one, which runs             disabled carrier, a bad tag or a carrier awaiting
+        dry after 80 us; a bad tag stalls the port for good             a descriptor are accepted, dropped and counted
 R4      A frame ending mid-slice made its carrier             high      A carrier at a frame end is eligible; the next      ``constellations`` (frames
         ineligible, and no dummy frame was sent                         frame or a dummy frame follows                      ending mid-slice, a pause
                                                                                                                             with a dummy frame)
@@ -67,4 +67,26 @@ S4      With 9 or 10 lanes a 192-sample ring cannot carry     high      LANES li
 S5      A carrier that follows itself could count the same    high      The decision waits for the mapper's last symbol     ``starve_recover``
         input words for two slices                                      of the slice, and the words needed are counted
                                                                         from the mapper's position at that point
-======  ===================================================  ========  ==================================================  ==========================
+G1      One RTL for both grades would change the released     high      The grade adds no structure, so there is no         ``make release-rtl`` (pass;
+        100 MHz design: one more register stage in the                  elaboration parameter: the release RTL              its bad input fails); a
+        multipliers adds about 650 scan flops and a cycle               synthesized against 7.5 ns places with +0.13 ns     clean rebuild of df12eaf
+        of latency there too, and its netlist, layout and               (``runs/placed-trial-133.rst``). ``rtl/`` stays     equal to release 1.0
+        views no longer rebuild                                         the release files                                   (``runs/rebuild-100-df12eaf.rst``);
+                                                                                                                            the bench of both
+                                                                                                                            configurations; LANES 3
+                                                                                                                            and 8 (``make lanes``)
+G2      Five carriers at R = 4 were claimed without the       medium    Admissibility derived again for 7.5 ns              five-carrier run at
+        admissibility rule: 24 + 5 x 132 + 20 = 704 cycles              (specification, 133 MHz grade): 572 of 666.7        7.5 ns, bit-exact, no
+        against 666.7 cycles of drain                                   cycles at LANES = 5 with no added latency; four     underflow, fewest ring
+                                                                        carriers at R = 4 from LANES = 6                    samples 23 (lane 4)
+G3      The aggregate-rate goal could not fail on its own     medium    The rate is recorded only; the grade is held by     ``make five-carriers``
+                                                                        the five-carrier run, an extra bench of             passes at 7.5 ns;
+                                                                        ``wittenoom_mod_133``                               ``make case-five-carriers-100``
+                                                                                                                            underflows lane 4 at 10 ns
+G4      The planned offsets were not needed, and an SRAM      medium    Every plan group stays at zero: no failure at the   skew-plan table at 7.5 ns
+        group's offset gives its read no time                           tree stage at 7.5 ns was caused by where the        (``skew_plan.rst``);
+                                                                        clock arrives. The two datapath reset               ``make -f flow/flow.mk
+                                                                        synchronizers are clocked 1.0 ns early, after       pnr-clock-check-routed
+                                                                        routed recovery missed by 0.13 and 0.27 ns;         GRADE=133``
+                                                                        no SRAM pin moves
+======  ====================================================  ========  ==================================================  ========================================
