@@ -313,3 +313,82 @@ cause that we did not trace further. The chip's trees balance against the
 insertion delays of ``integration.rst``. With the tree builder's stock choice of buffers,
 three clkbuf_4 stages on the DAC trunk had put the latest DAC sink at
 4.675 ns, over the ceiling.
+
+133 MHz grade
+-------------
+
+The 133 MHz grade (``clk_core`` at 7.5 ns) builds its trees with the same
+stage and reads its own plan, ``flow/wittenoom_mod/skew_plan_133.csv``.
+After the tree stage at 7.5 ns the repaired layout met setup at ss by
+0.137 ns and hold at ff by 0.150 ns, and no failing path was caused by
+where a clock arrives, so the eight groups of the 100 MHz plan stay at
+zero. The SRAM reads keep 1.0 to 2.8 ns and the context loop 0.6 ns, as
+the table shows.
+
+Two groups were added after routing. The datapath resets leave their
+synchronizers (``u_reset_core_dp``, ``u_reset_dac_dp``) through about
+9 ns of buffers to the far sample-buffer flops, and with the trees of
+commit 5e826f0 recovery missed by 0.13 ns on the core side and 0.27 ns on
+the DAC side at ss, where the DAC synchronizer was clocked 0.39 ns after
+the far flops. Each pair of synchronizer flops is clocked 1.0 ns early,
+which lends the reset tree that time. Removal keeps about 9 ns, and the
+offset moves no SRAM pin and no register other than the two flops. Routed,
+recovery then meets by 0.16 ns (core) and 0.95 ns (DAC).
+
+The table gives the worst slack into each group on the routed layout,
+with the hand-off parasitics (``make -f flow/flow.mk pnr-group-slack
+GRADE=133``, a session per corner and mode). Scan data pins count only in
+shift mode. For the reset groups, setup is into the synchronizer and the
+recovery out of it is given above.
+
+==============  ========  ======  ========  ========  ===========  =========================================
+group           domain    offset  setup ss  hold ff   hold shift   reason
+                          (ns)    (ns)      (ns)      ff (ns)
+==============  ========  ======  ========  ========  ===========  =========================================
+ib_read         clk_core  0       0.969     0.541     0.180        no failure caused by the clock
+mt_read         clk_core  0       1.779     0.304     0.212        no failure caused by the clock
+cs_read         clk_core  0       1.928     0.399     0.199        no failure caused by the clock
+sb_read         clk_dac   0       2.848     0.228     0.141        no failure caused by the clock
+sb_write        clk_core  0       2.352     0.314     0.314        no failure caused by the clock
+context_loop    clk_core  0       0.598     0.150     0.129        no failure caused by the clock
+lane_loops      clk_dac   0       0.558     0.228     0.219        a one-register loop cannot borrow
+sample_counter  clk_dac   0       2.232     0.395     0.256        a one-register loop cannot borrow
+core_reset      clk_core  -1.0    5.894     0.185     0.185        recovery of the datapath reset tree
+dac_reset       clk_dac   -1.0    8.037     0.204     0.204        recovery of the datapath reset tree
+==============  ========  ======  ========  ========  ===========  =========================================
+
+Routed arrivals of the 133 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make -f flow/flow.mk pnr-clock-check-routed GRADE=133`` on the
+layout of commit 54e6f57, which the grade's sign-off record was run on.
+Every check passes.
+
+==============  ========  =======  ========  ========
+group           domain    planned  built ss  built ff
+                          (ns)     (ns)      (ns)
+==============  ========  =======  ========  ========
+ib_read         clk_core  0        +0.148    +0.050
+mt_read         clk_core  0        +0.082    +0.032
+cs_read         clk_core  0        -0.130    -0.037
+sb_read         clk_dac   0        -0.016    +0.001
+sb_write        clk_core  0        -0.083    -0.031
+context_loop    clk_core  0        +0.082    +0.027
+lane_loops      clk_dac   0        +0.003    -0.000
+sample_counter  clk_dac   0        +0.084    +0.030
+core_reset      clk_core  -1.0     -0.970    -0.376
+dac_reset       clk_dac   -1.0     -0.840    -0.308
+==============  ========  =======  ========  ========
+
+========  ============  ===============  ==============  =============
+clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
+========  ============  ===============  ==============  =============
+clk_core  3.604         3.802            0.422           0.149
+clk_dac   4.078         4.225            0.358           0.121
+clk_cfg   3.766         3.778            0.040           0.023
+========  ============  ===============  ==============  =============
+
+The early groups lie 0.97 and 0.84 ns ahead of their domains' means, so
+no late group spends the 4.5 - 3.802 = 0.70 ns left under the ceiling on
+the core tree. Hold buffers came to 281 cells and 1,699 um2, 0.16% of the
+standard-cell area.

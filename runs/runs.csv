@@ -34,3 +34,10 @@ signoff-notch,2026-12-21,a84db43,signoff,0.484,0.0,0.116,0,,1086302,,--only all 
 eco-leaves,2026-12-21,a84db43+eco,signoff,0.485,0.0,0.097,0,0,1086500,,--only electrical clocks slack corners pass; clock slew 141.28 ps at tt (runs/eco-clock-leaves.rst)
 release-1,2026-12-21,9091daa,signoff,0.485,0.0,0.097,0,6,1086500,98396,clean checkout make signoff --record: SIGNOFF FAIL 29 passed; drc 6 markers from the mcon routing blockage in the GDS; every own check passed (runs/release-1.0.rst)
 release-2,2026-12-21,182cc5b,signoff,0.485,0.0,0.097,0,0,1086500,98396,same checkout make signoff --release: SIGNOFF PASS 31 passed; GDS rebuilt without routing blockages (runs/release-1.0.rst)
+trial133-release-place,2026-12-21,182cc5b,place,-2.234,-788.9,,,,1106959,,release placement timed with clk_core at 7.5 ns; 1027 failing endpoints in 33 classes (runs/placed-trial-133.rst)
+trial133-place,2026-12-21,f5c9c57,place,0.132,0.0,,,,1113827,85686,the same RTL synthesized against 7.5 ns and placed; utilization 56.13% (runs/placed-trial-133.rst)
+g133-stock-tree,2026-12-21,f5c9c57,route,0.096,0.0,0.146,0,,,,stock tree: clk_dac latest 4.587 ns at ss over the 4.5 ns ceiling (runs/clk-dac-insertion.rst)
+g133-draws,2026-12-21,5e826f0,route,-0.159,-2.4,0.088,0,,,,three tree draws kept draw 2: clk_dac latest 4.209 ns; ECO stage left core and DAC datapath reset recovery at -0.13 and -0.27 ns
+g133-reset-offsets,2026-12-21,54e6f57,signoff,0.246,0.0,0.088,0,,1093334,,reset synchronizers 1.0 ns early; --only slack electrical clocks sdc pass
+rebuild100-df12eaf,2026-12-21,df12eaf,final,,,,,,,,clean clone: netlist, layout and 10 views equal to release 1.0 (runs/rebuild-100-df12eaf.rst)
+g133-record,2026-12-21,54e6f57,signoff,0.246,0.0,0.088,0,0,1093334,100573,clean checkout make signoff GRADE=133 --record: SIGNOFF OPEN 29 passed, goals open (bench figures 134 and 6, pending); every own check passed (runs/signoff-133.rst)
