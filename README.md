@@ -9,8 +9,19 @@ slices. Each carrier then has its own lane on the DAC clock: a third-order
 CIC interpolator by 4 to 32, a gain, and a phase accumulator with a CORDIC
 rotator. The lanes are summed into one 16-bit I/Q stream. The block is one
 flat level, `wittenoom_mod`, in sky130 (sky130_fd_sc_hd) with eleven SRAM
-macros on an L-shaped outline, three asynchronous clocks (100, 102.4 and
-25 MHz) and full scan.
+macros on an L-shaped outline, three asynchronous clocks and full scan.
+
+It comes in two speed grades built from one RTL:
+
+| grade | `clk_core` | configuration | build | state |
+|---|---|---|---|---|
+| 100 MHz (release 1.0) | 10 ns | `signoff/wittenoom_mod.toml` | `make ... ` into `build/` | signed off as release 1.0; rebuilt with new clock trees, sign-off run in progress (see below) |
+| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `make ... GRADE=133` into `build/g133/` | **not signed off**: SIGNOFF OPEN, two bench figures of the locked workload run pending |
+
+Both grades share the DAC clock (102.4 MHz), the register port clock
+(25 MHz), scan shift at 25 MHz, the port budgets, the outline and the
+corners. The 133 MHz grade carries five carriers at 12.8 Msym/s together
+(64 Msym/s), which the 100 MHz grade cannot (48.5 to 50 Msym/s).
 
 ![Routed layout, LANES = 5](doc/layout.png)
 
@@ -19,94 +30,136 @@ pink, signal wires on met1 to met4, the notch for the neighbouring encoder
 dark at the upper right), drawn by `make -f flow/flow.mk
 pnr-picture-routed` from `flow/wittenoom_mod/picture_routed.tcl`.
 
-## Release 1.0
+## Release 1.0 (100 MHz)
 
 Release 1.0 is the routed block with its hand-off views (`handoff/`), the
 constraints of both modes, the skew plan with routed arrivals and the
-integration notes (`doc/integration.rst`). It is **signed off**. A clean
-checkout of the project, with `build/` linked to an empty folder under
-`/var/cache`, built the block and ran `make signoff` on commit 9091daa,
-where every check passed but DRC, on a fault of the GDS merge that commit
-b05cd45 mends. Brought to commit 182cc5b, the same checkout ran `make
-signoff SIGNOFF_ARGS=--release`, which rebuilt the GDS, ran the whole
-sign-off under the release bars and every own check again. Sign-off read
+integration notes (`doc/integration.rst`). It was **signed off** on
+commit 182cc5b: a clean checkout ran `make signoff SIGNOFF_ARGS=--release`,
+which read
 
     SIGNOFF PASS wittenoom_mod: 31 passed; not applicable: frozen, levels, faults
 
-Both runs are recorded in `runs/release-1.0.rst`, and `doc/release-1.0.rst`
-lists what the release contains, the tools that built it and its known
-limitations. Commits after 182cc5b change only documents, run records and the
-`make integration-insertion` target, which no release build reads.
+(`runs/release-1.0.rst`, `doc/release-1.0.rst`). A clean clone of df12eaf,
+after the grade split, rebuilt its netlist, layout and all ten views equal
+to the released ones (`runs/rebuild-100-df12eaf.rst`).
 
-What stays open, each with its reason:
+Since then the tree stage builds the clock trees in three draws and keeps
+the one whose latest core or DAC sink is earliest (commit 5e826f0). The
+release layout had one more clock-buffer level above the DAC lane gates
+than the layout of 0f50434, which put its latest DAC sink at 4.421 ns
+against the 4.5 ns ceiling; the cause is traced in
+`runs/clk-dac-insertion.rst`. The 100 MHz layout rebuilt with the draws
+reaches 3.878 ns, and its hand-off views in `handoff/` are those of commit
+146763b. A partial sign-off run on that layout passed slack (+0.507 ns
+setup, +0.104 ns hold), electrical and clocks; its whole sign-off run from a
+clean checkout of 146763b is in progress and not yet recorded, so the
+100 MHz figures below are still those of release 1.0.
 
-- The clean checkout's `make signoff` was run twice, first on commit
-  9091daa (every check but DRC passed) and then on 182cc5b in the
-  same checkout after the GDS merge was mended, which rebuilt only the GDS.
-  The layout database and the views of both runs are the same files.
-- Metal density is not checked, and DRC and LVS take the SRAM macros as
-  black boxes. The chip's fill must meet the density rules.
-- SRAM timing rests on the kit's typical views with a 10% derate.
-- Two mutants survive the sign-off bench: lane 2's capture register,
-  which is equivalent at LANES = 5, and `pl_mapper.sv:580`, which the
-  sign-off bench cannot see at the ports and which `make slice-rate`
-  catches with a check bound into the shaper (`runs/mutant-survivors.rst`).
-- Narrow margins: hold +0.097 ns in shift at ff, clock pin slew
-  141.3 ps against 150 ps at tt, and the latest DAC sink 4.421 ns against
-  the 4.5 ns ceiling at ss.
+## 133 MHz grade
+
+The 133 MHz grade runs the release RTL unchanged (`make release-rtl`),
+synthesized against 7.5 ns. The release netlist timed at 7.5 ns missed by
+2.23 ns in adders that synthesis had built for 10 ns; synthesized for
+7.5 ns the same RTL placed with +0.13 ns (`runs/placed-trial-133.rst`), so
+no register stage, faster structure or elaboration parameter was added
+(specification, section "133 MHz grade"). The grade's skew plan clocks the
+two datapath reset synchronizers 1.0 ns early, after routed recovery had
+missed by 0.13 and 0.27 ns (`doc/skew_plan.rst`). Its views are in
+`handoff/g133/`.
+
+A clean checkout of commit 54e6f57 ran `make signoff GRADE=133
+SIGNOFF_ARGS=--record` (`runs/signoff-133.rst`):
+
+    SIGNOFF OPEN wittenoom_mod_133 (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+
+Every check but the goals passed, and so did every own check. The two
+open items stand in `signoff/pending`: the locked workload run reports
+134 cycles per slice (limit 132) and a swap gap of 6 cycles (limit 4),
+because at 7.5 ns the shaper outruns the five R = 4 lanes and the run's
+window measures their demand. The bench is locked as it stood at release
+1.0. The grade is therefore not signed off, and no run under the release
+bars was made.
 
 ## Status
 
-The figures come from the release run on the layout built from commit
-9091daa, unless the source column names another run.
+Targets of the specification against the measured figures. The 100 MHz
+column is the release run of release 1.0 (layout of 9091daa, GDS of
+182cc5b); the 133 MHz column is the record run on 54e6f57.
 
-| target (specification) | measured | source |
-|---|---|---|
-| 128 samples per 132 core cycles | 128 cycles per slice | sign-off `goals` |
-| swap gap at most 4 cycles | 0 cycles | same |
-| cells about 88,000 as placed (an estimate, corrected in the specification's planned size to 94,500 at LANES = 5) | 95,486 after placement without taps, 98,396 after the trees, repairs and ECO; 82,842 synthesized | `placed.def` and `final.def`, sign-off `size` |
-| outline goal, die at most 8,884,288 um2 | 8,884,288 um2 (3,136 x 2,833 um bounding box) | sign-off `goals` |
-| utilization 56% of the L core at the start | 56.09% | `make pnr-check` |
-| setup at 100 / 102.4 / 25 MHz, both modes, 3 corners | +0.485 ns worst (func, ss) | sign-off `slack` |
-| hold at every corner, both modes | +0.097 ns worst (shift, ff) | same |
-| slew, capacitance and port buffers | 19 of 19 items pass | sign-off `electrical` |
-| clock pin slew 150 ps at tt | 141.3 ps | sign-off `clocks` |
-| skew among unscheduled flops 0.6 ns (ss) | 0.365 / 0.295 / 0.057 ns (core / DAC / cfg) | `make -f flow/flow.mk pnr-clock-check-routed` |
-| insertion delay 4.5 ns at ss | 3.914 / 4.421 / 4.004 ns | same |
-| skew plan: offsets within 2.0 ns, arrivals within 0.3 ns of plan | all offsets 0, worst group 0.202 ns off | same |
-| hold buffers under 2% of cell area | 0.15% (228 cells) | same |
-| static IR drop 3% per rail | 0.585% VDD, 0.576% VSS; 0.596% / 0.585% with the notch edge unfed | sign-off `ir`; `make ir-notch-unfed` (`runs/ir-notch-unfed.rst`) |
-| power on the workload (tt) | 216.0 mW | sign-off `power` |
-| DRC, LVS, antennas | 0 DRC markers, LVS clean, no antenna fault | sign-off `drc`, `lvs`, `antenna` |
-| router's own check | 0 markers (was 104 met3 shorts at the frame pins) | `runs/route-notch.rst` |
-| equivalence with the RTL | synthesized and routed netlists proved, scan held off | `make equiv`, `make equiv-routed`, sign-off `equiv`, `rtl` |
-| coverage 90% lines and branches | 98.7% lines, 98.0% branches | sign-off `coverage` |
-| mutants 85% (all) and 70% (control) | 29 of 30, 18 of 20 | sign-off `mutants` |
-| bench, 12 runs under 40 s | 12 of 12 pass, about 15 s in the simulator | `make sim` |
-| hand-off views | committed views equal the built ones; model against flat block within 4 ps at every corner | sign-off `rebuilt`, `make views-check` |
-| no control output unknown after reset | pass | `make xprop` |
-| scan: 16 chains shift through | 16 of 16 on the final netlist | `make scan SCAN_LAYOUT=build/pnr SCAN_STAGE=13_finish` |
+| target (specification) | 100 MHz, release run | 133 MHz, record run | source |
+|---|---|---|---|
+| 128 samples per 132 core cycles | 128 cycles per slice | 134 (pending: the lanes' demand, see above); `make slice-rate` 12 of 12 | sign-off `goals` |
+| swap gap at most 4 cycles | 0 cycles | 6 (pending, same cause) | same |
+| aggregate rate, recorded only | 50.0 Msym/s (computed from 128 cycles) | 63.7 Msym/s | same |
+| five carriers at R = 4 without underflow (133 MHz) | underflows, as the specification says (`make case-five-carriers-100`) | bit-exact, no underflow, fewest ring samples 23 | `make five-carriers` |
+| cells (planned 94,500 at LANES = 5) | 95,486 after placement, 82,842 synthesized | 100,573 after placement with taps, 85,675 synthesized | sign-off `size`, `placement` |
+| outline goal, die at most 8,884,288 um2 | 8,884,288 um2 | 8,884,288 um2 | sign-off `goals` |
+| utilization 56% of the L core at the start | 56.09% | 56.18% | `make pnr-check` |
+| setup, both modes, 3 corners | +0.485 ns (func, ss) | +0.246 ns (func, ss) | sign-off `slack` |
+| hold, both modes, 3 corners | +0.097 ns (shift, ff) | +0.088 ns (func and shift, ff) | same |
+| slew, capacitance and port buffers | 19 of 19 pass | 19 of 19 pass | sign-off `electrical` |
+| clock pin slew 150 ps at tt | 141.3 ps | 139.3 ps | sign-off `clocks` |
+| skew among unscheduled flops 0.6 ns (ss) | 0.365 / 0.295 / 0.057 ns | 0.422 / 0.358 / 0.040 ns | `pnr-clock-check-routed` |
+| insertion delay 4.5 ns at ss (core / DAC / cfg) | 3.914 / 4.421 / 4.004 ns | 3.802 / 4.225 / 3.778 ns | same |
+| skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.202 ns off | two at -1.0 ns (built -0.970, -0.840), worst 0.160 ns off | same |
+| hold buffers under 2% of cell area | 0.15% | 0.16% | same |
+| static IR drop 3% per rail | 0.585% / 0.576% | 0.591% / 0.58% | sign-off `ir` |
+| power on the workload (tt) | 216.0 mW | 242.7 mW | sign-off `power` |
+| DRC, LVS, antennas | 0, clean, none | 0, clean, none | sign-off `drc`, `lvs`, `antenna` |
+| equivalence with the RTL | both netlists proved | both netlists proved | `make equiv`, `make equiv-routed`, sign-off `equiv`, `rtl` |
+| coverage 90% lines and branches | 98.7% / 98.0% | 98.7% / 98.2% | sign-off `coverage` |
+| mutants 85% (all) and 70% (control) | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| hand-off views | committed equal to built; model within 4 ps | committed equal to built; model within 7 ps | sign-off `rebuilt`, `make views-check` |
+| no control output unknown after reset | pass | pass | `make xprop` |
+| scan: 16 chains shift through | 16 of 16 | 16 of 16 | `make scan` |
+| own checks fail on bad inputs | 9 of 9 | 11 of 11 | `make cases` |
 
-The limits copy in `signoff/` equals the locked one (`signoff run --only
-lock`), and `signoff/pending` is empty.
+The limits copies in `signoff/` equal the locked ones (`signoff lock`).
+
+What stays open, each with its reason:
+
+- 133 MHz grade: the two bench figures above (`signoff/pending`), so the
+  grade is not signed off and has had no release run.
+- 100 MHz grade: the whole sign-off of the layout with the new trees has
+  not finished yet, and release 1.1 (both grades signed off from one
+  clean checkout, then `--release` on both) is not made.
+- Metal density is not checked, and DRC and LVS take the SRAM macros as
+  black boxes. The chip's fill must meet the density rules.
+- SRAM timing rests on the kit's typical views with a 10% derate.
+- Two mutants survive the sign-off bench in both grades: lane 2's capture
+  register, which is equivalent at LANES = 5, and `pl_mapper.sv:580`,
+  which `make slice-rate` catches (`runs/mutant-survivors.rst`).
+- Narrow margins at 133 MHz: core reset recovery +0.16 ns at ss, hold
+  +0.088 ns at ff, setup +0.246 ns on the frame input.
 
 ## Building and testing
 
+Every target takes `GRADE=100` (the default) or `GRADE=133`, which picks
+the grade's sign-off configuration, functional SDC, skew plan, bench period
+and build folder (`build/` or `build/g133/`).
+
 The test command is `make test`: the sign-off command's source checks
-(lock, design, bench, mutants, coverage), every bench run in the
-simulator, the slice-rate check bound into the shaper, the LANES test (3
-and 8 built and run, 10 refused), the four-state reset check, and the
-proof that one surviving mutant is equivalent. `bash .ci/run` adds
-synthesis, the layout through the ECO stage, fill, GDS and hand-off views,
-the views read-back, early sign-off, the crossings and floorplan checks,
-the bad-input cases, the equivalence proofs of the synthesized and routed
-netlists, and holds placed and routed slack and the router's markers to
-`signoff/pending`.
+(lock, design, bench, mutants, coverage), the release RTL check, every
+bench run in the simulator, the slice-rate check bound into the shaper, the
+LANES test (3 and 8 built and run, 10 refused), the four-state reset check,
+and the proof that one surviving mutant is equivalent; at `GRADE=133` it
+adds the five-carrier run. `bash .ci/run` runs `make test` and, for both
+grades side by side, synthesis, equivalence, placement, early sign-off,
+crossings, the floorplan check, placed slack and the detailed route with
+its log check; the 100 MHz grade goes on to GDS, views, the views
+read-back, routed equivalence and the bad-input cases, and the 133 MHz
+grade's lock, design and bench checks, bench runs, slice-rate and
+five-carrier runs follow. A clean clone passed it in 32 minutes on
+940035c with the CI script of 8bb18c4; later commits were not run through
+it.
 
 | command | what it does |
 |---|---|
 | `make sim` | the twelve bench runs |
 | `make slice-rate` | the bench runs with the shaper's slice-rate check bound in |
+| `make five-carriers GRADE=133` | five carriers at R = 4 from one START, bit-exact, no underflow, fewest ring samples printed |
+| `make release-rtl` | holds `rtl/` to the release 1.0 manifest |
 | `make synth` | synthesis at LANES = 5 into `build/synth/` |
 | `make place` | floorplan, grid, scan, placement into `build/pnr/` |
 | `make final`, `make views` | clock trees, routing, ECO, fill, GDS and hand-off views |
@@ -116,6 +169,7 @@ netlists, and holds placed and routed slack and the router's markers to
 | `make cases` | runs each own check on its bad input, which it must fail |
 | `make early` | early sign-off on the placed layout |
 | `make signoff` | the layout rebuilt, the whole sign-off run and every own check |
+| `make -f flow/flow.mk pnr-group-slack` | worst slack into each skew-plan group, per corner and mode |
 | `make integration-tables`, `make integration-insertion`, `make ir-notch-unfed` | the generated tables and figures of `doc/integration.rst` |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
@@ -125,8 +179,10 @@ committed.
 
 The project needs the sign-off command `signoff` (version 1.6d was used)
 and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros. Only
-`SIGNOFF PASS` from `signoff run signoff/wittenoom_mod.toml` counts as
-signed off. The synthesis, layout, simulation and equivalence tools, their
+`SIGNOFF PASS` from `signoff run` counts as signed off, with
+`signoff/wittenoom_mod.toml` for the 100 MHz grade and
+`signoff/wittenoom_mod_133.toml` for the 133 MHz grade. The synthesis,
+layout, simulation and equivalence tools, their
 versions and which one runs each step are in [tools/README.rst](tools/README.rst).
 Verilator, Yosys, OpenROAD and KLayout serve the pictures, the GDS merge and
 what the sign-off command runs.
@@ -137,6 +193,9 @@ to script.
 ## Documents
 
 - `doc/release-1.0.rst`: what release 1.0 contains and its limitations
+- `runs/signoff-133.rst`, `runs/placed-trial-133.rst`,
+  `runs/clk-dac-insertion.rst`: the 133 MHz grade's sign-off record, its
+  placed trial and the trace of the DAC tree's insertion delay
 - `doc/integration.rst`: outline, pins, clocks, power, reset, scan and
   views for the chip team
 - `doc/specification.rst`: the signal processing bit by bit, scheduling,
@@ -144,7 +203,8 @@ to script.
 - `doc/interface.rst`: ports, registers, collisions and resets
 - `doc/floorplan.rst`, `doc/skew_plan.rst`: floorplan and clocking
 - `doc/design_review.rst`: the review table
-- `handoff/`: the committed hand-off views
+- `handoff/`, `handoff/g133/`: the committed hand-off views of the two
+  grades
 - `runs/`: one table of runs (`runs.csv`) and a record of each run that
   decided something
 - `tests/cases/`: the bad inputs that each own check must fail on; every
