@@ -345,6 +345,44 @@ The Liberty views are timing models of func mode. Shift mode has none, so
 the chip times scan shift on the netlist with its parasitics under the
 shift SDC.
 
+133 MHz grade
+-------------
+
+The 133 MHz grade is the same block with ``clk_core`` at 7.5 ns. Outline,
+pins, supplies, reset order, register access and scan are as above, and
+so are the port budgets, whose setup uncertainty on ``clk_core`` is
+0.225 ns (3% of the period). Its views are in ``handoff/g133/`` and carry
+the same cell and library names as the 100 MHz grade's, so a chip holds
+one grade or the other. The figures come from the grade's record run on
+commit 54e6f57 (``runs/signoff-133.rst``).
+
+========  =====================  =====================  =====================
+clock     ss_100C_1v60 (ns)      tt_025C_1v80 (ns)      ff_n40C_1v95 (ns)
+          mean / latest          mean / latest          mean / latest
+========  =====================  =====================  =====================
+clk_core  3.604 / 3.802          1.981 / 2.096          1.302 / 1.371
+clk_dac   4.078 / 4.225          2.228 / 2.325          1.468 / 1.522
+clk_cfg   3.766 / 3.778          2.096 / 2.101          1.401 / 1.404
+========  =====================  =====================  =====================
+
+The ss and ff means and the ss latest come from ``make -f flow/flow.mk
+pnr-clock-check-routed GRADE=133``, and the tt figures and the latest at
+ff from ``make integration-insertion GRADE=133``. The two datapath reset
+synchronizers of each fast clock, which the grade's skew plan clocks about
+1 ns early (``skew_plan.rst``), are the earliest sinks (2.634 ns on
+``clk_core`` at ss) and move a mean by under 1 ps.
+
+==========================================  ===========  ===========
+figure                                      100 MHz      133 MHz
+==========================================  ===========  ===========
+power on the workload, tt                   216.0 mW     242.7 mW
+static drop, every strap end fed, VDD       0.585%       0.591%
+static drop, every strap end fed, VSS       0.576%       0.58%
+==========================================  ===========  ===========
+
+The faster core adds 27 mW, and the drop stays a fifth of the 3% limit.
+The drop with the notch edge unfed was not run for this grade.
+
 Estimates and unchecked items
 -----------------------------
 
@@ -367,8 +405,8 @@ this page:
 * Drop analysis. The IR figures are static, at the workload's power at tt,
   with ideal sources at the strap ends. The chip's own grid up to those
   ends, dynamic drop and electromigration are not included.
-* Power. The 216.0 mW of sign-off is the tt figure on the bench's
-  workload. No other corner or workload was run.
+* Power. The 216.0 mW (242.7 mW at 133 MHz) of sign-off is the tt figure
+  on the bench's workload. No other corner or workload was run.
 * Scan capture and ``scan_en``. Only func and shift are timed. The capture
   cycle (``scan_mode`` = 1, ``scan_en`` = 0) is not a mode of the SDC, and
   the switch of ``scan_en`` between shift and capture is timed in neither
