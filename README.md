@@ -192,7 +192,8 @@ to script.
 
 ## Documents
 
-- `doc/release-1.0.rst`: what release 1.0 contains and its limitations
+- `doc/release-1.0.rst`, `doc/release-1.1.rst`: what release 1.0 contains
+  and its limitations, and what release 1.1 changes
 - `runs/signoff-133.rst`, `runs/placed-trial-133.rst`,
   `runs/clk-dac-insertion.rst`: the 133 MHz grade's sign-off record, its
   placed trial and the trace of the DAC tree's insertion delay
