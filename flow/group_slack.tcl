@@ -23,9 +23,13 @@ foreach lib [glob $::env(GROUP_SLACK_SRAM_VIEWS)/sky130_sram_*.lib] {
   read_liberty $lib
 }
 read_db $::env(GROUP_SLACK_DB)
+
+# Parasitics come first, so that the port budgets count from the clock
+# arrivals of the extracted tree
+read_spef $::env(GROUP_SLACK_SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(GROUP_SLACK_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(GROUP_SLACK_SPEF)
 
 # Endpoints of a group: the data pins of its registers, and every timed
 # input of its SRAMs beside the named clock pin. In func mode the scan
