@@ -57,9 +57,9 @@ counts from it. The latest sink includes the SRAM clock pins.
 clock     ss_100C_1v60 (ns)      tt_025C_1v80 (ns)      ff_n40C_1v95 (ns)
           mean / latest          mean / latest          mean / latest
 ========  =====================  =====================  =====================
-clk_core  3.795 / 3.914          2.090 / 2.163          1.384 / 1.436
-clk_dac   4.258 / 4.421          2.334 / 2.413          1.531 / 1.576
-clk_cfg   3.990 / 4.004          2.212 / 2.220          1.478 / 1.483
+clk_core  3.985 / 4.104          2.216 / 2.291          1.477 / 1.522
+clk_dac   3.776 / 3.878          2.082 / 2.132          1.384 / 1.416
+clk_cfg   3.871 / 3.880          2.153 / 2.157          1.441 / 1.443
 ========  =====================  =====================  =====================
 
 The figures are counted from the clock pin to each register's clock pin
@@ -72,10 +72,13 @@ tt figures and the latest at ff come from ``make integration-insertion``
 SPEF of the hand-off views in ``build/pnr/handoff`` with the layout flow's
 SDC, and agrees with the clock checks to 1 ps at ss and ff.
 
-The trees move from one layout to the next. On the earlier layout of
-0f50434 the ss means were 3.811, 3.825 and 3.839 ns, so ``clk_dac`` now
-comes 0.43 ns later. The chip's trees balance against the figures above,
-which belong to the released layout.
+The figures belong to the layout of the 100 MHz grade's record run on
+commit 01923ac (``runs/signoff-100-draws.rst``), whose tree stage keeps
+the best of three tree draws. The trees move from one layout to the next:
+on the release layout (9091daa) the ss means were 3.795, 4.258 and
+3.990 ns, with the latest DAC sink at 4.421 ns (``runs/clk-dac-insertion.rst``
+traces the cause). The chip's trees balance against the figures above,
+which belong to the views in ``handoff/``.
 
 Port budgets
 ~~~~~~~~~~~~

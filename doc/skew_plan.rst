@@ -275,44 +275,49 @@ Routed arrivals
 
 The same checks run on the routed layout with the parasitics extracted for
 the hand-off views (``make -f flow/flow.mk pnr-clock-check-routed``). The
-figures below come from the release run, on the layout built from commit
-9091daa (``runs/release-1.0.rst``). Its trees use clkbuf_16 on every level
-above the leaves (``runs/cts-trunk.rst``), and the ECO stage gave ten
-leaves a clkbuf_16 driver and three rows of far pins a twin of their leaf
-(``runs/eco-clock-leaves.rst``). Every group stays within 0.21 ns of its
-zero offset, and every check passes.
+figures below come from the 100 MHz grade's record run on commit 01923ac
+(``runs/signoff-100-draws.rst``), whose layout the tree stage builds in
+three draws and keeps the one with the earliest latest core or DAC sink
+(``runs/clk-dac-insertion.rst``). Its trees use clkbuf_16 on every level
+above the leaves (``runs/cts-trunk.rst``), and the ECO stage gives long
+leaves a clkbuf_16 driver or a twin (``runs/eco-clock-leaves.rst``). Every
+group stays within 0.13 ns of its zero offset, and every check passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        -0.043    -0.000
-mt_read         clk_core  0        -0.023    -0.001
-cs_read         clk_core  0        -0.202    -0.062
-sb_read         clk_dac   0        -0.012    +0.010
-sb_write        clk_core  0        -0.151    -0.052
-context_loop    clk_core  0        +0.063    +0.032
-lane_loops      clk_dac   0        +0.004    -0.000
-sample_counter  clk_dac   0        -0.000    +0.004
+ib_read         clk_core  0        +0.052    +0.013
+mt_read         clk_core  0        -0.036    -0.016
+cs_read         clk_core  0        -0.090    -0.027
+sb_read         clk_dac   0        -0.032    -0.009
+sb_write        clk_core  0        -0.129    -0.055
+context_loop    clk_core  0        -0.029    -0.013
+lane_loops      clk_dac   0        +0.002    +0.000
+sample_counter  clk_dac   0        +0.008    +0.006
 ==============  ========  =======  ========  ========
 
 ========  ============  ===============  ==============  =============
 clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
 ========  ============  ===============  ==============  =============
-clk_core  3.795         3.914            0.365           0.130
-clk_dac   4.258         4.421            0.295           0.090
-clk_cfg   3.990         4.004            0.057           0.030
+clk_core  3.985         4.104            0.298           0.110
+clk_dac   3.776         3.878            0.263           0.087
+clk_cfg   3.871         3.880            0.046           0.027
 ========  ============  ===============  ==============  =============
 
-Hold buffers came to 228 cells and 1,610 um2, 0.15% of the standard-cell
-area. The latest DAC sink is 4.421 ns at ss, 0.08 ns under the 4.5 ns
-ceiling. On the layout of 0f50434, the last one before the notch's
-obstructions were redrawn, the same tree reached 3.949 ns. The placement
-moved with the obstructions and the DAC tree came out 0.47 ns later, a
-cause that we did not trace further. The chip's trees balance against the
-insertion delays of ``integration.rst``. With the tree builder's stock choice of buffers,
-three clkbuf_4 stages on the DAC trunk had put the latest DAC sink at
-4.675 ns, over the ceiling.
+Hold buffers came to 345 cells and 2,105 um2, 0.19% of the standard-cell
+area. The latest sink is now a core one, 4.104 ns at ss, 0.40 ns under
+the 4.5 ns ceiling; the latest DAC sink is 3.878 ns.
+
+On the release layout (layout of 9091daa, ``runs/release-1.0.rst``) the
+means at ss were 3.795, 4.258 and 3.990 ns and the latest DAC sink
+4.421 ns, 0.08 ns under the ceiling, with the groups within 0.21 ns of
+zero and 228 hold buffers (0.15%). That tree had one more clkbuf_16 level
+above the DAC lane gates than the layout of 0f50434 (3.949 ns), which
+``runs/clk-dac-insertion.rst`` traces. With the tree builder's stock
+choice of buffers, three clkbuf_4 stages on the DAC trunk had put the
+latest DAC sink at 4.675 ns, over the ceiling. The chip's trees balance
+against the insertion delays of ``integration.rst``.
 
 133 MHz grade
 -------------

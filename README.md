@@ -15,7 +15,7 @@ It comes in two speed grades built from one RTL:
 
 | grade | `clk_core` | configuration | build | state |
 |---|---|---|---|---|
-| 100 MHz (release 1.0) | 10 ns | `signoff/wittenoom_mod.toml` | `make ... ` into `build/` | signed off as release 1.0; rebuilt with new clock trees, sign-off run in progress (see below) |
+| 100 MHz (release 1.0) | 10 ns | `signoff/wittenoom_mod.toml` | `make ... ` into `build/` | signed off as release 1.0; rebuilt with the tree draws and signed off again: SIGNOFF PASS, record run on 01923ac |
 | 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `make ... GRADE=133` into `build/g133/` | **not signed off**: SIGNOFF OPEN, two bench figures of the locked workload run pending |
 
 Both grades share the DAC clock (102.4 MHz), the register port clock
@@ -25,10 +25,12 @@ corners. The 133 MHz grade carries five carriers at 12.8 Msym/s together
 
 ![Routed layout, LANES = 5](doc/layout.png)
 
-The picture is the routed layout of release 1.0 before fill (SRAMs in
-pink, signal wires on met1 to met4, the notch for the neighbouring encoder
-dark at the upper right), drawn by `make -f flow/flow.mk
-pnr-picture-routed` from `flow/wittenoom_mod/picture_routed.tcl`.
+The picture is the routed 100 MHz layout of the record run on 01923ac
+before fill (SRAMs in pink, signal wires on met1 to met4, the notch for the
+neighbouring encoder dark at the upper right), drawn by `make -f
+flow/flow.mk pnr-picture-routed` from
+`flow/wittenoom_mod/picture_routed.tcl`. The 133 MHz layout, drawn the
+same way with `GRADE=133`, is `doc/layout_133.png`.
 
 ## Release 1.0 (100 MHz)
 
@@ -50,11 +52,16 @@ release layout had one more clock-buffer level above the DAC lane gates
 than the layout of 0f50434, which put its latest DAC sink at 4.421 ns
 against the 4.5 ns ceiling; the cause is traced in
 `runs/clk-dac-insertion.rst`. The 100 MHz layout rebuilt with the draws
-reaches 3.878 ns, and its hand-off views in `handoff/` are those of commit
-146763b. A partial sign-off run on that layout passed slack (+0.507 ns
-setup, +0.104 ns hold), electrical and clocks; its whole sign-off run from a
-clean checkout of 146763b is in progress and not yet recorded, so the
-100 MHz figures below are still those of release 1.0.
+reaches 3.878 ns (its latest sink is now a core one, 4.104 ns), and its
+hand-off views in `handoff/` are those of commit 146763b. A clean checkout
+of 01923ac rebuilt that layout and all ten views equal to the committed
+ones and ran `make signoff SIGNOFF_ARGS=--record`
+(`runs/signoff-100-draws.rst`):
+
+    SIGNOFF PASS wittenoom_mod: 30 passed; not applicable: frozen, levels, faults, record
+
+Every own check passed on the same build. The 100 MHz figures below come
+from that run.
 
 ## 133 MHz grade
 
@@ -84,36 +91,37 @@ bars was made.
 ## Status
 
 Targets of the specification against the measured figures. The 100 MHz
-column is the release run of release 1.0 (layout of 9091daa, GDS of
-182cc5b); the 133 MHz column is the record run on 54e6f57.
+column is the record run on 01923ac (layout with the tree draws,
+`runs/signoff-100-draws.rst`); the 133 MHz column is the record run on
+54e6f57 (`runs/signoff-133.rst`).
 
-| target (specification) | 100 MHz, release run | 133 MHz, record run | source |
+| target (specification) | 100 MHz, record run | 133 MHz, record run | source |
 |---|---|---|---|
 | 128 samples per 132 core cycles | 128 cycles per slice | 134 (pending: the lanes' demand, see above); `make slice-rate` 12 of 12 | sign-off `goals` |
 | swap gap at most 4 cycles | 0 cycles | 6 (pending, same cause) | same |
 | aggregate rate, recorded only | 50.0 Msym/s (computed from 128 cycles) | 63.7 Msym/s | same |
 | five carriers at R = 4 without underflow (133 MHz) | underflows, as the specification says (`make case-five-carriers-100`) | bit-exact, no underflow, fewest ring samples 23 | `make five-carriers` |
-| cells (planned 94,500 at LANES = 5) | 95,486 after placement, 82,842 synthesized | 100,573 after placement with taps, 85,675 synthesized | sign-off `size`, `placement` |
+| cells (planned 94,500 at LANES = 5) | 97,545 placed cells in sign-off, 82,842 synthesized | 100,573 after placement with taps, 85,675 synthesized | sign-off `size`, `placement` |
 | outline goal, die at most 8,884,288 um2 | 8,884,288 um2 | 8,884,288 um2 | sign-off `goals` |
 | utilization 56% of the L core at the start | 56.09% | 56.18% | `make pnr-check` |
-| setup, both modes, 3 corners | +0.485 ns (func, ss) | +0.246 ns (func, ss) | sign-off `slack` |
-| hold, both modes, 3 corners | +0.097 ns (shift, ff) | +0.088 ns (func and shift, ff) | same |
+| setup, both modes, 3 corners | +0.507 ns (func, ss, DAC clock) | +0.246 ns (func, ss) | sign-off `slack` |
+| hold, both modes, 3 corners | +0.104 ns (shift, ff) | +0.088 ns (func and shift, ff) | same |
 | slew, capacitance and port buffers | 19 of 19 pass | 19 of 19 pass | sign-off `electrical` |
-| clock pin slew 150 ps at tt | 141.3 ps | 139.3 ps | sign-off `clocks` |
-| skew among unscheduled flops 0.6 ns (ss) | 0.365 / 0.295 / 0.057 ns | 0.422 / 0.358 / 0.040 ns | `pnr-clock-check-routed` |
-| insertion delay 4.5 ns at ss (core / DAC / cfg) | 3.914 / 4.421 / 4.004 ns | 3.802 / 4.225 / 3.778 ns | same |
-| skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.202 ns off | two at -1.0 ns (built -0.970, -0.840), worst 0.160 ns off | same |
-| hold buffers under 2% of cell area | 0.15% | 0.16% | same |
-| static IR drop 3% per rail | 0.585% / 0.576% | 0.591% / 0.58% | sign-off `ir` |
-| power on the workload (tt) | 216.0 mW | 242.7 mW | sign-off `power` |
+| clock pin slew 150 ps at tt | 140.2 ps | 139.3 ps | sign-off `clocks` |
+| skew among unscheduled flops 0.6 ns (ss) | 0.298 / 0.263 / 0.046 ns | 0.422 / 0.358 / 0.040 ns | `pnr-clock-check-routed` |
+| insertion delay 4.5 ns at ss (core / DAC / cfg) | 4.104 / 3.878 / 3.880 ns | 3.802 / 4.225 / 3.778 ns | same |
+| skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.129 ns off | two at -1.0 ns (built -0.970, -0.840), worst 0.160 ns off | same |
+| hold buffers under 2% of cell area | 0.19% | 0.16% | same |
+| static IR drop 3% per rail | 0.583% / 0.575% | 0.591% / 0.58% | sign-off `ir` |
+| power on the workload (tt) | 217.9 mW | 242.7 mW | sign-off `power` |
 | DRC, LVS, antennas | 0, clean, none | 0, clean, none | sign-off `drc`, `lvs`, `antenna` |
 | equivalence with the RTL | both netlists proved | both netlists proved | `make equiv`, `make equiv-routed`, sign-off `equiv`, `rtl` |
 | coverage 90% lines and branches | 98.7% / 98.0% | 98.7% / 98.2% | sign-off `coverage` |
 | mutants 85% (all) and 70% (control) | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| hand-off views | committed equal to built; model within 4 ps | committed equal to built; model within 7 ps | sign-off `rebuilt`, `make views-check` |
+| hand-off views | committed equal to built; model within 7 ps | committed equal to built; model within 7 ps | sign-off `rebuilt`, `make views-check` |
 | no control output unknown after reset | pass | pass | `make xprop` |
 | scan: 16 chains shift through | 16 of 16 | 16 of 16 | `make scan` |
-| own checks fail on bad inputs | 9 of 9 | 11 of 11 | `make cases` |
+| own checks fail on bad inputs | 11 of 11 | 11 of 11 | `make cases` |
 
 The limits copies in `signoff/` equal the locked ones (`signoff lock`).
 
@@ -121,9 +129,9 @@ What stays open, each with its reason:
 
 - 133 MHz grade: the two bench figures above (`signoff/pending`), so the
   grade is not signed off and has had no release run.
-- 100 MHz grade: the whole sign-off of the layout with the new trees has
-  not finished yet, and release 1.1 (both grades signed off from one
-  clean checkout, then `--release` on both) is not made.
+- Release 1.1 (both grades from one clean checkout with `--record`, then
+  `--release` on both) is not made: the 133 MHz grade cannot pass the
+  release bars while its two bench figures are open.
 - Metal density is not checked, and DRC and LVS take the SRAM macros as
   black boxes. The chip's fill must meet the density rules.
 - SRAM timing rests on the kit's typical views with a 10% derate.
