@@ -10,8 +10,10 @@ bottom edge, and feeds the supplies at the ends of the met5 straps. This
 page gives what the chip team needs to place, clock, feed and test the
 block.
 
-Figures come from the release run of release 1.0 (``runs/release-1.0.rst``),
-on the layout built from commit 9091daa, unless a row names another run.
+Figures come from the 100 MHz grade's record run on commit 01923ac
+(``runs/signoff-100-draws.rst``), whose layout differs from release 1.0
+only in its clock trees, unless a row names another run. The figures of
+release 1.0 itself are in ``runs/release-1.0.rst``.
 
 Outline and pins
 ----------------
@@ -141,8 +143,8 @@ The limits file gives them 4.9 ns of the 9.766 ns ``clk_dac`` period
 ("Composite output to the DAC serializer"), ``constraints/ports.sdc`` sets
 it as the output delay, and ``interface.rst`` states it. The block uses
 the rest of the period and meets it with room to spare, since the
-``dac_out`` group has +2.936 ns of setup slack at ss under the hand-off
-SDC (``make views-check`` in the release run). The 4.9 ns belong to the chip
+``dac_out`` group has +2.660 ns of setup slack at ss under the hand-off
+SDC (``make views-check`` in the record run). The 4.9 ns belong to the chip
 and cover the wire from the bottom edge to the serializer, the
 serializer's setup, and any difference between the serializer's
 ``clk_dac`` arrival and the block's mean arrival. The outputs come
@@ -192,9 +194,9 @@ the power of the bench's workload at tt.
 ============================================  ===========  ===========  =============================
 case                                          VDD          VSS          source
 ============================================  ===========  ===========  =============================
-every strap end fed, sign-off                 0.585%       0.576%       ``runs/release-1.0.rst``
-                                              (10.5 mV)    (10.4 mV)    (release run)
-notch edge unfed                              0.596%       0.585%       ``runs/ir-notch-unfed.rst``
+every strap end fed, sign-off                 0.583%       0.575%       ``runs/signoff-100-draws.rst``
+                                              (10.5 mV)    (10.3 mV)    (record run)
+notch edge unfed, release layout              0.596%       0.585%       ``runs/ir-notch-unfed.rst``
                                               (10.7 mV)    (10.5 mV)    (``make ir-notch-unfed``)
 ============================================  ===========  ===========  =============================
 
@@ -314,7 +316,7 @@ on the functional ports in shift mode (``constraints/wittenoom_mod.shift.sdc``,
 ``[[timing.port]]`` with ``modes = ["shift"]`` in the sign-off
 configuration). ``runs/scan-shift.rst`` shows every chain shifting a
 marked pattern through at exactly its length, and ``make scan`` on the
-finished netlist of the release run passed 16 of 16.
+finished netlist of the record run passed 16 of 16.
 
 Hand-off views
 --------------
@@ -323,7 +325,8 @@ The committed views lie in ``handoff/``, and sign-off's ``rebuilt`` check
 holds them equal to a fresh build. The GDS, the netlist and the parasitics
 are built but not committed. The corners are ss_100C_1v60, tt_025C_1v80
 and ff_n40C_1v95, with the max, nominal and min extraction rules.
-``runs/handoff-views.rst`` records the read-back of the release run.
+``runs/handoff-views.rst`` records the read-back of the release run; in
+the record run every port group lay within 7 ps of the flat block.
 
 =================================================  ==================  ==============  ======================================
 file                                               corner and mode     make target     checked by
@@ -357,7 +360,8 @@ so are the port budgets, whose setup uncertainty on ``clk_core`` is
 0.225 ns (3% of the period). Its views are in ``handoff/g133/`` and carry
 the same cell and library names as the 100 MHz grade's, so a chip holds
 one grade or the other. The figures come from the grade's record run on
-commit 54e6f57 (``runs/signoff-133.rst``).
+commit 54e6f57, repeated with the same figures on the clean checkout of
+01923ac (``runs/signoff-133.rst``).
 
 ========  =====================  =====================  =====================
 clock     ss_100C_1v60 (ns)      tt_025C_1v80 (ns)      ff_n40C_1v95 (ns)
@@ -378,12 +382,12 @@ synchronizers of each fast clock, which the grade's skew plan clocks about
 ==========================================  ===========  ===========
 figure                                      100 MHz      133 MHz
 ==========================================  ===========  ===========
-power on the workload, tt                   216.0 mW     242.7 mW
-static drop, every strap end fed, VDD       0.585%       0.591%
-static drop, every strap end fed, VSS       0.576%       0.58%
+power on the workload, tt                   217.9 mW     242.7 mW
+static drop, every strap end fed, VDD       0.583%       0.591%
+static drop, every strap end fed, VSS       0.575%       0.58%
 ==========================================  ===========  ===========
 
-The faster core adds 27 mW, and the drop stays a fifth of the 3% limit.
+The faster core adds 25 mW, and the drop stays a fifth of the 3% limit.
 The drop with the notch edge unfed was not run for this grade.
 
 Estimates and unchecked items
@@ -408,7 +412,7 @@ this page:
 * Drop analysis. The IR figures are static, at the workload's power at tt,
   with ideal sources at the strap ends. The chip's own grid up to those
   ends, dynamic drop and electromigration are not included.
-* Power. The 216.0 mW (242.7 mW at 133 MHz) of sign-off is the tt figure
+* Power. The 217.9 mW (242.7 mW at 133 MHz) of sign-off is the tt figure
   on the bench's workload. No other corner or workload was run.
 * Scan capture and ``scan_en``. Only func and shift are timed. The capture
   cycle (``scan_mode`` = 1, ``scan_en`` = 0) is not a mode of the SDC, and

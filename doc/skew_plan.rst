@@ -366,7 +366,8 @@ Routed arrivals of the 133 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``make -f flow/flow.mk pnr-clock-check-routed GRADE=133`` on the
-layout of commit 54e6f57, which the grade's sign-off record was run on.
+layout of commit 54e6f57, which the grade's sign-off record was run on,
+and again with the same figures on the clean checkout of 01923ac.
 Every check passes.
 
 ==============  ========  =======  ========  ========

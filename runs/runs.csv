@@ -42,3 +42,4 @@ g133-reset-offsets,2026-12-21,54e6f57,signoff,0.246,0.0,0.088,0,,1093334,,reset 
 rebuild100-df12eaf,2026-12-21,df12eaf,final,,,,,,,,clean clone: netlist, layout and 10 views equal to release 1.0 (runs/rebuild-100-df12eaf.rst)
 g133-record,2026-12-21,54e6f57,signoff,0.246,0.0,0.088,0,0,1093334,100573,clean checkout make signoff GRADE=133 --record: SIGNOFF OPEN 29 passed, goals open (bench figures 134 and 6, pending); every own check passed (runs/signoff-133.rst)
 g100-record,2026-12-21,01923ac,signoff,0.507,0.0,0.104,0,0,1090677,97545,clean checkout make signoff --record: SIGNOFF PASS 30 passed; layout with the tree draws (views equal to 146763b); every own check passed (runs/signoff-100-draws.rst)
+g133-record-2,2026-12-21,01923ac,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout as g100-record: make signoff GRADE=133 --record: SIGNOFF OPEN 29 passed, goals open on the same two bench figures; figures equal to g133-record; every own check passed (runs/signoff-133.rst)

@@ -8,6 +8,15 @@ the 7.5 ns clock, built the layout to GDS and views in ``build/g133``, ran
 the whole sign-off of ``signoff/wittenoom_mod_133.toml`` with ``--record``
 and then every own check. It took 1 h 54 min, and the make exited 0.
 
+The same target ran again on the clean checkout of commit 01923ac, right
+after the 100 MHz grade's record run there (``runs/signoff-100-draws.rst``),
+so that both grades stand from one checkout. The layout and all ten views
+built equal to those in ``handoff/g133/``, the verdict was the same (29
+passed, goals open on the same two figures), every figure it wrote to
+``runs/signoff.csv`` equalled that of the first run, and every own check
+passed with the figures below. It took 54 min (the sign-off command 51),
+and the make exited 0. The check times below are those of the first run.
+
 ::
 
     PASS  rebuilt      10 of 10 items passed, 2 s

@@ -76,7 +76,9 @@ missed by 0.13 and 0.27 ns (`doc/skew_plan.rst`). Its views are in
 `handoff/g133/`.
 
 A clean checkout of commit 54e6f57 ran `make signoff GRADE=133
-SIGNOFF_ARGS=--record` (`runs/signoff-133.rst`):
+SIGNOFF_ARGS=--record` (`runs/signoff-133.rst`), and the clean checkout of
+01923ac ran it again after the 100 MHz grade's record run, with the same
+verdict and figures:
 
     SIGNOFF OPEN wittenoom_mod_133 (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
 
@@ -93,7 +95,7 @@ bars was made.
 Targets of the specification against the measured figures. The 100 MHz
 column is the record run on 01923ac (layout with the tree draws,
 `runs/signoff-100-draws.rst`); the 133 MHz column is the record run on
-54e6f57 (`runs/signoff-133.rst`).
+54e6f57, repeated with equal figures on 01923ac (`runs/signoff-133.rst`).
 
 | target (specification) | 100 MHz, record run | 133 MHz, record run | source |
 |---|---|---|---|
