@@ -43,3 +43,6 @@ rebuild100-df12eaf,2026-12-21,df12eaf,final,,,,,,,,clean clone: netlist, layout 
 g133-record,2026-12-21,54e6f57,signoff,0.246,0.0,0.088,0,0,1093334,100573,clean checkout make signoff GRADE=133 --record: SIGNOFF OPEN 29 passed, goals open (bench figures 134 and 6, pending); every own check passed (runs/signoff-133.rst)
 g100-record,2026-12-21,01923ac,signoff,0.507,0.0,0.104,0,0,1090677,97545,clean checkout make signoff --record: SIGNOFF PASS 30 passed; layout with the tree draws (views equal to 146763b); every own check passed (runs/signoff-100-draws.rst)
 g133-record-2,2026-12-21,01923ac,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout as g100-record: make signoff GRADE=133 --record: SIGNOFF OPEN 29 passed, goals open on the same two bench figures; figures equal to g133-record; every own check passed (runs/signoff-133.rst)
+g100-release,2026-12-21,5a12099,signoff,0.507,0.0,0.104,0,0,1090677,97545,same clean checkout make signoff --release: SIGNOFF PASS 31 passed; record 19 of 19 within 2%; every own check passed (runs/release-1.1.rst)
+ci-a291afd,2026-12-21,a291afd,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 33 of 33 steps in 22:16 (both grades through detailed routing with early sign-off)
+g133-release,2026-12-21,a291afd,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout make signoff GRADE=133 --release: SIGNOFF FAIL 30 passed; goals fail on the two pending bench figures; record 20 of 20; every own check passed (runs/release-1.1.rst)

@@ -15,7 +15,7 @@ It comes in two speed grades built from one RTL:
 
 | grade | `clk_core` | configuration | build | state |
 |---|---|---|---|---|
-| 100 MHz (release 1.0) | 10 ns | `signoff/wittenoom_mod.toml` | `make ... ` into `build/` | signed off as release 1.0; rebuilt with the tree draws and signed off again: SIGNOFF PASS, record run on 01923ac |
+| 100 MHz (releases 1.0 and 1.1) | 10 ns | `signoff/wittenoom_mod.toml` | `make ... ` into `build/` | **signed off**: rebuilt with the tree draws, SIGNOFF PASS in its record run (01923ac) and under the release bars (5a12099), release 1.1 |
 | 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `make ... GRADE=133` into `build/g133/` | **not signed off**: SIGNOFF OPEN, two bench figures of the locked workload run pending |
 
 Both grades share the DAC clock (102.4 MHz), the register port clock
@@ -63,6 +63,21 @@ ones and ran `make signoff SIGNOFF_ARGS=--record`
 Every own check passed on the same build. The 100 MHz figures below come
 from that run.
 
+## Release 1.1
+
+Release 1.1 holds both grades, built and run from one clean checkout of
+01923ac (`runs/release-1.1.rst`, `doc/release-1.1.rst`). After the two
+record runs were committed, the same checkout ran `make signoff
+SIGNOFF_ARGS=--release` on 5a12099, and every own check passed beside it:
+
+    SIGNOFF PASS wittenoom_mod: 31 passed; not applicable: frozen, levels, faults
+
+The 100 MHz grade is therefore **signed off** as release 1.1. The 133 MHz
+grade's run under the release bars (on a291afd) read `SIGNOFF FAIL
+wittenoom_mod_133: 30 passed; failed: goals` on its two open bench
+figures, so that grade ships with its views and records but is not
+released.
+
 ## 133 MHz grade
 
 The 133 MHz grade runs the release RTL unchanged (`make release-rtl`),
@@ -86,9 +101,11 @@ Every check but the goals passed, and so did every own check. The two
 open items stand in `signoff/pending`: the locked workload run reports
 134 cycles per slice (limit 132) and a swap gap of 6 cycles (limit 4),
 because at 7.5 ns the shaper outruns the five R = 4 lanes and the run's
-window measures their demand. The bench is locked as it stood at release
-1.0. The grade is therefore not signed off, and no run under the release
-bars was made.
+window measures their demand. Those lanes ask for a slice every
+133.3 cycles, so no shaper that keeps its rings from overflowing can show
+132 on this workload. The bench is locked as it stood at release 1.0. The
+grade is therefore not signed off, and its run under the release bars
+failed on the same two figures (`runs/release-1.1.rst`).
 
 ## Status
 
@@ -130,10 +147,10 @@ The limits copies in `signoff/` equal the locked ones (`signoff lock`).
 What stays open, each with its reason:
 
 - 133 MHz grade: the two bench figures above (`signoff/pending`), so the
-  grade is not signed off and has had no release run.
-- Release 1.1 (both grades from one clean checkout with `--record`, then
-  `--release` on both) is not made: the 133 MHz grade cannot pass the
-  release bars while its two bench figures are open.
+  grade is not signed off, and its release run failed on them. Release
+  1.1 signs off the 100 MHz grade only.
+- No run at 7.5 ns saturates the shaper, so the 133 MHz grade's swap gap
+  rests on the same RTL's 0 cycles in the 100 MHz run.
 - Metal density is not checked, and DRC and LVS take the SRAM macros as
   black boxes. The chip's fill must meet the density rules.
 - SRAM timing rests on the kit's typical views with a 10% derate.
@@ -160,9 +177,8 @@ crossings, the floorplan check, placed slack and the detailed route with
 its log check; the 100 MHz grade goes on to GDS, views, the views
 read-back, routed equivalence and the bad-input cases, and the 133 MHz
 grade's lock, design and bench checks, bench runs, slice-rate and
-five-carrier runs follow. A clean clone passed it in 32 minutes on
-940035c with the CI script of 8bb18c4; later commits were not run through
-it.
+five-carrier runs follow. A fresh clone of a291afd with an empty HOME
+passed it, 33 steps of 33, in 22 minutes.
 
 | command | what it does |
 |---|---|
@@ -204,9 +220,11 @@ to script.
 
 - `doc/release-1.0.rst`, `doc/release-1.1.rst`: what release 1.0 contains
   and its limitations, and what release 1.1 changes
-- `runs/signoff-133.rst`, `runs/placed-trial-133.rst`,
-  `runs/clk-dac-insertion.rst`: the 133 MHz grade's sign-off record, its
-  placed trial and the trace of the DAC tree's insertion delay
+- `runs/release-1.1.rst`, `runs/signoff-100-draws.rst`,
+  `runs/signoff-133.rst`: the runs of release 1.1 and the two grades'
+  sign-off records
+- `runs/placed-trial-133.rst`, `runs/clk-dac-insertion.rst`: the 133 MHz
+  grade's placed trial and the trace of the DAC tree's insertion delay
 - `doc/integration.rst`: outline, pins, clocks, power, reset, scan and
   views for the chip team
 - `doc/specification.rst`: the signal processing bit by bit, scheduling,
