@@ -147,3 +147,19 @@ FIVE_CARRIERS_FILES := -f rtl/files.f $(SIM_MODELS) model/wittenoom_model_pkg.sv
 five_carriers_run = mkdir -p $(1) && \
 	$(SIM_TOOL) sim $(FIVE_CARRIERS_FILES) --top five_carriers_tb --threads $(THREADS) \
 	--cache $(1)/cache $(3) > $(1)/$(2).log 2>&1
+
+# Swap-gap check
+
+# $(call swap_gap_run,RTL_LIST,DIR,NAME,PLUSARGS) is the bench's workload
+# run with the swap-gap check bound in; swap_gap_five_run is the same with
+# the five-carrier bench
+SWAP_GAP_CHECK := tests/whitebox/swap_gap_check.sv
+
+swap_gap_run = mkdir -p $(2) && \
+	$(SIM_TOOL) sim -f $(1) -f tb/files.f $(SWAP_GAP_CHECK) --top $(SIM_TOP) \
+	--threads $(THREADS) --cache $(2)/cache $(4) > $(2)/$(3).log 2>&1
+
+swap_gap_five_run = mkdir -p $(2) && \
+	$(SIM_TOOL) sim -f $(1) $(SIM_MODELS) model/wittenoom_model_pkg.sv tb/bench_pkg.sv \
+	tests/five_carriers/five_carriers_tb.sv $(SWAP_GAP_CHECK) --top five_carriers_tb \
+	--threads $(THREADS) --cache $(2)/cache_five $(4) > $(2)/$(3).log 2>&1
