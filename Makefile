@@ -16,7 +16,7 @@ SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 LANES_SWEEP := 3 4 5 6 7 8
 
-.PHONY: all test xprop sim slice-rate lanes release-rtl release-rtl-manifest synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
+.PHONY: all test xprop sim slice-rate swap-gap lanes release-rtl release-rtl-manifest synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
 
 all: synth
 
@@ -47,6 +47,31 @@ slice-rate:
 	  else \
 	    echo "FAIL $$run ($(SLICE_RATE_DIR)/$$run.log)"; grep -m 1 '^BENCH FAIL' $(SLICE_RATE_DIR)/$$run.log; \
 	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Swap gap of the shaper at the slice boundaries where the next slice was
+# already waiting, with the check bound in beside the bench's workload run
+# and, at 133 MHz, the five-carrier run. The bench's throughput window
+# also counts the cycles in which the shaper waits for ring room.
+SWAP_GAP_RTL ?= rtl/files.f
+SWAP_GAP_DIR ?= $(BUILD_DIR)/swap_gap
+SWAP_GAP_RUNS := workload $(if $(filter 133,$(GRADE)),five_carriers)
+swap-gap:
+	@failed=0; \
+	for run in $(SWAP_GAP_RUNS); do \
+	  log=$(SWAP_GAP_DIR)/$$run.log; \
+	  if [ $$run = workload ]; then \
+	    $(call swap_gap_run,$(SWAP_GAP_RTL),$(SWAP_GAP_DIR),$$run,+test=workload +period_ns=$(PERIOD_NS)) && status=0 || status=$$?; \
+	  else \
+	    $(call swap_gap_five_run,$(SWAP_GAP_RTL),$(SWAP_GAP_DIR),$$run,+period_ns=$(PERIOD_NS)) && status=0 || status=$$?; \
+	  fi; \
+	  grep -E '^(SWAP|BENCH FAIL)' $$log || true; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^SWAP PASS' $$log; then \
+	    echo "pass swap gap, $$run at $(PERIOD_NS) ns"; \
+	  else \
+	    echo "FAIL swap gap, $$run at $(PERIOD_NS) ns ($$log)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	test $$failed -eq 0
@@ -166,6 +191,7 @@ signoff: $(SYNTH_NETLIST)
 	$(if $(filter 133,$(GRADE)),$(MAKE) five-carriers || status=1;) \
 	$(MAKE) xprop || status=1; \
 	$(MAKE) slice-rate || status=1; \
+	$(MAKE) swap-gap || status=1; \
 	$(MAKE) equiv || status=1; \
 	$(MAKE) equiv-routed || status=1; \
 	$(MAKE) cases || status=1; \
@@ -239,6 +265,7 @@ test:
 	$(if $(filter 133,$(GRADE)),$(MAKE) five-carriers)
 	$(MAKE) sim
 	$(MAKE) slice-rate
+	$(MAKE) swap-gap
 	$(MAKE) lanes
 	$(MAKE) xprop
 	$(MAKE) proof-second-last

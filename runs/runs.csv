@@ -46,3 +46,4 @@ g133-record-2,2026-12-21,01923ac,signoff,0.246,0.0,0.088,0,0,1093334,100573,same
 g100-release,2026-12-21,5a12099,signoff,0.507,0.0,0.104,0,0,1090677,97545,same clean checkout make signoff --release: SIGNOFF PASS 31 passed; record 19 of 19 within 2%; every own check passed (runs/release-1.1.rst)
 ci-a291afd,2026-12-21,a291afd,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 33 of 33 steps in 22:16 (both grades through detailed routing with early sign-off)
 g133-release,2026-12-21,a291afd,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout make signoff GRADE=133 --release: SIGNOFF FAIL 30 passed; goals fail on the two pending bench figures; record 20 of 20; every own check passed (runs/release-1.1.rst)
+swap-gap,2026-12-21,a724449,sim,,,,,,,,make swap-gap GRADE=133: 261 boundaries with the next slice waiting (144 workload + 117 five-carrier) all 0 idle cycles; 10 ns 167 all 0; case-swap-gap fails as expected (runs/swap-gap.rst)

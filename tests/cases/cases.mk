@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= $(BUILD_DIR)/cases
-CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate release-rtl five-carriers-100
+CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate swap-gap release-rtl five-carriers-100
 CASE_INPUTS := tests/cases
 
 .PHONY: cases $(addprefix case-,$(CASES))
@@ -154,6 +154,22 @@ case-slice-rate:
 	@$(MAKE) -s --no-print-directory slice-rate SLICE_RATE_RTL=$(CASE_SLICE_DIR)/files.f \
 	  SLICE_RATE_DIR=$(CASE_SLICE_DIR)/sim > $(CASE_SLICE_DIR)/slice_rate.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,slice-rate,slice-rate check,2,$(CASE_SLICE_DIR)/slice_rate.log,'^BENCH FAIL slice of carrier')
+
+# Swap-gap check on a copy of the RTL whose scheduler lets its ranking
+# settle for 40 cycles after each slice, longer than the decision lead
+CASE_SWAP_DIR = $(CASES_DIR)/swap_gap
+
+case-swap-gap:
+	@rm -rf $(CASE_SWAP_DIR)
+	@mkdir -p $(CASE_SWAP_DIR)
+	@cp -r rtl $(CASE_SWAP_DIR)/
+	@sed -i -f $(CASE_INPUTS)/settle_slow.sed $(CASE_SWAP_DIR)/rtl/slice_scheduler.sv
+	@grep -q "SETTLE = 6'd40;" $(CASE_SWAP_DIR)/rtl/slice_scheduler.sv && grep -q "^  logic \[5:0\] settle;" $(CASE_SWAP_DIR)/rtl/slice_scheduler.sv || \
+	  { echo "case swap-gap: settle_slow.sed no longer matches rtl/slice_scheduler.sv"; exit 1; }
+	@sed 's|^rtl/|$(CASE_SWAP_DIR)/rtl/|' rtl/files.f > $(CASE_SWAP_DIR)/files.f
+	@$(MAKE) -s --no-print-directory swap-gap SWAP_GAP_RTL=$(CASE_SWAP_DIR)/files.f \
+	  SWAP_GAP_DIR=$(CASE_SWAP_DIR)/sim > $(CASE_SWAP_DIR)/swap_gap.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,swap-gap,swap-gap check,2,$(CASE_SWAP_DIR)/swap_gap.log,'^BENCH FAIL slice of carrier [0-9]* granted at once starts [0-9]* idle core cycles' '^FAIL swap gap. workload')
 
 # The release RTL check on a copy of rtl/ with one tap of the shaper changed
 CASE_RELEASE_DIR = $(CASES_DIR)/release_rtl

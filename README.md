@@ -117,7 +117,7 @@ column is the record run on 01923ac (layout with the tree draws,
 | target (specification) | 100 MHz, record run | 133 MHz, record run | source |
 |---|---|---|---|
 | 128 samples per 132 core cycles | 128 cycles per slice | 134 (pending: the lanes' demand, see above); `make slice-rate` 12 of 12 | sign-off `goals` |
-| swap gap at most 4 cycles | 0 cycles | 6 (pending, same cause) | same |
+| swap gap at most 4 cycles | 0 cycles | 6 (pending, same cause); 0 idle cycles at all 261 boundaries where the next slice was waiting (`make swap-gap`, after the record run) | same |
 | aggregate rate, recorded only | 50.0 Msym/s (computed from 128 cycles) | 63.7 Msym/s | same |
 | five carriers at R = 4 without underflow (133 MHz) | underflows, as the specification says (`make case-five-carriers-100`) | bit-exact, no underflow, fewest ring samples 23 | `make five-carriers` |
 | cells (planned 94,500 at LANES = 5) | 97,545 placed cells in sign-off, 82,842 synthesized | 100,573 after placement with taps, 85,675 synthesized | sign-off `size`, `placement` |
@@ -140,7 +140,7 @@ column is the record run on 01923ac (layout with the tree draws,
 | hand-off views | committed equal to built; model within 7 ps | committed equal to built; model within 7 ps | sign-off `rebuilt`, `make views-check` |
 | no control output unknown after reset | pass | pass | `make xprop` |
 | scan: 16 chains shift through | 16 of 16 | 16 of 16 | `make scan` |
-| own checks fail on bad inputs | 11 of 11 | 11 of 11 | `make cases` |
+| own checks fail on bad inputs | 11 of 11 (12 with `case-swap-gap`, added after the record run) | 11 of 11 (12 likewise) | `make cases` |
 
 The limits copies in `signoff/` equal the locked ones (`signoff lock`).
 
@@ -149,8 +149,11 @@ What stays open, each with its reason:
 - 133 MHz grade: the two bench figures above (`signoff/pending`), so the
   grade is not signed off, and its release run failed on them. Release
   1.1 signs off the 100 MHz grade only.
-- No run at 7.5 ns saturates the shaper, so the 133 MHz grade's swap gap
-  rests on the same RTL's 0 cycles in the 100 MHz run.
+- No run at 7.5 ns keeps the shaper busy for a whole window. `make
+  swap-gap GRADE=133`, added after release 1.1, judges each slice boundary
+  where the next slice was already waiting instead: 261 of them in the
+  workload and five-carrier runs, each with no idle cycle
+  (`runs/swap-gap.rst`).
 - Metal density is not checked, and DRC and LVS take the SRAM macros as
   black boxes. The chip's fill must meet the density rules.
 - SRAM timing rests on the kit's typical views with a 10% derate.
@@ -169,21 +172,22 @@ and build folder (`build/` or `build/g133/`).
 The test command is `make test`: the sign-off command's source checks
 (lock, design, bench, mutants, coverage), the release RTL check, every
 bench run in the simulator, the slice-rate check bound into the shaper, the
-LANES test (3 and 8 built and run, 10 refused), the four-state reset check,
+swap-gap check beside the workload run, the LANES test (3 and 8 built and run, 10 refused), the four-state reset check,
 and the proof that one surviving mutant is equivalent; at `GRADE=133` it
 adds the five-carrier run. `bash .ci/run` runs `make test` and, for both
 grades side by side, synthesis, equivalence, placement, early sign-off,
 crossings, the floorplan check, placed slack and the detailed route with
 its log check; the 100 MHz grade goes on to GDS, views, the views
 read-back, routed equivalence and the bad-input cases, and the 133 MHz
-grade's lock, design and bench checks, bench runs, slice-rate and
-five-carrier runs follow. A fresh clone of a291afd with an empty HOME
+grade's lock, design and bench checks, bench runs, slice-rate,
+five-carrier and swap-gap runs follow. A fresh clone of a291afd with an empty HOME
 passed it, 33 steps of 33, in 22 minutes.
 
 | command | what it does |
 |---|---|
 | `make sim` | the twelve bench runs |
 | `make slice-rate` | the bench runs with the shaper's slice-rate check bound in |
+| `make swap-gap` | the workload run (and at `GRADE=133` the five-carrier run) with the swap-gap check bound in |
 | `make five-carriers GRADE=133` | five carriers at R = 4 from one START, bit-exact, no underflow, fewest ring samples printed |
 | `make release-rtl` | holds `rtl/` to the release 1.0 manifest |
 | `make synth` | synthesis at LANES = 5 into `build/synth/` |
