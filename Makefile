@@ -16,7 +16,7 @@ SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 LANES_SWEEP := 3 4 5 6 7 8
 
-.PHONY: all test xprop sim slice-rate swap-gap lanes release-rtl release-rtl-manifest synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
+.PHONY: all test xprop sim slice-rate swap-gap density lanes release-rtl release-rtl-manifest synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
 
 all: synth
 
@@ -75,6 +75,12 @@ swap-gap:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Metal density of the final GDS by the kit's density deck (KLayout)
+DENSITY_GDS ?= $(BUILD_DIR)/pnr/final.gds
+DENSITY_DIR ?= $(BUILD_DIR)/density
+density:
+	python3 flow/density_check.py --gds $(DENSITY_GDS) --top $(TOP) --out $(DENSITY_DIR)
 
 # LANES: the smallest and the full size run, ten lanes must not elaborate
 lanes:
@@ -186,6 +192,7 @@ signoff: $(SYNTH_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
+	$(MAKE) density || status=1; \
 	$(MAKE) scan SCAN_LAYOUT=$(BUILD_DIR)/pnr SCAN_STAGE=13_finish || status=1; \
 	$(MAKE) release-rtl || status=1; \
 	$(if $(filter 133,$(GRADE)),$(MAKE) five-carriers || status=1;) \

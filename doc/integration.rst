@@ -196,15 +196,15 @@ case                                          VDD          VSS          source
 ============================================  ===========  ===========  =============================
 every strap end fed, sign-off                 0.583%       0.575%       ``runs/signoff-100-draws.rst``
                                               (10.5 mV)    (10.3 mV)    (record run)
-notch edge unfed, release layout              0.596%       0.585%       ``runs/ir-notch-unfed.rst``
-                                              (10.7 mV)    (10.5 mV)    (``make ir-notch-unfed``)
+notch edge unfed, same layout                 0.600%       0.592%       ``runs/ir-notch-unfed.rst``
+                                              (10.8 mV)    (10.7 mV)    (``make ir-notch-unfed``)
 ============================================  ===========  ===========  =============================
 
-The worst drop lies in the lane band near the bottom edge, which the left
-and right feeds serve, so the notch edge hardly matters to it. Without
-that edge the upper bar is fed from the left alone and its worst drop
-rises from 0.28% to 0.59%, still below the lane band's 0.60%. The encoder
-may therefore cover the notch edge. Every strap end on the left and right
+With every feed, the worst drop lies in the lane band near the bottom
+edge, which the left and right feeds serve. Without the notch edge the
+upper bar is fed from the left alone, and its worst drop rises from 0.29%
+to 0.60%, at the elbow below the notch (x = 1,570 to 1,880 um), just above
+the lane band's 0.58%. The encoder may therefore cover the notch edge. Every strap end on the left and right
 edges must be fed, and the drop of the chip's own grid up to them comes on
 top of these figures.
 
@@ -388,7 +388,9 @@ static drop, every strap end fed, VSS       0.575%       0.58%
 ==========================================  ===========  ===========
 
 The faster core adds 25 mW, and the drop stays a fifth of the 3% limit.
-The drop with the notch edge unfed was not run for this grade.
+With the notch edge unfed (``make ir-notch-unfed GRADE=133``) the worst
+drop moves to the elbow below the notch and reads 0.683% on VDD and
+0.669% on VSS (``runs/ir-notch-unfed.rst``).
 
 Estimates and unchecked items
 -----------------------------
@@ -406,9 +408,12 @@ this page:
   configuration).
 * SRAM internals. DRC and LVS take the macros as black boxes, so only
   their abstracts and pins are checked.
-* Metal density. Nothing checked it, and the block has no metal fill. The
-  chip's fill must bring every layer to the kit's density rules, and the
-  fill's parasitics are not in the SPEF.
+* Metal density. The block has no metal fill. The kit's density deck,
+  which bounds only the largest density over the block, passes on both
+  grades (``make density``, ``runs/density.rst``: met1 23%, met2 12%,
+  met3 7.5 to 7.7%, met4 10%, met5 12%). No minimum density and no
+  windowed density was checked. The chip's fill must bring every layer to
+  the kit's density rules, and the fill's parasitics are not in the SPEF.
 * Drop analysis. The IR figures are static, at the workload's power at tt,
   with ideal sources at the strap ends. The chip's own grid up to those
   ends, dynamic drop and electromigration are not included.

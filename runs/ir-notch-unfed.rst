@@ -5,7 +5,7 @@ The chip feeds the block at the ends of its met5 straps, and sign-off's
 drop analysis puts an ideal source at each of them. 92 of the 410 strap
 ends (46 on ``VDD``, 46 on ``VSS``) lie on the notch's inner edge, at
 x = 1,880.4 um from y = 1,566.3 to 2,822.1 um, where the encoder sits and
-may leave no room for the chip's straps. We ran sign-off's IR check
+may leave no room for the chip's straps. Sign-off's IR check was run
 without them to see what the 3% limit rests on.
 
 ``make ir-notch-unfed`` writes a copy of ``signoff/wittenoom_mod.toml``
@@ -67,6 +67,39 @@ which the release run rebuilds (``make ir-notch-unfed`` on its
 
     unfed:  drop/VDD 0.59606 % (at most 3), 10.7 mV at clkbuf_3_4__f__000707_ (1702, 242.08)
             drop/VSS 0.585 % (at most 3), 10.5 mV at clkbuf_3_6__f__000707_ (1731.44, 244.8)
+
+Layouts with the tree draws (both grades)
+-----------------------------------------
+
+``make ir-notch-unfed`` and ``make ir-notch-unfed GRADE=133`` ran again on
+2026-12-21 on the final layouts of the clean checkout of 01923ac, those
+of the record runs (``runs/signoff-100-draws.rst``,
+``runs/signoff-133.rst``), in 620 s and 643 s at four threads. The same
+92 strap ends came off. The fed figures are the record runs' own::
+
+    100 MHz, unfed:  drop/VDD 0.59972 % (at most 3), 10.8 mV at clkbuf_leaf_66__000705_ (1656.46, 1716.32)
+                     drop/VSS 0.59222 % (at most 3), 10.7 mV at clkbuf_7_11_0_clk_core (1868.06, 1664.64)
+    133 MHz, unfed:  drop/VDD 0.68267 % (at most 3), 12.3 mV at u_frame_input.write_addr[1][8]$_DFFE_PP1P_ (1584.93, 1797.92)
+                     drop/VSS 0.66889 % (at most 3), 12 mV at clkbuf_5_21__f_clk_core (1569.52, 1795.2)
+
+========================================  ==================  ==================  ==================  ==================
+figure (01923ac)                          100 MHz, fed        100 MHz, unfed      133 MHz, fed        133 MHz, unfed
+========================================  ==================  ==================  ==================  ==================
+worst drop VDD                            0.583% (10.5 mV)    0.600% (10.8 mV)    0.591% (10.6 mV)    0.683% (12.3 mV)
+worst drop VSS                            0.575% (10.3 mV)    0.592% (10.7 mV)    0.579% (10.4 mV)    0.669% (12.0 mV)
+worst drop above y = 1,558 um, VDD        0.286% (5.1 mV)     0.600% (10.8 mV)    0.354% (6.4 mV)     0.683% (12.3 mV)
+worst drop above y = 1,558 um, VSS        0.287% (5.2 mV)     0.592% (10.7 mV)    0.353% (6.4 mV)     0.669% (12.0 mV)
+========================================  ==================  ==================  ==================  ==================
+
+The rows above y = 1,558 um come from each run's ``ir/VDD.voltage.csv``
+and ``ir/VSS.voltage.csv`` (worst terminal voltage in the upper bar). With
+every feed, the worst drop of both layouts stays in the lane band near
+the bottom edge. Unfed, the upper bar's drop doubles, as on the release
+layout, but it now passes the lane band's and becomes the block's worst:
+at the elbow below the notch, x = 1,570 to 1,880 um and y = 1,660 to
+1,800 um, where the frame input's registers and the core tree's buffers
+sit. The 133 MHz grade draws 25 mW more and reads 0.68%. Both stay under
+a quarter of the 3% limit with the notch edge unfed.
 
 Not checked: the drop is static, at tt power on one workload, with ideal
 sources. Dynamic drop, electromigration, the other corners and a chip that

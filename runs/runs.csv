@@ -47,3 +47,7 @@ g100-release,2026-12-21,5a12099,signoff,0.507,0.0,0.104,0,0,1090677,97545,same c
 ci-a291afd,2026-12-21,a291afd,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 33 of 33 steps in 22:16 (both grades through detailed routing with early sign-off)
 g133-release,2026-12-21,a291afd,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout make signoff GRADE=133 --release: SIGNOFF FAIL 30 passed; goals fail on the two pending bench figures; record 20 of 20; every own check passed (runs/release-1.1.rst)
 swap-gap,2026-12-21,a724449,sim,,,,,,,,make swap-gap GRADE=133: 261 boundaries with the next slice waiting (144 workload + 117 five-carrier) all 0 idle cycles; 10 ns 167 all 0; case-swap-gap fails as expected (runs/swap-gap.rst)
+ir-unfed-100,2026-12-21,01923ac,ir,,,,,,,,make ir-notch-unfed on the record layout: 92 notch strap ends unfed; drop 0.600% VDD / 0.592% VSS at the elbow below the notch (fed 0.583/0.575) (runs/ir-notch-unfed.rst)
+ir-unfed-133,2026-12-21,01923ac,ir,,,,,,,,make ir-notch-unfed GRADE=133 on the record layout: drop 0.683% VDD / 0.669% VSS at the elbow below the notch (fed 0.591/0.579) (runs/ir-notch-unfed.rst)
+density-100,2026-12-21,01923ac,density,,,,,,,,make density (kit density deck) on the record GDS: PASS; li1 50.7% met1 23.0% met2 12.1% met3 7.7% met4 10.3% met5 11.6% (runs/density.rst)
+density-133,2026-12-21,01923ac,density,,,,,,,,make density GRADE=133 on the record GDS: PASS; li1 50.6% met1 23.0% met2 12.2% met3 7.5% met4 10.4% met5 11.6% (runs/density.rst)

@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= $(BUILD_DIR)/cases
-CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate swap-gap release-rtl five-carriers-100
+CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl five-carriers-100
 CASE_INPUTS := tests/cases
 
 .PHONY: cases $(addprefix case-,$(CASES))
@@ -170,6 +170,17 @@ case-swap-gap:
 	@$(MAKE) -s --no-print-directory swap-gap SWAP_GAP_RTL=$(CASE_SWAP_DIR)/files.f \
 	  SWAP_GAP_DIR=$(CASE_SWAP_DIR)/sim > $(CASE_SWAP_DIR)/swap_gap.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,swap-gap,swap-gap check,2,$(CASE_SWAP_DIR)/swap_gap.log,'^BENCH FAIL slice of carrier [0-9]* granted at once starts [0-9]* idle core cycles' '^FAIL swap gap. workload')
+
+# Density check on a 100 um block whose met1 covers 70% of it
+CASE_DENSITY_DIR = $(CASES_DIR)/density
+
+case-density:
+	@rm -rf $(CASE_DENSITY_DIR)
+	@mkdir -p $(CASE_DENSITY_DIR)
+	@python3 $(CASE_INPUTS)/density_plate.py $(CASE_DENSITY_DIR)/plate.gds $(TOP)
+	@$(MAKE) -s --no-print-directory density DENSITY_GDS=$(CASE_DENSITY_DIR)/plate.gds \
+	  DENSITY_DIR=$(CASE_DENSITY_DIR)/check > $(CASE_DENSITY_DIR)/density.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,density,density check,2,$(CASE_DENSITY_DIR)/density.log,'^FAIL m1: density 70.0%' '^FAIL m1.pd.1d: 1 marker')
 
 # The release RTL check on a copy of rtl/ with one tap of the shaper changed
 CASE_RELEASE_DIR = $(CASES_DIR)/release_rtl

@@ -140,7 +140,7 @@ column is the record run on 01923ac (layout with the tree draws,
 | hand-off views | committed equal to built; model within 7 ps | committed equal to built; model within 7 ps | sign-off `rebuilt`, `make views-check` |
 | no control output unknown after reset | pass | pass | `make xprop` |
 | scan: 16 chains shift through | 16 of 16 | 16 of 16 | `make scan` |
-| own checks fail on bad inputs | 11 of 11 (12 with `case-swap-gap`, added after the record run) | 11 of 11 (12 likewise) | `make cases` |
+| own checks fail on bad inputs | 11 of 11 (13 with `case-swap-gap` and `case-density`, added after the record run) | 11 of 11 (13 likewise) | `make cases` |
 
 The limits copies in `signoff/` equal the locked ones (`signoff lock`).
 
@@ -154,8 +154,11 @@ What stays open, each with its reason:
   where the next slice was already waiting instead: 261 of them in the
   workload and five-carrier runs, each with no idle cycle
   (`runs/swap-gap.rst`).
-- Metal density is not checked, and DRC and LVS take the SRAM macros as
-  black boxes. The chip's fill must meet the density rules.
+- DRC and LVS take the SRAM macros as black boxes. Metal density is
+  checked only by the kit's density deck, which bounds the largest density
+  over the block and passes on both grades (`make density`, added after
+  release 1.1, `runs/density.rst`); minimum and windowed density are not
+  checked, and the chip's fill must meet them.
 - SRAM timing rests on the kit's typical views with a 10% derate.
 - Two mutants survive the sign-off bench in both grades: lane 2's capture
   register, which is equivalent at LANES = 5, and `pl_mapper.sv:580`,
@@ -193,6 +196,7 @@ passed it, 33 steps of 33, in 22 minutes.
 | `make synth` | synthesis at LANES = 5 into `build/synth/` |
 | `make place` | floorplan, grid, scan, placement into `build/pnr/` |
 | `make final`, `make views` | clock trees, routing, ECO, fill, GDS and hand-off views |
+| `make density` | the kit's density deck on the final GDS |
 | `make views-check` | the abstract and timing models read back against the flat block |
 | `make equiv` | proves the synthesized netlist equal to the RTL |
 | `make equiv-routed` | proves the routed netlist equal to the RTL, scan held off |
@@ -229,6 +233,9 @@ to script.
   sign-off records
 - `runs/placed-trial-133.rst`, `runs/clk-dac-insertion.rst`: the 133 MHz
   grade's placed trial and the trace of the DAC tree's insertion delay
+- `runs/swap-gap.rst`, `runs/density.rst`, `runs/ir-notch-unfed.rst`:
+  the swap-gap check at 7.5 ns, the density deck on both grades and the
+  drop with the notch edge unfed, all after release 1.1
 - `doc/integration.rst`: outline, pins, clocks, power, reset, scan and
   views for the chip team
 - `doc/specification.rst`: the signal processing bit by bit, scheduling,
