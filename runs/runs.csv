@@ -51,3 +51,5 @@ ir-unfed-100,2026-12-21,01923ac,ir,,,,,,,,make ir-notch-unfed on the record layo
 ir-unfed-133,2026-12-21,01923ac,ir,,,,,,,,make ir-notch-unfed GRADE=133 on the record layout: drop 0.683% VDD / 0.669% VSS at the elbow below the notch (fed 0.591/0.579) (runs/ir-notch-unfed.rst)
 density-100,2026-12-21,01923ac,density,,,,,,,,make density (kit density deck) on the record GDS: PASS; li1 50.7% met1 23.0% met2 12.1% met3 7.7% met4 10.3% met5 11.6% (runs/density.rst)
 density-133,2026-12-21,01923ac,density,,,,,,,,make density GRADE=133 on the record GDS: PASS; li1 50.6% met1 23.0% met2 12.2% met3 7.5% met4 10.4% met5 11.6% (runs/density.rst)
+ci-f0aa9f1,2026-12-21,f0aa9f1,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 34 of 34 steps in 21:51 (swap-gap step added)
+ci-4d02a59,2026-12-21,4d02a59,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 35 of 35 steps in 20:43 (density step added; cases 13 of 13)

@@ -183,8 +183,9 @@ crossings, the floorplan check, placed slack and the detailed route with
 its log check; the 100 MHz grade goes on to GDS, views, the views
 read-back, routed equivalence and the bad-input cases, and the 133 MHz
 grade's lock, design and bench checks, bench runs, slice-rate,
-five-carrier and swap-gap runs follow. A fresh clone of a291afd with an empty HOME
-passed it, 33 steps of 33, in 22 minutes.
+five-carrier and swap-gap runs follow, and the 100 MHz grade's GDS
+goes through the density deck. A fresh clone of 4d02a59 with an empty
+HOME passed it, 35 steps of 35, in 21 minutes.
 
 | command | what it does |
 |---|---|
