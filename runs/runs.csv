@@ -53,3 +53,5 @@ density-100,2026-12-21,01923ac,density,,,,,,,,make density (kit density deck) on
 density-133,2026-12-21,01923ac,density,,,,,,,,make density GRADE=133 on the record GDS: PASS; li1 50.6% met1 23.0% met2 12.2% met3 7.5% met4 10.4% met5 11.6% (runs/density.rst)
 ci-f0aa9f1,2026-12-21,f0aa9f1,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 34 of 34 steps in 21:51 (swap-gap step added)
 ci-4d02a59,2026-12-21,4d02a59,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 35 of 35 steps in 20:43 (density step added; cases 13 of 13)
+g100-4d02a59,2026-12-21,4d02a59,signoff,0.507,0.0,0.104,0,0,1090677,97545,clean checkout make signoff (no --record): SIGNOFF PASS 31 passed; record 19 of 19; every own check passed incl. swap-gap and density; final.def equal to 01923ac's (runs/signoff-4d02a59.rst)
+g133-4d02a59,2026-12-21,4d02a59,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout make signoff GRADE=133: SIGNOFF OPEN 30 passed; goals open on the two pending bench figures; record 20 of 20; every own check passed; final.def equal to 01923ac's (runs/signoff-4d02a59.rst)

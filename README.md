@@ -107,6 +107,20 @@ window measures their demand. Those lanes ask for a slice every
 grade is therefore not signed off, and its run under the release bars
 failed on the same two figures (`runs/release-1.1.rst`).
 
+## After release 1.1
+
+Two own checks came after the release: `make swap-gap`, which judges each
+slice boundary where the next slice was already waiting
+(`runs/swap-gap.rst`), and `make density`, the kit's density deck on the
+final GDS (`runs/density.rst`). The drop with the notch edge unfed was
+run again on both grades' layouts (`runs/ir-notch-unfed.rst`). A clean
+checkout of 4d02a59 then ran `make signoff` for each grade, with every own
+check, the new ones included (`runs/signoff-4d02a59.rst`): the 100 MHz
+grade read `SIGNOFF PASS wittenoom_mod: 31 passed`, the 133 MHz grade
+`SIGNOFF OPEN wittenoom_mod_133 (not signed off): 30 passed; open: goals`,
+every own check passed in both, and both layouts came out equal to those
+of the record runs, so the figures below stand.
+
 ## Status
 
 Targets of the specification against the measured figures. The 100 MHz
@@ -175,8 +189,9 @@ and build folder (`build/` or `build/g133/`).
 The test command is `make test`: the sign-off command's source checks
 (lock, design, bench, mutants, coverage), the release RTL check, every
 bench run in the simulator, the slice-rate check bound into the shaper, the
-swap-gap check beside the workload run, the LANES test (3 and 8 built and run, 10 refused), the four-state reset check,
-and the proof that one surviving mutant is equivalent; at `GRADE=133` it
+swap-gap check beside the workload run, the LANES test (3 and 8 built
+and run, 10 refused), the four-state reset check, and the proof that one
+surviving mutant is equivalent; at `GRADE=133` it
 adds the five-carrier run. `bash .ci/run` runs `make test` and, for both
 grades side by side, synthesis, equivalence, placement, early sign-off,
 crossings, the floorplan check, placed slack and the detailed route with
@@ -234,9 +249,11 @@ to script.
   sign-off records
 - `runs/placed-trial-133.rst`, `runs/clk-dac-insertion.rst`: the 133 MHz
   grade's placed trial and the trace of the DAC tree's insertion delay
-- `runs/swap-gap.rst`, `runs/density.rst`, `runs/ir-notch-unfed.rst`:
-  the swap-gap check at 7.5 ns, the density deck on both grades and the
-  drop with the notch edge unfed, all after release 1.1
+- `runs/swap-gap.rst`, `runs/density.rst`, `runs/ir-notch-unfed.rst`,
+  `runs/signoff-4d02a59.rst`: the swap-gap check at 7.5 ns, the density
+  deck on both grades, the drop with the notch edge unfed, and both
+  grades' sign-off with every own check from a clean checkout, all after
+  release 1.1
 - `doc/integration.rst`: outline, pins, clocks, power, reset, scan and
   views for the chip team
 - `doc/specification.rst`: the signal processing bit by bit, scheduling,
