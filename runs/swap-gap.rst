@@ -80,7 +80,7 @@ run at both periods::
 
     BENCH FAIL slice of carrier 0 granted at once starts 19 idle core cycles after the last one, limit 4
 
-With a settle count of 7 (three cycles more, tried by hand and not kept)
+With a settle count of 7 (three cycles more, a one-off run not kept as a case)
 the gap stayed 0, so the decision lead covers a few cycles of slower
 ranking before a slice boundary opens a gap.
 
