@@ -71,8 +71,8 @@ utilization                    55% (plan)          56.0%
 The first outline was planned for 0.97 mm2 of cells. The block is built
 with LANES = 5, whose synthesized netlist has 0.866 mm2 in 82,773 cells.
 Placement adds the scan flip-flops, the repair buffers and the taps, and
-measured 1.104 mm2 on a trial outline. We scaled both sides of the first
-outline by the same factor s until::
+measured 1.104 mm2 on a trial outline. Both sides of the first outline
+were scaled by the same factor s until::
 
     cells + macros = 0.56 x core(s)
 

@@ -4,7 +4,7 @@ The clk_dac insertion delay since 0f50434
 The release layout (commit 182cc5b) reached a mean clk_dac insertion
 delay of 4.258 ns at ss and a latest sink of 4.421 ns, against 3.825 and
 3.949 ns on the layout of 0f50434, with the same RTL. The ceiling that the
-chip integration allows is 4.5 ns. We rebuilt both commits in clean
+chip integration allows is 4.5 ns. Both commits were rebuilt in clean
 worktrees (the rebuilt release layout equalled the released DEFs at every
 stage from ``8_cts`` to ``13_finish``) and walked the DAC tree from its
 port after every stage, with the midpoint of early and late arrival and

@@ -1,12 +1,12 @@
 First clock trees
 =================
 
-We ran the new stages 8_cts, 9_skew and 10_post_cts of the layout flow on
+The new stages 8_cts, 9_skew and 10_post_cts of the layout flow ran on
 three placements, each copied into ``build/cts``:
 
 * the LANES = 8 placement then in ``build/pnr``, placed before the scan
   chains were stitched,
-* a LANES = 5 netlist that we synthesized from the RTL of commit e46a278
+* a LANES = 5 netlist synthesized from the RTL of commit e46a278
   and placed with the flow's own stages on the old 3,306 x 2,986 um outline,
 * ``cts-lanes5``, the LANES = 5 placement of commit 09c99c2 on the
   3,136 x 2,833 um outline, chains stitched, which became the flow's own
@@ -27,10 +27,10 @@ out at 3.9 ns, 8 to 13 levels deep across the 3.1 mm die::
     PASS skew clk_core ss 0.285 ns among 6392 unscheduled flip-flops (3.819 to 4.104, mean 3.948), limit 0.6
     PASS skew clk_dac  ss 0.230 ns among 9395 unscheduled flip-flops (3.735 to 3.965, mean 3.861), limit 0.6
 
-On the LANES = 8 copy we tried a looser slew aim (0.30 ns, 0.2 ns later),
+On the LANES = 8 copy, trials of a looser slew aim (0.30 ns, 0.2 ns later),
 leaf clusters of 32 (0.4 ns later), 400 um between buffers (3 ns later)
 and 1,500 um between buffers (0.15 ns earlier on ``clk_core``, nothing on
-``clk_dac``). The last gave nothing at LANES = 5, so the stage keeps the
+``clk_dac``) were run. The last gave nothing at LANES = 5, so the stage keeps the
 builder's own spacing. A late offset on flip-flops has about 0.4 ns left
 under the 4.5 ns ceiling, which ``doc/skew_plan.rst`` now states.
 

@@ -15,9 +15,9 @@ showed where the time went::
     clkbuf_7_7__f_clk_dac/X  (clkbuf_16)  0.474
 
 The tree builder had put clkbuf_4 on three trunk levels with long wires.
-We rebuilt the trees from the same placement (``7_detail_place`` of
-commit 3ce53f2, synthesis unchanged) with two other buffer choices and
-took each through routing, the ECO stage and the hand-off extraction.
+The trees were rebuilt from the same placement (``7_detail_place`` of
+commit 3ce53f2, synthesis unchanged) with two other buffer choices, and
+each was taken through routing, the ECO stage and the hand-off extraction.
 
 =============================  ============  ============  ============
 figure (ss unless noted)       stock list    no clkbuf_4   clkbuf_16

@@ -26,7 +26,7 @@ limit in hand, saw nothing to do. Every SRAM output has a limit of
 The 15 clock pins are all the loads of ``clknet_leaf_1_clk_core``, a
 clkbuf_16 leaf whose capture registers lie in one row under the context
 store, from x = 2,209 to 2,789 um, with the driver at 2,708 um (626 um of
-wire). Its far pins read 270 ps at ss and 168 ps at tt in our own timing
+wire). Its far pins read 270 ps at ss and 168 ps at tt in the project's own timing
 on the hand-off parasitics. Below it, twelve leaves read between 235 and
 253 ps at ss, about 146 to 157 ps at tt by the same timing, which runs
 about 3% above sign-off's. Most are clkbuf_8 leaves of 14 to 20 pins

@@ -2,8 +2,8 @@ Mutant survivors of the bench
 =============================
 
 The sign-off command's mutant check on commit ff9b5f0 met its bars but
-left seven mutants that no run of ``wittenoom_mod_tb`` caught. We answered
-each with a better test or, where the ports cannot tell the mutant from
+left seven mutants that no run of ``wittenoom_mod_tb`` caught. Each is
+answered with a better test or, where the ports cannot tell the mutant from
 the design, with the reason. Nothing in ``rtl/`` or in the draw was
 changed. The new checks went into the existing runs, so the bench still
 has its twelve runs.
@@ -145,7 +145,7 @@ Not caught by the bench
   (Data flow) says that a slice "gives 128 samples at one sample per core
   cycle", so this is a specified rule that the mutant breaks.
 
-  We wrote a check of that rule and bound it into ``rrc_shaper``
+  A check of that rule is bound into ``rrc_shaper``
   (``tests/whitebox/slice_rate_check.sv``). After the first ring write of
   a slice, each of the next 127 core cycles must write a sample of the
   same carrier, and a datapath reset starts the count again. It passes all

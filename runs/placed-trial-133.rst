@@ -1,9 +1,9 @@
 Placed trial of the 133 MHz grade
 =================================
 
-We timed the release 1.0 placement with ``clk_core`` at 7.5 ns, then
-synthesized the unchanged RTL against the 7.5 ns constraints and placed
-it with the release floorplan and flow. Both are timed at ss_100C_1v60
+The release 1.0 placement was timed with ``clk_core`` at 7.5 ns; then
+the unchanged RTL was synthesized against the 7.5 ns constraints and placed
+with the release floorplan and flow. Both are timed at ss_100C_1v60
 with ideal clocks, placement parasitics, scan flops, clock gates, the SDC's
 derates (5% on cells and wires, 10% on the SRAMs) and 0.225 ns of setup
 uncertainty. The scripts are ``flow/failing_endpoints.tcl`` and
@@ -73,8 +73,8 @@ The classes that failed above are now the nearest ones, all met:
    clk_core            2    0.48  u_slice_scheduler.key_low[*][*]/D
    clk_core            5    0.51  u_rrc_shaper.g_tap[*].u_mult_i.product[*]/D
 
-Placed timing is inside 5% of 7.5 ns with no RTL change, so we went on to
-the clock trees with the release RTL. After the trees and repair
+Placed timing is inside 5% of 7.5 ns with no RTL change, so the flow went
+on to the clock trees with the release RTL. After the trees and repair
 (``post_cts.log``) the grade reads +0.137 ns setup at ss and +0.150 ns
 hold at ff (shift), and global routing +0.12 ns after repair, with no
 failure caused by where a clock arrives. No register stage, faster

@@ -1,8 +1,8 @@
 First route
 ===========
 
-We took the LANES = 5 placement of commit 09c99c2 (``7_detail_place`` of
-the 3,136 x 2,833 um L, scan chains stitched) through global and detailed
+The LANES = 5 placement of commit 09c99c2 (``7_detail_place`` of
+the 3,136 x 2,833 um L, scan chains stitched) was taken through global and detailed
 routing, fill, the GDS, the hand-off views and the supply feed points. The
 flow's clock-tree stages had not yet run on that placement, so it got a
 stand-in tree: a plain ``clock_tree_synthesis`` with setup and hold repair

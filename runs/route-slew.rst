@@ -9,7 +9,7 @@ global-route estimate on them. The first net ran about 900 um along the
 bottom band, where global routing is tightest, and the later ones along
 the left edge from a port buffer.
 
-We tried three settings of the global-route repair, each from the same
+Three settings of the global-route repair were tried, each from the same
 post-tree database, and checked each with
 ``signoff run ... --only electrical``:
 

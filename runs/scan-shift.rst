@@ -1,9 +1,9 @@
 Scan shift through the stitched chains
 ======================================
 
-We stitched the 16 chains on a copy of the layout's first global placement
-of the full design (``make -f tests/scan/scan.mk scan``), wrote a netlist
-from it and shifted a marked pattern through every chain in a four-state
+The 16 chains were stitched on a copy of the layout's first global placement
+of the full design (``make -f tests/scan/scan.mk scan``), a netlist was
+written from it, and a marked pattern was shifted through every chain in a four-state
 simulation. The cells came from the kit's Liberty functions, the clock gates
 from ``tests/scan/clock_gates.v`` and the SRAMs from the bench models. Every
 chain came out at exactly its reported length, at three stages of the
@@ -97,7 +97,7 @@ a flop output that is already on a critical path.
 Shift timing after the trial tree
 ---------------------------------
 
-We built a clock tree on the stitched copy (skew 342 ps on clk_core, 370 ps
+A clock tree was built on the stitched copy (skew 342 ps on clk_core, 370 ps
 on clk_dac) and timed it with the shift SDC and placement parasitics,
 without any hold repair. Flop to flop, the worst scan hold slack was
 +0.53 ns and the worst setup slack +16.6 ns. The paths through lock-up

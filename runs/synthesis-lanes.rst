@@ -1,7 +1,7 @@
 Synthesis against LANES
 =======================
 
-We synthesized the block once for each LANES value from 3 to 8 with
+The block was synthesized once for each LANES value from 3 to 8 with
 ``make synth-lanes``, at the slow corner (ss_100C_1v60) under the
 functional constraints, with registers kept under their RTL names. The RTL
 was that of commit 0f35988 with the working tree beside it, on
