@@ -78,21 +78,18 @@ modes = ["func"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
-# Throughput: 128 samples every 132 core cycles, swap gap at most 4 cycles
+# Throughput. The workload run plays five carriers at R = 4, which ask the
+# shaper for one 64-symbol slice every 133.3 core cycles at 7.5 ns. The shaper
+# outruns them and waits for ring room, so the run's window measures whether
+# it keeps up with the five lanes: whole cycles over about 99 slices read 134
+# at most, and more once the shaper falls behind. The window no longer holds
+# the shaper at its own limit, so the project's slice-rate and swap-gap checks
+# measure the 128 samples in at most 132 cycles and the swap gap of at most
+# 4 cycles at this period, and the rate that the window reads (64 Msym/s) is
+# the lanes' demand, not a figure of the grade.
 [[goal]]
 figure = "bench_slice_cycles"
-max = 132
-
-[[goal]]
-figure = "bench_swap_gap_cycles"
-max = 4
-
-# Aggregate symbol rate in Msym/s: 64 symbols per slice at two samples per
-# symbol. Recorded only, because the slice bound above already holds it at
-# 64.6 or more; five carriers at 12.8 Msym/s are held by their own bench run.
-[[goal]]
-figure = "aggregate_msym_per_s"
-value = "64000.0 / (bench_slice_cycles * period_clk_core_ns)"
+max = 134
 
 # Outline of the 100 MHz grade: the L-shaped core in a bounding box of
 # 3,136 x 2,833 um
