@@ -6,6 +6,7 @@ by working concrete cases through it. Each row gives the case that broke
 the plan, how bad it was, what the specification now says, and the bench
 run or layout script that shows the fix holds. A second pass over the plan
 added rows S1 to S5, and the plan of the 133 MHz grade rows G1 to G4.
+Row G5 came from the grade's first sign-off run, not from the review.
 Bench runs are named by their plusargs (``+test=NAME``).
 
 ======  ====================================================  ========  ==================================================  ========================================
@@ -79,14 +80,21 @@ G2      Five carriers at R = 4 were claimed without the       medium    Admissib
         admissibility rule: 24 + 5 x 132 + 20 = 704 cycles              (specification, 133 MHz grade): 572 of 666.7        7.5 ns, bit-exact, no
         against 666.7 cycles of drain                                   cycles at LANES = 5 with no added latency; four     underflow, fewest ring
                                                                         carriers at R = 4 from LANES = 6                    samples 23 (lane 4)
-G3      The aggregate-rate goal could not fail on its own     medium    The rate is recorded only; the grade is held by     ``make five-carriers``
-                                                                        the five-carrier run, an extra bench of             passes at 7.5 ns;
-                                                                        ``wittenoom_mod_133``                               ``make case-five-carriers-100``
-                                                                                                                            underflows lane 4 at 10 ns
+G3      The aggregate-rate goal could not fail on its own     medium    The grade's limits hold no aggregate rate; the      ``make five-carriers`` passes at 7.5 ns;
+                                                                        grade is held by the five-carrier run, an extra     ``make case-five-carriers-100``
+                                                                        bench of ``wittenoom_mod_133``                      underflows lane 4 at 10 ns
 G4      The planned offsets were not needed, and an SRAM      medium    Every plan group stays at zero: no failure at the   skew-plan table at 7.5 ns
         group's offset gives its read no time                           tree stage at 7.5 ns was caused by where the        (``skew_plan.rst``);
                                                                         clock arrives. The two datapath reset               ``make -f flow/flow.mk
                                                                         synchronizers are clocked 1.0 ns early, after       pnr-clock-check-routed
                                                                         routed recovery missed by 0.13 and 0.27 ns;         GRADE=133``
                                                                         no SRAM pin moves
+G5      Found at the grade's first sign-off, not in the       high      The grade's limits hold the window to 134 cycles a  the grade's sign-off under the corrected
+        review: the grade's limits held the workload run's              slice (the lanes' demand over 99 slices) and drop   limits: SIGNOFF PASS, 30 passed (record
+        slice and swap-gap figures to the 100 MHz bounds.               the swap-gap goal and the recorded rate. The        run on acd5c3c,
+        Its five R = 4 lanes ask for a slice every 133.3                shaper's 128 samples in at most 132 cycles and its  ``runs/release-1.2.rst``); at 7.5 ns
+        cycles at 7.5 ns, the shaper waits for ring room,               gap of at most 4 cycles at 7.5 ns rest on the       ``make slice-rate`` 12 of 12, ``make
+        and the window read 134 and 6 with no idle swap                 slice-rate and swap-gap checks                      swap-gap`` 0 idle cycles at 261
+        cycle, so no design could meet 132 and 4 there                                                                      boundaries, ``make five-carriers``
+                                                                                                                            passes
 ======  ====================================================  ========  ==================================================  ========================================

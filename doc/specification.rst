@@ -456,6 +456,20 @@ that bound (64,000 / (132 x 7.5 ns)), and to 66.7 Msym/s at the
 of 12.8 Msym/s need 64 Msym/s, so at LANES = 5 they can all run at full
 rate together.
 
+The bench's workload run plays every lane at R = 4. At 10 ns the shaper
+cannot keep up with five such lanes, so the run's window measures the
+shaper at its limit. At 7.5 ns the five lanes ask for one slice every
+133.3 cycles, the shaper waits for ring room, and the window reads the
+lanes' demand (64 Msym/s, 134 cycles a slice in whole cycles over 99
+slices) rather than the shaper. The grade's limits hold that figure to
+134 cycles, which it exceeds only once the shaper falls behind the five
+lanes, and the five-carrier run shows that the grade carries them. At
+7.5 ns the shaper's own bounds of 128 samples in at most 132 cycles and
+a swap gap of at most 4 cycles are measured by two checks: the slice-rate
+check holds every slice of every bench run to 128 samples in 128
+consecutive cycles, and the swap-gap check allows at most 4 idle cycles
+at each slice boundary where the next slice was already waiting.
+
 Both grades are built from the RTL of release 1.0 with the same
 parameters. The grade adds no register stage, faster structure or clock
 offset, and so has no elaboration parameter and no added latency. The

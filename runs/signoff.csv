@@ -16,7 +16,6 @@ wittenoom_mod,setup_slack_ns,0.506978
 wittenoom_mod,synth_cells,82842
 wittenoom_mod,timed_endpoints,80212
 wittenoom_mod,wire_length_um,4.83912e+06
-wittenoom_mod_133,aggregate_msym_per_s,63.6816
 wittenoom_mod_133,bench_slice_cycles,134
 wittenoom_mod_133,bench_swap_gap_cycles,6
 wittenoom_mod_133,bench_workload_end_ns,324700
