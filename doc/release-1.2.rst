@@ -78,4 +78,9 @@ Known limitations
 * The hand-off views have no timing model of shift mode.
 * Two mutants survive the sign-off bench in both grades: lane 2's capture
   register, equivalent at LANES = 5, and ``pl_mapper.sv:580``, which
-  ``make slice-rate`` catches (``runs/mutant-survivors.rst``).
+  ``make slice-rate`` catches (``runs/mutant-survivors.rst``). The release
+  runs caught 29 of 30 mutants and 19 of 20 in control logic in both
+  grades. The command's draw differs from run to run; where it draws
+  ``rrc_shaper.sv:104``, which ``make proof-second-last`` proves
+  equivalent, the control figure reads 18 of 20, as in three of release
+  1.1's four runs.

@@ -248,6 +248,23 @@ check                                       result
 ``make cases``                              all 13 checks fail on their bad inputs
 ==========================================  ====================================================
 
+Mutants
+-------
+
+Both release runs caught 29 of 30 mutants over all modules and 19 of 20
+in control logic. The survivors are the two already known
+(``runs/mutant-survivors.rst``): ``pl_mapper.sv:580`` in the draw over all
+modules and lane 2's ``carrier_lane.sv:146`` in the control draw. Both
+record runs of release 1.1, its 133 MHz release run and the 100 MHz run on
+4d02a59 read 18 of 20 in control logic (its 100 MHz release run read 19):
+the command's draw differs from run to run on the same design, and those
+runs drew ``rrc_shaper.sv:104``
+(the ``second_last`` mutant, which ``make proof-second-last`` proves
+equivalent and the command counts as a survivor) where these drew
+``pl_mapper.sv:328``, which ``frame_port`` catches. The 133 MHz record
+run's control figure was not kept, since the release run empties the
+command's folder.
+
 What was not run
 ----------------
 
