@@ -265,6 +265,15 @@ equivalent and the command counts as a survivor) where these drew
 run's control figure was not kept, since the release run empties the
 command's folder.
 
+CI
+--
+
+A fresh clone of 875b9b4 (the release records on top of b21a321, documents
+only) ran ``bash .ci/run`` with an empty HOME: 35 steps of 35 passed in
+15 min 16 s, with every bad-input case failing as it should (13 of 13)
+and the 133 MHz grade's bench, slice-rate, swap-gap and five-carrier
+steps passing.
+
 What was not run
 ----------------
 

@@ -58,3 +58,4 @@ g133-4d02a59,2026-12-21,4d02a59,signoff,0.246,0.0,0.088,0,0,1093334,100573,same 
 g133-record-1.2,2026-12-21,acd5c3c,signoff,0.246,0.0,0.088,0,0,1093334,100573,clean checkout make signoff GRADE=133 --record under the corrected limits: SIGNOFF PASS 30 passed; goals 2 of 2 (slice window 134 at most 134); every own check passed; final.def equal to 4d02a59's (runs/release-1.2.rst)
 g133-release-1.2,2026-12-22,b21a321,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout make signoff GRADE=133 --release: SIGNOFF PASS 31 passed; record 19 of 19 within 2%; every own check passed (runs/release-1.2.rst)
 g100-release-1.2,2026-12-22,b21a321,signoff,0.507,0.0,0.104,0,0,1090677,97545,same clean checkout make signoff --release: SIGNOFF PASS 31 passed; record 19 of 19 within 2%; every own check passed; final.def equal to 4d02a59's (runs/release-1.2.rst)
+ci-875b9b4,2026-12-22,875b9b4,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 35 of 35 steps in 15:16 (release 1.2 records; cases 13 of 13)

@@ -74,7 +74,7 @@ acd5c3c gave the same figures. The figures of record are in
 | skew among unscheduled flops at most 0.6 ns at ss (core / DAC / register port) | 0.298 / 0.263 / 0.046 ns | 0.422 / 0.358 / 0.040 ns | `pnr-clock-check-routed` |
 | skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.129 ns off | two groups at -1.0 ns (built -0.970, -0.840), worst 0.160 ns off | `pnr-clock-check-routed` |
 | hold buffers under 2% of cell area | 0.19% | 0.16% | `pnr-clock-check-routed` |
-| static IR drop at most 3% per rail | 0.583% / 0.575% | 0.591% / 0.58% | sign-off `ir` |
+| static IR drop at most 3% per rail | 0.583% / 0.575% | 0.591% / 0.579% | sign-off `ir` |
 | power on the workload at tt | 217.9 mW | 242.7 mW | sign-off `power` |
 | DRC, LVS, antennas | 0 markers, clean, none | 0 markers, clean, none | sign-off `drc`, `lvs`, `antenna` |
 | metal density (kit deck, largest over the block) | pass, met1 23.0% | pass, met1 23.0% | `make density` |
@@ -102,7 +102,9 @@ Every target takes `GRADE=100` (the default) or `GRADE=133`.
   grades' flows side by side to detailed routing with early sign-off; the
   100 MHz grade goes on to GDS, views, routed equivalence, the density
   deck and the bad-input cases, and the 133 MHz grade runs its source
-  checks, bench runs, slice-rate, swap-gap and five-carrier runs.
+  checks, bench runs, slice-rate, swap-gap and five-carrier runs. A fresh
+  clone of 875b9b4 with an empty HOME passed it, 35 steps of 35, in
+  15 minutes.
 - `make views` builds the layout to GDS and the hand-off views into
   `build/`; the committed views are `handoff/` and `handoff/g133/`.
 - `make signoff` rebuilds the layout, runs the sign-off command and every
