@@ -192,6 +192,7 @@ signoff: $(SYNTH_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
+	$(MAKE) -f flow/flow.mk clock-leaves || status=1; \
 	$(MAKE) density || status=1; \
 	$(MAKE) scan SCAN_LAYOUT=$(BUILD_DIR)/pnr SCAN_STAGE=13_finish || status=1; \
 	$(MAKE) release-rtl || status=1; \

@@ -23,6 +23,9 @@ MACRO_Y_TOP_OFFSET = 0.8
 ROW_HEIGHT = 2.72
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_PIN_LAYER = "met5"
+SYNCHRONIZER_PIN_REACH = 80.0
+CORE_SYNCHRONIZER_AT = (800.0, 1030.0)
+SYNCHRONIZER_REACH = 60.0
 NOT_COUNTED = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_")
 
 # Read port on the top face in R0, as the kit's 1rw1r macros have it
@@ -276,6 +279,31 @@ def check(layout, checks, report):
         if checks.expect(prefix, "pin %s belongs to no planned side" % pin["name"]):
             side, test = sides[prefix]
             checks.expect(test(pin["box"]), "pin %s is not on the %s edge" % (pin["name"], side))
+
+    # Datapath reset synchronizers
+    # The DAC one sits beside its pin in the lane band; the core one, whose
+    # pin opens into the channel between SB0 and MT, in the first legal rows
+    # where the core trunk enters the elbow.
+    pins = {pin["name"]: pin["box"] for pin in layout.pins}
+    for name, anchor in (("u_reset_dac_dp", "rst_dac_n"), ("u_reset_core_dp", None)):
+        flops = [c for c in layout.cells if c["placed"] and "df" in c["master"]
+                 and re.match(re.escape(name) + r"\.(meta|synced)\b", c["name"])]
+        if not checks.expect(len(flops) == 2, "%s: %d synchronizer flops found, not 2" % (name, len(flops))):
+            continue
+        if anchor:
+            box = pins.get(anchor)
+            target = (box[2], (box[1] + box[3]) / 2) if box else None
+            reach = SYNCHRONIZER_PIN_REACH
+        else:
+            target, reach = CORE_SYNCHRONIZER_AT, SYNCHRONIZER_REACH
+        if not checks.expect(target is not None, "%s: no pin %s" % (name, anchor)):
+            continue
+        for flop in flops:
+            gap = abs(flop["x"] - target[0]) + abs(flop["y"] - target[1])
+            checks.expect(gap <= reach, "%s is %.0f um from its planned place (%.0f, %.0f), limit %.0f"
+                          % (flop["name"], gap, target[0], target[1], reach))
+            checks.expect(not any(overlap(flop["box"], soft) > 0 for soft in layout.soft),
+                          "%s sits in a channel" % flop["name"])
 
     # Routing layers and the notch
     checks.expect(layout.signal_wire_layers <= SIGNAL_LAYERS,

@@ -66,34 +66,48 @@ $(PNR_DIR)/4_taps.odb: $(PNR_SCRIPTS)/taps.tcl $(PNR_DIR)/3_pins.odb
 $(PNR_DIR)/5_pdn.odb: $(PNR_SCRIPTS)/pdn.tcl $(PNR_DIR)/4_taps.odb
 	$(call pnr_stage,pdn)
 
-$(PNR_DIR)/6_global_place.odb: $(PNR_SCRIPTS)/global_place.tcl $(PNR_DIR)/5_pdn.odb $(PNR_SDC_FILES)
+$(PNR_DIR)/6_global_place.odb: $(PNR_SCRIPTS)/global_place.tcl $(PNR_SCRIPTS)/trunks.tcl $(PNR_DIR)/5_pdn.odb $(PNR_SDC_FILES)
 	$(call pnr_stage,global_place)
 
 $(PNR_DIR)/6_scan_stitch.odb: $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_DIR)/6_global_place.odb $(PNR_SDC_FILES)
 	$(call pnr_stage,scan_stitch)
 
-$(PNR_DIR)/7_detail_place.odb: $(PNR_SCRIPTS)/detail_place.tcl $(PNR_DIR)/6_scan_stitch.odb $(PNR_SDC_FILES)
+$(PNR_DIR)/7_detail_place.odb: $(PNR_SCRIPTS)/detail_place.tcl $(PNR_SCRIPTS)/trunks.tcl flow/clock_trunk.py $(PNR_DIR)/6_scan_stitch.odb $(PNR_SDC_FILES)
 	$(call pnr_stage,detail_place)
 
-# Three draws of the trees, each in a session of its own, and the one
-# whose latest core or DAC sink is earliest goes on (the first on a tie)
-CTS_DRAWS := 1 2 3
-CTS_DRAW_1 :=
-CTS_DRAW_2 := -sink_clustering_max_diameter 400
-CTS_DRAW_3 := -sink_clustering_size 28
+# Clock trees: the designed trunks with the builder's levels below the taps,
+# at one fixed setting
+PNR_TRUNKS := $(PNR_SCRIPTS)/trunks.tcl flow/clock_trunk.py
 
-$(PNR_DIR)/8_cts_draw%.odb: $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/7_detail_place.odb $(PNR_SDC_FILES)
-	mkdir -p $(PNR_DIR)/logs && \
-	$(PNR_ENV) PNR_CTS_DRAW='$(CTS_DRAW_$*)' PNR_CTS_STAGE=8_cts_draw$* $(PNR_RUN) $(PNR_SCRIPTS)/cts.tcl \
-	  > $(PNR_DIR)/logs/cts_draw$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/cts_draw$*.log; exit 1; }
+$(PNR_DIR)/8_cts.odb: $(PNR_SCRIPTS)/cts.tcl $(PNR_TRUNKS) $(PNR_DIR)/7_detail_place.odb $(PNR_SDC_FILES)
+	$(call pnr_stage,cts)
 
-$(PNR_DIR)/8_cts.odb: $(CTS_DRAWS:%=$(PNR_DIR)/8_cts_draw%.odb)
-	best=$$(for draw in $(CTS_DRAWS); do echo "$$(cat $(PNR_DIR)/8_cts_draw$$draw.latest) $$draw"; done \
-	  | sort -s -g -k1,1 | head -n 1 | cut -d' ' -f2) && \
-	for draw in $(CTS_DRAWS); do grep '^tree draw' $(PNR_DIR)/logs/cts_draw$$draw.log; done > $(PNR_DIR)/logs/cts.log && \
-	echo "kept draw $$best" >> $(PNR_DIR)/logs/cts.log && \
-	cp $(PNR_DIR)/8_cts_draw$$best.odb $@ && cp $(PNR_DIR)/8_cts_draw$$best.def $(PNR_DIR)/8_cts.def
-	cat $(PNR_DIR)/logs/cts.log
+# The check of the leaves: the tree stage built again with the leaf
+# clusterings of release 1.2's three tree settings (as they stood: the
+# default, clusters no wider than 400 um, clusters of 28 registers), each in
+# a session of its own, and the latest sink of each fast domain must move by
+# at most 0.15 ns between them
+CTS_SETTINGS := 1 2 3
+CTS_SETTING_1 :=
+CTS_SETTING_2 := PNR_CLUSTER_SPAN=400
+CTS_SETTING_3 := PNR_REGION_SINKS=28
+CTS_SPREAD_LIMIT := 0.15
+
+$(PNR_DIR)/leaves/%/8_cts.latest: $(PNR_SCRIPTS)/cts.tcl $(PNR_TRUNKS) $(PNR_DIR)/7_detail_place.odb $(PNR_SDC_FILES)
+	mkdir -p $(PNR_DIR)/logs $(@D) && cp $(PNR_DIR)/7_detail_place.odb $(@D)/ && \
+	cp -r $(PNR_DIR)/views $(PNR_DIR)/trunk_plan.json $(PNR_DIR)/trunk_stages.json $(PNR_DIR)/trunk_stages.tcl $(@D)/ && \
+	env $(CTS_SETTING_$*) $(PNR_ENV) PNR_BUILD=$(@D) $(PNR_RUN) $(PNR_SCRIPTS)/cts.tcl \
+	  > $(PNR_DIR)/logs/cts_leaves$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/cts_leaves$*.log; exit 1; }
+
+.PHONY: clock-leaves clock-picture
+clock-leaves: $(CTS_SETTINGS:%=$(PNR_DIR)/leaves/%/8_cts.latest)
+	$(PYTHON) flow/leaf_spread.py --limit $(CTS_SPREAD_LIMIT) $^ > $(PNR_DIR)/leaves/spread.txt; \
+	status=$$?; cat $(PNR_DIR)/leaves/spread.txt; exit $$status
+
+# The trunks and reset fan-outs on the floorplan, for the specification
+CLOCK_PICTURE ?= doc/clock_trunks$(if $(filter 133,$(GRADE)),_133,).png
+clock-picture: $(PNR_DIR)/7_detail_place.odb flow/trunk_picture.py
+	$(PYTHON) flow/trunk_picture.py $(PNR_DIR)/trunk_plan.json $(PNR_DIR)/trunk_stages.json $(CLOCK_PICTURE)
 
 $(PNR_DIR)/9_skew.odb: $(PNR_SCRIPTS)/skew.tcl $(SKEW_PLAN) $(PNR_DIR)/8_cts.odb
 	$(call pnr_stage,skew)
@@ -113,7 +127,7 @@ $(PNR_DIR)/views/%.lef: $(SRAM_LEF_DIR)/%.lef flow/sram_lef.py
 	mkdir -p $(@D)
 	$(PYTHON) flow/sram_lef.py $< $@
 
-$(PNR_DIR)/11_global_route.odb: $(PNR_SCRIPTS)/global_route.tcl $(PNR_DIR)/10_post_cts.odb $(PNR_SRAM_LEFS) $(PNR_SDC_FILES)
+$(PNR_DIR)/11_global_route.odb: $(PNR_SCRIPTS)/global_route.tcl $(PNR_SCRIPTS)/trunks.tcl $(PNR_DIR)/10_post_cts.odb $(PNR_SRAM_LEFS) $(PNR_SDC_FILES)
 	$(call pnr_stage,global_route)
 
 $(PNR_DIR)/12_detail_route.odb: $(PNR_SCRIPTS)/detail_route.tcl $(PNR_DIR)/11_global_route.odb
@@ -233,6 +247,16 @@ pnr-clock-check-routed: $(PNR_DIR)/13_finish.odb $(VIEW_DIR)/$(TOP).ss_100C_1v60
 	$(CLOCK_CHECK_PLAN_ENV) CLOCK_CHECK_DB=$< CLOCK_CHECK_SPEF=$(ROUTED_SPEF_DIR) \
 	  $(PNR_RUN) signoff/clock_checks.tcl > $(PNR_DIR)/logs/clock_checks_routed.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(PNR_DIR)/logs/clock_checks_routed.log; exit $$status
+
+# The trunk stages' places and routed arrivals at ss, for the clock plan
+CLOCK_TABLE ?= doc/clock_trunks$(if $(filter 133,$(GRADE)),_133,).inc
+
+.PHONY: clock-tables
+clock-tables: $(PNR_DIR)/13_finish.odb $(VIEW_DIR)/$(TOP).ss_100C_1v60.spef flow/trunk_table.tcl
+	TRUNK_DB=$< TRUNK_SPEF=$(VIEW_DIR)/$(TOP).ss_100C_1v60.spef TRUNK_SDC=$(PNR_SDC) TRUNK_SRAM_VIEWS=$(PNR_DIR)/views \
+	  TRUNK_TABLE=$(CLOCK_TABLE) $(PNR_RUN) flow/trunk_table.tcl > $(PNR_DIR)/logs/clock_tables.log 2>&1 \
+	  || { tail -5 $(PNR_DIR)/logs/clock_tables.log; exit 1; }
+	tail -1 $(PNR_DIR)/logs/clock_tables.log
 
 # Pictures come from the DEF, since the open tool cannot read the router's
 # database, and are drawn by its GUI off screen, which fills the heat maps.

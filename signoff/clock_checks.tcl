@@ -13,6 +13,7 @@ set insertion_limit 4.5
 set plan_tolerance 0.3
 set offset_limit 2.0
 set hold_area_share 0.02
+set mean_tolerance 0.3
 set domains {clk_core clk_dac clk_cfg}
 
 set failures 0
@@ -24,9 +25,50 @@ proc verdict {pass text} {
   }
 }
 
+# Clock pins below a net, through the tree's buffers and gates
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[sinks_below [$output getNet]]
+        }
+      }
+    } elseif {[string match *dlclkp* $master]} {
+      lappend sinks {*}[sinks_below [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+# Reset pins behind a fan-out net, through its buffers
+proc reset_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {__(clkbuf|buf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend pins {*}[reset_pins [[$inst findITerm X] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 proc run_checks {} {
   global kit database plan_file sdc_file spef_dir sram_views
-  global skew_limit insertion_limit plan_tolerance offset_limit hold_area_share domains
+  global skew_limit insertion_limit plan_tolerance offset_limit hold_area_share domains mean_tolerance
 
   # Plan
   set plan {}
@@ -180,6 +222,100 @@ proc run_checks {} {
           $clock $latest [llength $all] $insertion_limit]
       }
     }
+  }
+
+  # Trees against each other
+  # In shift one clock drives all three trees, and the crossings' capture
+  # flops are timed for hold there, so the means must agree at both corners.
+  foreach {corner library} $corners {
+    set values [lmap clock $domains {dict get $means $corner $clock}]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    verdict [expr {$spread <= $mean_tolerance}] [format "means    %s %s ns for %s, %.3f ns apart, limit %.1f" \
+      $corner [join [lmap value $values {format %.3f $value}] /] [join $domains /] $spread $mean_tolerance]
+  }
+
+  # Trunk taps
+  # Each tap's arrival, and its subtree's latency down to the registers and
+  # SRAM clock pins below it, are reported against the aims of the trunk
+  # design; only the limits above are checks.
+  set plain [dict create]
+  dict for {corner times} $arrivals {
+    dict for {name time} $times {
+      dict set plain $corner [string map {\\ {}} $name] $time
+    }
+  }
+  set taps [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^trunk_(clk_[a-z]+)_tap_(.+)_[0-9]+$} [$inst getName] -> clock tap]} {
+      dict set taps $clock $tap $inst
+    }
+  }
+  foreach clock {clk_dac clk_core} {
+    if {![dict exists $taps $clock]} {
+      puts "INFO taps    $clock none: the tree has no designed trunk"
+      continue
+    }
+    set tap_times {}
+    dict for {tap inst} [dict get $taps $clock] {
+      set pin [get_pins [$inst getName]/X]
+      set shown {}
+      foreach {corner library} $corners {
+        with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+          error "no arrival of $clock at tap $tap at $corner"
+        }
+        set at [expr {($early + $late) / 2}]
+        set below [lmap name [sinks_below [[$inst findITerm X] getNet]] {
+          if {![dict exists $plain $corner $name]} continue
+          dict get $plain $corner $name
+        }]
+        if {![llength $below]} {
+          error "tap $tap of $clock reaches no clock pin"
+        }
+        dict set shown $corner [list $at [expr {[tcl::mathop::+ {*}$below] / [llength $below] - $at}] [llength $below]]
+      }
+      lassign [dict get $shown ss] at latency count
+      lappend tap_times $at
+      puts [format "INFO tap     %-8s %-12s arrives %.3f ns at ss (%.3f at ff), subtree %.3f ns at ss (%.3f at ff) to %d clock pins" \
+        $clock $tap $at [lindex [dict get $shown ff] 0] $latency [lindex [dict get $shown ff] 1] $count]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times]}]
+    puts [format "AIM  %s taps %-8s %.3f ns apart at ss, aim %.1f" [expr {$spread <= 0.1 ? "met   " : "missed"}] $clock $spread 0.1]
+  }
+
+  # Datapath reset fan-outs
+  # From each synchronizer's clock pin to its latest reset pin at ss, against
+  # the aim of the fan-out design; recovery and removal are sign-off's.
+  foreach {synchronizer clock} {u_reset_core_dp clk_core u_reset_dac_dp clk_dac} {
+    set block [ord::get_db_block]
+    set flop [$block findInst "$synchronizer.synced\$_DFF_PN0_"]
+    if {$flop eq "NULL"} {
+      error "no synchronizer flop $synchronizer.synced"
+    }
+    set fanout NULL
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match *__mux2_* [[[$iterm getInst] getMaster] getName]]} {
+        set fanout [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    if {$fanout eq "NULL"} {
+      error "$synchronizer drives no bypass mux"
+    }
+    set clock_at [dict get $arrivals ss [get_full_name [get_pins [$flop getName]/CLK]]]
+    set latest 0.0
+    set count 0
+    foreach iterm [reset_pins $fanout] {
+      set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      with_output_to_variable text {report_arrival -scene ss -digits 4 $pin}
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival from $clock at [get_full_name $pin]"
+      }
+      set latest [expr {max($latest, $late)}]
+      incr count
+    }
+    set after [expr {$latest - $clock_at}]
+    puts [format "AIM  %s reset   %-15s latest of %d reset pins %.3f ns after the synchronizer's clock pin at ss, aim 4.5" \
+      [expr {$after <= 4.5 ? "met   " : "missed"}] $synchronizer $count $after]
   }
 
   # Plan groups against their arrivals

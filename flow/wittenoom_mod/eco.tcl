@@ -159,7 +159,20 @@ foreach name [dict keys $leaves] {
       -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]]
     set input [$twin findITerm A]
     $input disconnect
-    $input connect [[$leaf findITerm A] getNet]
+    # The leaf's input net above the leaves is held against repair, and is
+    # let go for the one connection.
+    set feed [[$leaf findITerm A] getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    $input connect $feed
+    $feed setDoNotTouch $held
+    # A padding stage in front of the leaf can be as small as clkbuf_1,
+    # which the twin's wire would slow by far, so it goes up to clkbuf_16.
+    set feeder [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$feeder ne "NULL" && [regexp {__clkbuf_[124]$} [[[$feeder getInst] getMaster] getName]]} {
+      replace_cell [string map {\\ {}} [[$feeder getInst] getName]] $leaf_buffer
+      incr resized
+    }
     lappend leaf_nets [[$leaf findITerm X] getNet]
     incr split
   }

@@ -51,6 +51,22 @@ buffer_ports -inputs -outputs
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
+# Datapath reset synchronizers
+# Each goes to its planned place ahead of scan stitching, with the bypass
+# mux that drives its fan-out, and legalisation settles them later.
+source [file join [file dirname [info script]] trunks.tcl]
+foreach {fanout spec} $reset_synchronizers {
+  lassign [reset_synchronizer [lindex $spec 0]] cells -
+  lassign [reset_synchronizer_point $spec] x y
+  set offset 0.0
+  foreach inst $cells {
+    $inst setLocation [dbu [expr {$x + $offset}]] [dbu $y]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + 12.0}]
+  }
+  puts [format "%s: synchronizer at %.0f %.0f" $fanout $x $y]
+}
+
 # The fences only steer global placement. Repair buffers join no fence, and
 # legalisation would push every one of them out of the lane columns, so the
 # fences go before the later stages.

@@ -16,6 +16,8 @@ foreach lib $macro_libs {
 }
 read_def $build_dir/10_post_cts.def
 redraw_notch_obstructions
+source [file join [file dirname [info script]] trunks.tcl]
+hold_designed_nets
 
 # Scenes
 # Repair sees both modes at both corners, as after the tree, so that it

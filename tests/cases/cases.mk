@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= $(BUILD_DIR)/cases
-CASES := skew-offset skew-group xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl five-carriers-100
+CASES := skew-offset skew-group clock-means leaf-spread xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl five-carriers-100
 CASE_INPUTS := tests/cases
 
 .PHONY: cases $(addprefix case-,$(CASES))
@@ -52,6 +52,24 @@ case-skew-group:
 	  $(PNR_RUN) signoff/clock_checks.tcl > $(CASES_DIR)/skew_group.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,skew-group,clock checks,2,$(CASES_DIR)/skew_group.log,'^FAIL cannot check: plan group cs_read matches no clock pin')
 
+# The post-CTS layout with the clock buffer chain in front of clk_cfg
+# taken out, so that its tree's mean arrival leads the fast trees' by far
+case-clock-means:
+	@$(call case_inputs,clock-means,$(CASE_CLOCK_DB) $(PNR_VIEWS))
+	@mkdir -p $(CASES_DIR)
+	@$(PNR_ENV) CASE_OUTPUT=$(abspath $(CASES_DIR))/no_cfg_chain.odb $(PNR_RUN) $(CASE_INPUTS)/no_cfg_chain.tcl \
+	  > $(CASES_DIR)/no_cfg_chain.log 2>&1 || { tail -5 $(CASES_DIR)/no_cfg_chain.log; exit 1; }
+	@$(CLOCK_CHECK_PLAN_ENV) CLOCK_CHECK_DB=$(CASES_DIR)/no_cfg_chain.odb \
+	  $(PNR_RUN) signoff/clock_checks.tcl > $(CASES_DIR)/clock_means.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,clock-means,clock checks,1,$(CASES_DIR)/clock_means.log,'^FAIL means +ss ' '^FAIL means +ff ')
+
+# Leaf settings whose latest DAC sinks lie 0.30 ns apart
+case-leaf-spread:
+	@mkdir -p $(CASES_DIR)
+	@$(PYTHON) flow/leaf_spread.py --limit $(CTS_SPREAD_LIMIT) $(CASE_INPUTS)/leaves_a.latest $(CASE_INPUTS)/leaves_b.latest \
+	  > $(CASES_DIR)/leaf_spread.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,leaf-spread,leaf settings check,1,$(CASES_DIR)/leaf_spread.log,'^FAIL leaf settings clk_dac ')
+
 # Four-state reset check on a copy of the RTL whose frm_ready resets to X.
 # The copy keeps the paths that xprop_run expects, so the command is the
 # same as in make xprop.
@@ -69,16 +87,17 @@ case-xprop:
 	@(cd $(CASE_XPROP_DIR) && $(call xprop_run,xprop.log)) && status=0 || status=$$?; \
 	$(call case_verdict,xprop,four-state reset check,1,$(CASE_XPROP_DIR)/xprop.log,'^XPROP after reset: frm_ready unknown' '^XPROP FAIL')
 
-# Floorplan check on a placed DEF with the symbol table's SRAM turned and
-# cfg_ack on the right edge
+# Floorplan check on a placed DEF with the symbol table's SRAM turned,
+# cfg_ack on the right edge and a core reset synchronizer flop in a channel
 case-floorplan:
 	@$(call case_inputs,floorplan,$(PNR_DIR)/placed.def)
 	@mkdir -p $(CASES_DIR)
 	@sed -f $(CASE_INPUTS)/floorplan.sed $(PNR_DIR)/placed.def > $(CASES_DIR)/placed.def
-	@test $$(diff $(PNR_DIR)/placed.def $(CASES_DIR)/placed.def | grep -c '^>') -eq 2 || \
-	  { echo "case floorplan: floorplan.sed no longer makes its two changes to $(PNR_DIR)/placed.def"; exit 1; }
+	@test $$(diff $(PNR_DIR)/placed.def $(CASES_DIR)/placed.def | grep -c '^>') -eq 3 || \
+	  { echo "case floorplan: floorplan.sed no longer makes its three changes to $(PNR_DIR)/placed.def"; exit 1; }
 	@$(PYTHON) flow/check_floorplan.py $(CASES_DIR)/placed.def > $(CASES_DIR)/floorplan.log 2>&1 && status=0 || status=$$?; \
-	$(call case_verdict,floorplan,floorplan check,1,$(CASES_DIR)/floorplan.log,'^FAIL u_symbol_table.u_mt.u_sram is S' '^FAIL pin cfg_ack is not on the left edge')
+	$(call case_verdict,floorplan,floorplan check,1,$(CASES_DIR)/floorplan.log,'^FAIL u_symbol_table.u_mt.u_sram is S' '^FAIL pin cfg_ack is not on the left edge' \
+	  '^FAIL u_reset_core_dp.meta.* from its planned place' '^FAIL u_reset_core_dp.meta.* sits in a channel')
 
 # The route check of .ci/run, taken from its script as it stands and run in
 # a folder that holds only a short router log and a pending list. The log
