@@ -94,8 +94,11 @@ foreach mode {func shift} {
   set_max_capacitance 0.022 $sram_outputs
 }
 
+# Sign-off's extraction read one SRAM address pin at 0.7503 ns against the
+# 0.75 ns limit where the routed estimate stayed under the 3% margin, so
+# the slew margin is 10%, as in the global route stage.
 global_route -start_incremental
-repair_design -slew_margin 3 -cap_margin 3
+repair_design -slew_margin 10 -cap_margin 3
 
 # Clock leaves
 # Sign-off holds clock pins to 150 ps at tt, about 240 ps at ss on these
