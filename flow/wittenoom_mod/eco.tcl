@@ -94,11 +94,13 @@ foreach mode {func shift} {
   set_max_capacitance 0.022 $sram_outputs
 }
 
-# Sign-off's extraction read one SRAM address pin at 0.7503 ns against the
-# 0.75 ns limit where the routed estimate stayed under the 3% margin, so
-# the slew margin is 10%, as in the global route stage.
+# Slew
+# The same extraction read the slew at an SRAM input about a fifth under
+# sign-off's (0.619 against 0.750 ns on u_ib3's addr0[5], whose limit is
+# 0.75 ns). The timer takes no pin limit here, so repair keeps a 20% slew
+# margin on every pin.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 3
+repair_design -slew_margin 20 -cap_margin 3
 
 # Clock leaves
 # Sign-off holds clock pins to 150 ps at tt, about 240 ps at ss on these
