@@ -7,6 +7,8 @@ the plan, how bad it was, what the specification now says, and the bench
 run or layout script that shows the fix holds. A second pass over the plan
 added rows S1 to S5, and the plan of the 133 MHz grade rows G1 to G4.
 Row G5 came from the grade's first sign-off run, not from the review.
+Rows H1 to H4 come from the review of the clock and reset distribution of
+release 1.3.
 Bench runs are named by their plusargs (``+test=NAME``).
 
 ======  ====================================================  ========  ==================================================  ========================================
@@ -97,4 +99,30 @@ G5      Found at the grade's first sign-off, not in the       high      The grad
         and the window read 134 and 6 with no idle swap                 slice-rate and swap-gap checks                      swap-gap`` 0 idle cycles at 261
         cycle, so no design could meet 132 and 4 there                                                                      boundaries, ``make five-carriers``
                                                                                                                             passes
+H1      Matching the taps of the release 1.3 plan left the    high      One target latency per domain from tap to register  routed clock checks of both grades'
+        small subtrees early: an SB read face is one clock              (about 1.7 ns for clk_dac and 1.8 ns for clk_core   release 1.3 record layouts: subtrees
+        pin and its capture registers one stage below its               at the tree stage, the gates' subtrees); every      1.76 to 2.02 ns, skew 0.371/0.394 ns
+        tap, while a lane's registers sit well below its                other subtree padded up to it with clock buffer     (100 MHz) and 0.333/0.431 ns (133 MHz),
+        gate, so the capture registers, the adder and output            stages; the routed clock check reports each tap's   every plan group within 0.19 ns, SRAM
+        registers, MT, the CS pair and the SB write face                arrival and subtree latency; the specification      pins within 0.21 ns of target; shift
+        would clock about 0.85 ns early, past the plan's 0.3            lists each SRAM clock pin against its target        hold in sign-off
+        ns and the 0.6 ns skew limit, with shift hold short             (skew_plan.rst, Trees)
+        into the lanes
+H2      The clk_cfg delay matched the fast trees at ss only:  medium    The chain in front of clk_cfg is made of clock      routed clock checks: means 0.293 ns
+        delay cells shrink to about a third at ff while the             buffers (clkbuf_1 to clkbuf_16); the clock checks   apart at ss and 0.138 at ff (100 MHz),
+        trees shrink to about half, so the clk_cfg mean                 hold the three trees' means within 0.3 ns of each   0.144 and 0.020 (133 MHz); hold buffers
+        would lead by about 0.4 ns at ff and about 90                   other at ss and at ff (a check of its own, failed   0.20% and 0.18% of the cell area
+        crossing bits would each need hold delay in shift               on its bad input by make case-clock-means)
+H3      The core reset synchronizer cannot sit at its         medium    u_reset_core_dp placed in the first legal rows      floorplan check of both record layouts;
+        trunk's root, because clk_core enters into the                  where the core trunk enters the elbow (800, 1030)   133 MHz sign-off with zero offsets:
+        channel between SB0 and MT, where only capture                  and u_reset_dac_dp beside its pin; the floorplan    worst recovery at ss +1.58 ns, routed
+        registers and buffers may be placed                             check holds both places (failed on its bad input,   reset groups within 0.19 ns of zero
+                                                                        a synchronizer flop moved into the channel under
+                                                                        MT); both fan-outs counted from there
+H4      The plan kept the 100 MHz views as released while     medium    Release 1.3 replaces both grades' views; the        views rebuilt and read back in both
+        moving its clock latencies, so an integration                   integration notes give each clock pin's new mean    grades' sign-off (rebuilt entries, make
+        balanced to them would clock the frame port's                   and latest arrival at ss, tt and ff and the change  views-check); integration.rst
+        registers off by the change                                     against release 1.2 (clk_core mean at ss 0.17 ns
+                                                                        later at 100 MHz, 0.36 ns later at 133 MHz), with
+                                                                        the port budgets counted from them
 ======  ====================================================  ========  ==================================================  ========================================

@@ -10,10 +10,12 @@ bottom edge, and feeds the supplies at the ends of the met5 straps. This
 page gives what the chip team needs to place, clock, feed and test the
 block.
 
-Figures come from the 100 MHz grade's record run on commit 01923ac
-(``runs/signoff-100-draws.rst``), whose layout differs from release 1.0
-only in its clock trees, unless a row names another run. The figures of
-release 1.0 itself are in ``runs/release-1.0.rst``.
+The clock figures and the hand-off views belong to the release 1.3
+layouts, whose clock trees and datapath reset fan-outs are designed
+(``runs/clock-trunks.rst``). Other figures come from the 100 MHz grade's
+record run on commit 01923ac (``runs/signoff-100-draws.rst``), whose
+layout differs from release 1.0 only in its clock trees, unless a row
+names another run.
 
 Outline and pins
 ----------------
@@ -59,28 +61,30 @@ counts from it. The latest sink includes the SRAM clock pins.
 clock     ss_100C_1v60 (ns)      tt_025C_1v80 (ns)      ff_n40C_1v95 (ns)
           mean / latest          mean / latest          mean / latest
 ========  =====================  =====================  =====================
-clk_core  3.985 / 4.104          2.216 / 2.291          1.477 / 1.522
-clk_dac   3.776 / 3.878          2.082 / 2.132          1.384 / 1.416
-clk_cfg   3.871 / 3.880          2.153 / 2.157          1.441 / 1.443
+clk_core  4.157 / 4.286          2.294 / 2.369          1.534 / 1.588
+clk_dac   3.864 / 4.164          2.118 / 2.291          1.396 / 1.520
+clk_cfg   3.967 / 3.975          2.133 / 2.139          1.403 / 1.409
 ========  =====================  =====================  =====================
 
 The figures are counted from the clock pin to each register's clock pin
-as the midpoint of the early and late arrival. The ss
-and ff means and the ss latest come from ``make -f flow/flow.mk
-pnr-clock-check-routed`` (``build/pnr/logs/clock_checks_routed.log``). The
-tt figures and the latest at ff come from ``make integration-insertion``
-(``flow/clock_insertion.tcl`` in the layout tool's timer, log
-``build/integration/insertion_<corner>.log``), which reads the netlist and
-SPEF of the hand-off views in ``build/pnr/handoff`` with the layout flow's
-SDC, and agrees with the clock checks to 1 ps at ss and ff.
+as the midpoint of the early and late arrival. They come from ``make
+integration-insertion`` (``flow/clock_insertion.tcl`` in the layout tool's
+timer, log ``build/integration/insertion_<corner>.log``), which reads the
+netlist and SPEF of the hand-off views in ``build/pnr/handoff`` with the
+layout flow's SDC. The routed clock checks (``make -f flow/flow.mk
+pnr-clock-check-routed``) give the same ss and ff means to 1 ps.
 
-The figures belong to the layout of the 100 MHz grade's record run on
-commit 01923ac (``runs/signoff-100-draws.rst``), whose tree stage keeps
-the best of three tree draws. The trees move from one layout to the next:
-on the release layout (9091daa) the ss means were 3.795, 4.258 and
-3.990 ns, with the latest DAC sink at 4.421 ns (``runs/clk-dac-insertion.rst``
-traces the cause). The chip's trees balance against the figures above,
-which belong to the views in ``handoff/``.
+Release 1.3 replaced the trees with designed trunks (``skew_plan.rst``),
+which moved every clock latency. Against the views of release 1.2 the
+``clk_core`` mean at ss is 0.17 ns later (3.985 to 4.157 ns), ``clk_dac``
+0.09 ns later (3.776 to 3.864 ns) and ``clk_cfg`` 0.10 ns later, with
+0.06, 0.01 and 0.04 ns at ff. The figures belong to the layout of the
+release 1.3 record run (``runs/clock-trunks.rst``). A chip balanced to the
+release 1.2 views clocks the block's frame-port registers 0.17 ns late at
+ss against its own, which takes that much from the encoder's setup into
+``frm_`` inputs and gives it to hold on ``frm_ready`` and ``frm_space``;
+it must balance to these figures, which belong to the views in
+``handoff/``.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -98,7 +102,10 @@ sign-off holds them no easier than the limits file
 entries of ``signoff/wittenoom_mod.toml``. A chip that holds the block as
 one cell cannot name that reference pin, so the hand-off SDC of each mode
 and corner replaces it by its clock arrival at that corner, which makes
-the outputs up to 0.35 ns pessimistic (``runs/handoff-views.rst``).
+the outputs up to 0.35 ns pessimistic (``runs/handoff-views.rst``). The
+hand-off SDCs and timing views of release 1.3 are written from the new
+trees, so each budget below now counts from the arrivals in the tables
+above; the budgets themselves did not change.
 
 ==============================  =====  =========  ===========  ===========
 ports                           mode   clock      input (ns)   output (ns)
@@ -359,25 +366,28 @@ pins, supplies, reset order, register access and scan are as above, and
 so are the port budgets, whose setup uncertainty on ``clk_core`` is
 0.225 ns (3% of the period). Its views are in ``handoff/g133/`` and carry
 the same cell and library names as the 100 MHz grade's, so a chip holds
-one grade or the other. The figures come from the grade's record run on
-commit 54e6f57, repeated with the same figures on the clean checkout of
-01923ac (``runs/signoff-133.rst``).
+one grade or the other.
 
 ========  =====================  =====================  =====================
 clock     ss_100C_1v60 (ns)      tt_025C_1v80 (ns)      ff_n40C_1v95 (ns)
           mean / latest          mean / latest          mean / latest
 ========  =====================  =====================  =====================
-clk_core  3.604 / 3.802          1.981 / 2.096          1.302 / 1.371
-clk_dac   4.078 / 4.225          2.228 / 2.325          1.468 / 1.522
-clk_cfg   3.766 / 3.778          2.096 / 2.101          1.401 / 1.404
+clk_core  3.960 / 4.076          2.188 / 2.245          1.462 / 1.506
+clk_dac   4.074 / 4.306          2.233 / 2.355          1.482 / 1.563
+clk_cfg   4.104 / 4.109          2.225 / 2.232          1.467 / 1.473
 ========  =====================  =====================  =====================
 
-The ss and ff means and the ss latest come from ``make -f flow/flow.mk
-pnr-clock-check-routed GRADE=133``, and the tt figures and the latest at
-ff from ``make integration-insertion GRADE=133``. The two datapath reset
-synchronizers of each fast clock, which the grade's skew plan clocks about
-1 ns early (``skew_plan.rst``), are the earliest sinks (2.634 ns on
-``clk_core`` at ss) and move a mean by under 1 ps.
+The figures come from ``make integration-insertion GRADE=133`` on the
+layout of the grade's release 1.3 record run. The datapath reset
+synchronizers are no longer clocked early, since their fan-outs now meet
+recovery at 7.5 ns with zero offsets. Against release 1.2 the
+``clk_core`` mean at ss is 0.36 ns later (3.604 to 3.960 ns), ``clk_dac``
+is 0.004 ns earlier and ``clk_cfg`` 0.34 ns later, with 0.16, 0.01 and
+0.07 ns at ff. A chip balanced to the release 1.2 views of this grade
+clocks its encoder 0.36 ns early against the block's frame-port registers
+at ss, which takes that much from hold on ``frm_ready`` and ``frm_space``;
+it must balance to these figures, which belong to the views in
+``handoff/g133/``.
 
 ==========================================  ===========  ===========
 figure                                      100 MHz      133 MHz

@@ -25,6 +25,7 @@ insertion delay at ss                           4.5 ns, SRAM clock pins and offs
 offset of a group from its domain's mean        2.0 ns
 built offset against the plan, at ss            0.3 ns
 hold buffers                                    2% of the standard-cell area
+means of the three trees, apart                 0.3 ns, at ss and at ff
 clock pin slew at typical (sign-off)            150 ps
 ==============================================  ===========================================
 
@@ -37,87 +38,133 @@ cannot compute a figure, for example when a plan group matches no clock pin.
 Trees
 -----
 
-The tree stage is ``flow/wittenoom_mod/cts.tcl``. The tree builder gets a
-skew limit of 0.3 ns, because it would otherwise spend skew on timing, and
-it aims at 0.22 ns of slew at ss. Only the root nets get the wider routing
-rule, because the elbow is short of tracks and wider rules lower in the
-tree gained nothing in the estimate.
+Since release 1.3 the tops of the two fast trees are designed from the
+floorplan rather than left to the tree builder's sink clustering. The
+flow lays them out at the placement stage (``flow/wittenoom_mod/trunks.tcl``
+with ``flow/clock_trunk.py``) and builds them at the tree stage
+(``flow/wittenoom_mod/cts.tcl``). Every position comes from a query of
+the floorplan and the placement, so the structure follows the layout and
+no draw is kept for its result.
 
-Sign-off holds clock pins to 150 ps of slew at typical, where slews are
-about two thirds of those at ss. Full leaves at the builder's aim read up to
-149 ps there, with no room for what routing adds. A leaf whose pins see
-over 0.20 ns at ss therefore gets a twin of the same size beside it, fed
-from the same net, which takes the half of its pins further from it. In
-the last run 289 leaves got one, the worst clock pin came to 137 ps at
-typical, and the skew grew by about 0.1 to 0.2 ns. A tighter aim in the
-builder itself made the trees 0.3 to 0.6 ns later.
+Each domain's trunk runs from its pin to the taps that the plan names:
 
-The lane clock gates and the shaper's gate are sinks of their domain's top
-tree, and each drives a balanced subtree of its own registers. The top tree
-reaches a gate about 1.9 ns before the registers behind it, which is the
-depth of the subtree.
+========  =====================================================================
+clock     taps
+========  =====================================================================
+clk_dac   each lane's clock gate; the read face of each SB bank (its port-1
+          clock pin and capture registers); the lane adder and output
+          registers at the middle of the bottom edge
+clk_core  the shaper's gate; the ungated elbow logic (mapper, scheduler, core
+          registers); the IB block with the frame input; MT; the CS pair
+          under the notch; the write face of the SB row
+========  =====================================================================
 
-The SRAM clock pins hang on the register tree and are balanced with the
-flip-flops, rather than on a separate macro tree that would clock them
-earlier. Each SRAM pin's leaf buffer is raised to clkbuf_16, because the
-builder often gives a macro pin a small leaf buffer some hundreds of microns
-away, which left such pins at up to 181 ps of slew at typical in the first
-trials. A macro pin that shares its leaf with another and lies over 100 um
-from it gets a clkbuf_8 of its own.
+A macro tap sits just outside the middle of its macros' face (the centre
+of the IB block's 2x2 channel crossing), and every SRAM clock pin behind it
+gets a clkbuf_16 leaf of its own beside the pin, reached through clkbuf_16
+repeaters at most 500 um apart along the free path from the tap. The
+other registers go to the tap nearest them along the free paths between
+the macros.
 
-The table gives the trees of the run ``cts-lanes5`` on placement wires
-(see Arrivals below). The routed trees are at the end of this page.
+The trunk itself is a deferred-merge tree on a 10 um grid that avoids the
+macros and the notch, so that its lengths are those the router will draw
+between two stages. Pairs of taps are joined where the two sides have the
+same length, and a side that is too short takes a detour, so every path
+from the pin to a tap has the same length (2.95 mm for ``clk_dac`` and
+3.1 mm for ``clk_core`` at 100 MHz). The clkbuf_16 stages then sit where
+every path crosses the same lengths from the pin, so the stage counts are
+equal too (four on ``clk_dac`` and five on ``clk_core`` after the root at
+the pin in the 100 MHz layout). The cuts are chosen, fewest first and then
+most even, so that no stage drives more than 1,600 um of trunk or more than
+four stages of the next cut. The trunk nets take the builder's root rule
+(double spacing) on met3 and met4.
 
-========  ======  =====  =====  =======  =======  =======  =======  =======
-clock     sinks   SRAM   gates  mean ss  latest   skew ss  mean ff  skew ff
-                  pins                   ss
-========  ======  =====  =====  =======  =======  =======  =======  =======
-clk_core  6,411   18     1      3.948    4.104    0.285    1.557    0.149
-clk_dac   9,404   4      5      3.861    3.965    0.230    1.532    0.103
-clk_cfg   120     0      0      3.838    3.840    0.005    1.479    0.019
-========  ======  =====  =====  =======  =======  =======  =======  =======
+Equal lengths leave the stages of one level apart by what their loads
+differ in. Level by level from the pin, a stage more than 40 ps ahead of
+the latest of its level takes a smaller clock buffer (clkbuf_8, 4 or 2),
+the one whose arrival comes nearest the latest without passing it. A tap
+drives its clock gate directly and its other entries through clkbuf_16
+buffers of up to four entries each, so that its own delay does not grow
+with the number of entries.
 
-Times are in ns. Sinks count every register clock pin, those behind the
-gates included.
+Below the taps
+~~~~~~~~~~~~~~
 
-Insertion delay
-~~~~~~~~~~~~~~~
+The tree builder's levels are binary, and at ss each clkbuf_16 level costs
+0.3 to 0.45 ns, so that its six levels below a lane's gate took 2.4 ns. Each
+subtree below a tap is therefore also designed. A gate drives one clkbuf_16
+beside it, and that buffer a fan-out by halves: the registers are split
+along their longer side, up to three times a level, and every part gets a
+clkbuf_16 at the centre of its registers, down to regions of at most 40
+registers on one buffer. A lane's 1,640 registers sit two levels below its
+gate's buffer, in 64 regions. The ungated registers of a tap form clusters
+no wider than 300 um, each with a root buffer at its centre (and a driver
+beside the tap when it lies over 150 um away) and the same fan-out below.
+A region whose clock pins see over 0.20 ns of slew at ss gets a twin beside
+its buffer, fed from the same net, which takes its farther half.
 
-The plan assumed a mean of about 3.0 ns at ss, and the trees came out at
-3.8 to 4.3 ns (see Routed arrivals). The trees are 8 to 13 levels deep,
-because the die is 3.1 mm wide and the core and DAC registers spread over
-all of it. The root buffer alone drives two long trunks and takes about
-0.5 ns, and every further level costs 0.2 to 0.6 ns at ss. Looser slew
-aims and smaller leaf clusters gave later trees, and a longer spacing
-between buffers gained 0.15 ns on ``clk_core`` at LANES = 8 and nothing at
-LANES = 5. The DAC tree's latest sink leaves only 0.08 ns below the 4.5 ns
-ceiling, so no late offset can go on a DAC group, while an early offset is
-limited only by the tree above the group.
+The builder makes only the short tree of ``clk_cfg``. Its levels below a
+region of the fast trees were two more clkbuf_16 stages (0.25 ns at ss),
+which put the latest DAC sink over the 4.5 ns ceiling at the tree stage.
+
+One target latency per domain runs from tap to register. It is the longest
+subtree's latency at the tree stage, which is a gate's (``clk_dac``, about
+1.7 ns) or the shaper's (``clk_core``, about 1.8 ns), and every other
+subtree is padded up to it with clock buffer stages (clkbuf_1 to
+clkbuf_16) in front of its entry, in rounds that are placed and legalised
+and measured again, until it lies within 40 ps. Delay cells would pad in
+fewer stages, but they shrink to about a third at ff where the trees shrink
+to about half. A stage in front of a root and its twins drives them all and
+is never smaller than clkbuf_4. The SB read faces, the adder and output
+registers, MT, the CS pair and the SB write face are the subtrees that the
+padding lifts most, from about 0.5 ns.
+
+Repair in later stages would buffer the long nets of the trunks, the
+padding and the fan-out as it does long signal wires. Every net of the
+fast trees is therefore marked as clock, and every one above the regions
+is held against repair, again after the global route stage reads its DEF.
+The regions stay open to the slew fixes of the ECO stage, whose twins are
+fed from the region buffer's own input.
+
+``make clock-picture`` draws the trunks and the reset fan-outs on the
+floorplan from the layout's geometry files, and ``make clock-tables``
+writes the stages' places and routed arrivals (``clock_trunks.inc``,
+``clock_trunks_133.inc``, included in the specification).
+
+.. image:: clock_trunks.png
+   :width: 100%
+
+The reset fan-outs
+~~~~~~~~~~~~~~~~~~
+
+``u_reset_dac_dp`` sits beside its pin in the lane band and
+``u_reset_core_dp`` in the first legal rows where the core trunk enters the
+elbow (about x 800, y 1,030), since the core pin opens into the channel
+between SB0 and MT. The floorplan check holds both places. The fan-out of
+each follows its clock trunk's topology from the synchronizer's bypass mux
+to the same tap regions, with buf_16 stages at cuts chosen as for the
+trunk (at most 1,200 um of wire a stage) but no lengths to match. Below each
+tap the reset pins are split by halves, four parts a level, down to regions
+of 40 pins, and repair sees only the regions. The stage nets take the root
+rule too, since they run as far as the trunks and a glitch on them would
+reset registers.
 
 The register clock
 ~~~~~~~~~~~~~~~~~~
 
-In shift mode the three pins carry one clock, and the 1.6 ns ``clk_cfg``
-tree then launches into core and DAC registers about 2.3 ns before their own
-trees deliver the edge. That gave -1.7 ns of shift hold on 281 endpoints,
-and hold repair padded each one. The padding also ate the 10 ns bounds of
-the register bridge in normal operation, which then met by only 0.04 ns. A
-delay chain at the root of ``clk_cfg`` (three cells in the last run,
-chosen by ``cts.tcl`` from clkdlybuf4s50_2, clkdlybuf4s25_1,
-clkdlybuf4s15_1 and clkbuf_8 until the gap is under 0.2 ns) brings its mean
-to that of the two fast trees. In normal operation ``clk_cfg`` is
-asynchronous to both, and its crossings ignore clock latency, so the chain
-costs only insertion delay.
-
-===================================  ================  =============
-at the tree stage                    without chain     with chain
-===================================  ================  =============
-clk_cfg mean arrival at ss           1.610 ns          3.842 ns
-shift hold at ss, worst / total      -1.735 / -137.2   -0.249 / -3.8
-shift hold at ff, worst / total      -0.773 / -91.0    -0.185 / -2.8
-hold buffers after repair            703               272
-register bridge bound, worst slack   0.04 ns           1.28 ns
-===================================  ================  =============
+In shift mode the three pins carry one clock, and the short ``clk_cfg``
+tree would launch into core and DAC registers about 2.3 ns before their own
+trees deliver the edge. Hold repair would pad each of about 280 such
+endpoints, and the padding would eat the 10 ns bounds of the register
+bridge in normal operation. A chain of clock buffers at the root of
+``clk_cfg`` (clkbuf_1, 2, 4 or 16, chosen by ``cts.tcl`` until the gap
+is under 0.05 ns) brings its mean to that of the two fast trees. The chain
+of release 1.2 was made of delay cells (clkdlybuf4s50_2 and smaller),
+which matched at ss but shrank to about a third at ff while the trees
+shrink to about half, so the ``clk_cfg`` mean led by about 0.4 ns at ff.
+The clock checks hold the three means within 0.3 ns of each other at ss and
+at ff. In normal operation ``clk_cfg`` is asynchronous to both, and its
+crossings ignore clock latency, so the chain costs only insertion delay.
 
 Offsets
 -------
@@ -275,49 +322,52 @@ Routed arrivals
 
 The same checks run on the routed layout with the parasitics extracted for
 the hand-off views (``make -f flow/flow.mk pnr-clock-check-routed``). The
-figures below come from the 100 MHz grade's record run on commit 01923ac
-(``runs/signoff-100-draws.rst``), whose layout the tree stage builds in
-three draws and keeps the one with the earliest latest core or DAC sink
-(``runs/clk-dac-insertion.rst``). Its trees use clkbuf_16 on every level
-above the leaves (``runs/cts-trunk.rst``), and the ECO stage gives long
-leaves a clkbuf_16 driver or a twin (``runs/eco-clock-leaves.rst``). Every
-group stays within 0.13 ns of its zero offset, and every check passes.
+figures below are those of the 100 MHz grade's release 1.3 record run
+(``runs/clock-trunks.rst``), with the designed trunks. Every group stays
+within 0.18 ns of its zero offset, and every check passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        +0.052    +0.013
-mt_read         clk_core  0        -0.036    -0.016
-cs_read         clk_core  0        -0.090    -0.027
-sb_read         clk_dac   0        -0.032    -0.009
-sb_write        clk_core  0        -0.129    -0.055
-context_loop    clk_core  0        -0.029    -0.013
-lane_loops      clk_dac   0        +0.002    +0.000
-sample_counter  clk_dac   0        +0.008    +0.006
+ib_read         clk_core  0        -0.093    -0.025
+mt_read         clk_core  0        -0.175    -0.052
+cs_read         clk_core  0        +0.037    +0.008
+sb_read         clk_dac   0        +0.027    +0.018
+sb_write        clk_core  0        -0.008    -0.005
+context_loop    clk_core  0        +0.010    +0.018
+lane_loops      clk_dac   0        -0.012    -0.006
+sample_counter  clk_dac   0        +0.061    +0.025
 ==============  ========  =======  ========  ========
 
 ========  ============  ===============  ==============  =============
 clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
 ========  ============  ===============  ==============  =============
-clk_core  3.985         4.104            0.298           0.110
-clk_dac   3.776         3.878            0.263           0.087
-clk_cfg   3.871         3.880            0.046           0.027
+clk_core  4.157         4.286            0.371           0.144
+clk_dac   3.864         4.164            0.394           0.161
+clk_cfg   3.967         3.975            0.086           0.050
 ========  ============  ===============  ==============  =============
 
-Hold buffers came to 345 cells and 2,105 um2, 0.19% of the standard-cell
-area. The latest sink is now a core one, 4.104 ns at ss, 0.40 ns under
-the 4.5 ns ceiling; the latest DAC sink is 3.878 ns.
+The taps of ``clk_dac`` arrive between 1.997 and 2.117 ns at ss and those
+of ``clk_core`` between 2.119 and 2.212 ns, and the subtrees below them
+take 1.76 to 2.02 ns. The specification's tables give every stage and
+each SRAM clock pin against its target, which is its domain's mean since
+every SRAM group has zero offset. The three means lie 0.293 ns apart at ss
+and 0.138 ns at ff. Hold buffers came to 349 cells and 2,265 um2, 0.20% of
+the standard-cell area.
 
-On the release layout (layout of 9091daa, ``runs/release-1.0.rst``) the
-means at ss were 3.795, 4.258 and 3.990 ns and the latest DAC sink
-4.421 ns, 0.08 ns under the ceiling, with the groups within 0.21 ns of
-zero and 228 hold buffers (0.15%). That tree had one more clkbuf_16 level
-above the DAC lane gates than the layout of 0f50434 (3.949 ns), which
-``runs/clk-dac-insertion.rst`` traces. With the tree builder's stock
-choice of buffers, three clkbuf_4 stages on the DAC trunk had put the
-latest DAC sink at 4.675 ns, over the ceiling. The chip's trees balance
-against the insertion delays of ``integration.rst``.
+The plan's aims for the designed trees were a mean near 3.0 ns, a latest
+sink of at most 4.0 ns and skew of at most 0.45 ns. Skew meets its aim,
+the latest sink misses it by 0.29 ns on ``clk_core`` and 0.16 ns on
+``clk_dac``, and the means are about 1 ns later than planned. The plan
+counted 0.6 ns/mm of trunk and 1.0 to 1.3 ns from tap to register; at ss a
+clkbuf_16 stage costs 0.4 to 0.6 ns for 1.0 to 1.6 mm, the matched trunks
+are as long as the way to the farthest tap (2.95 and 3.1 mm), and a gate,
+its buffer and two fan-out levels take 1.7 to 1.8 ns (``runs/clock-trunks.rst``).
+Release 1.2's builder trees had their latest sinks at 4.104 ns (core) and
+3.878 ns (DAC) on this grade, because they reached the near registers
+sooner than the far ones while the designed trunks bring every tap to the
+farthest one's arrival.
 
 133 MHz grade
 -------------
@@ -330,71 +380,72 @@ where a clock arrives, so the eight groups of the 100 MHz plan stay at
 zero. The SRAM reads keep 1.0 to 2.8 ns and the context loop 0.6 ns, as
 the table shows.
 
-Two groups were added after routing. The datapath resets leave their
-synchronizers (``u_reset_core_dp``, ``u_reset_dac_dp``) through about
-9 ns of buffers to the far sample-buffer flops, and with the trees of
-commit 5e826f0 recovery missed by 0.13 ns on the core side and 0.27 ns on
-the DAC side at ss, where the DAC synchronizer was clocked 0.39 ns after
-the far flops. Each pair of synchronizer flops is clocked 1.0 ns early,
-which lends the reset tree that time. Removal keeps about 9 ns, and the
-offset moves no SRAM pin and no register other than the two flops. Routed,
-recovery then meets by 0.16 ns (core) and 0.95 ns (DAC).
+Release 1.2 clocked the two datapath reset synchronizers
+(``u_reset_core_dp``, ``u_reset_dac_dp``) 1.0 ns early, because their
+resets reached the far sample-buffer flops through about 9 ns of repair
+buffers and missed recovery at 7.5 ns by 0.13 and 0.27 ns with zero offset.
+Release 1.3 places the synchronizers and designs their fan-outs along the
+trunks (see The reset fan-outs), so both groups are back at zero. Routed,
+sign-off's worst recovery at ss in func mode is +1.58 ns (a reset pin into
+``u_reset_dac_dp``), and the latest datapath reset pin lies 5.9 ns (core)
+and 5.2 ns (DAC) after its synchronizer's clock pin.
 
 The table gives the worst slack into each group on the routed layout,
 with the hand-off parasitics (``make -f flow/flow.mk pnr-group-slack
-GRADE=133``, a session per corner and mode). Scan data pins count only in
-shift mode. For the reset groups, setup is into the synchronizer and the
-recovery out of it is given above.
+GRADE=133``, a session per corner and mode) of the release 1.3 record
+run's layout. Scan data pins count only in shift mode. For the reset
+groups, setup is into the synchronizer and the recovery out of it is given
+above.
 
 ==============  ========  ======  ========  ========  ===========  =========================================
 group           domain    offset  setup ss  hold ff   hold shift   reason
                           (ns)    (ns)      (ns)      ff (ns)
 ==============  ========  ======  ========  ========  ===========  =========================================
-ib_read         clk_core  0       0.969     0.541     0.180        no failure caused by the clock
-mt_read         clk_core  0       1.779     0.304     0.212        no failure caused by the clock
-cs_read         clk_core  0       1.928     0.399     0.199        no failure caused by the clock
-sb_read         clk_dac   0       2.848     0.228     0.141        no failure caused by the clock
-sb_write        clk_core  0       2.352     0.314     0.314        no failure caused by the clock
-context_loop    clk_core  0       0.598     0.150     0.129        no failure caused by the clock
-lane_loops      clk_dac   0       0.558     0.228     0.219        a one-register loop cannot borrow
-sample_counter  clk_dac   0       2.232     0.395     0.256        a one-register loop cannot borrow
-core_reset      clk_core  -1.0    5.894     0.185     0.185        recovery of the datapath reset tree
-dac_reset       clk_dac   -1.0    8.037     0.204     0.204        recovery of the datapath reset tree
+ib_read         clk_core  0       0.901     0.343     0.164        no failure caused by the clock
+mt_read         clk_core  0       1.641     0.316     0.177        no failure caused by the clock
+cs_read         clk_core  0       1.153     0.340     0.159        no failure caused by the clock
+sb_read         clk_dac   0       2.517     0.187     0.166        no failure caused by the clock
+sb_write        clk_core  0       2.611     0.224     0.224        no failure caused by the clock
+context_loop    clk_core  0       0.489     0.190     0.171        no failure caused by the clock
+lane_loops      clk_dac   0       0.600     0.229     0.211        a one-register loop cannot borrow
+sample_counter  clk_dac   0       0.737     0.347     0.209        a one-register loop cannot borrow
+core_reset      clk_core  0       5.860     0.199     0.199        the designed fan-out meets recovery
+dac_reset       clk_dac   0       8.080     0.191     0.191        the designed fan-out meets recovery
 ==============  ========  ======  ========  ========  ===========  =========================================
 
 Routed arrivals of the 133 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``make -f flow/flow.mk pnr-clock-check-routed GRADE=133`` on the
-layout of commit 54e6f57, which the grade's sign-off record was run on,
-and again with the same figures on the clean checkout of 01923ac.
-Every check passes.
+layout of the grade's release 1.3 record run. Every check passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        +0.148    +0.050
-mt_read         clk_core  0        +0.082    +0.032
-cs_read         clk_core  0        -0.130    -0.037
-sb_read         clk_dac   0        -0.016    +0.001
-sb_write        clk_core  0        -0.083    -0.031
-context_loop    clk_core  0        +0.082    +0.027
-lane_loops      clk_dac   0        +0.003    -0.000
-sample_counter  clk_dac   0        +0.084    +0.030
-core_reset      clk_core  -1.0     -0.970    -0.376
-dac_reset       clk_dac   -1.0     -0.840    -0.308
+ib_read         clk_core  0        -0.037    -0.006
+mt_read         clk_core  0        -0.125    -0.029
+cs_read         clk_core  0        -0.051    -0.007
+sb_read         clk_dac   0        -0.079    -0.022
+sb_write        clk_core  0        -0.069    -0.025
+context_loop    clk_core  0        -0.001    +0.008
+lane_loops      clk_dac   0        +0.005    +0.000
+sample_counter  clk_dac   0        -0.064    -0.014
+core_reset      clk_core  0        -0.190    -0.059
+dac_reset       clk_dac   0        -0.074    -0.023
 ==============  ========  =======  ========  ========
 
 ========  ============  ===============  ==============  =============
 clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
 ========  ============  ===============  ==============  =============
-clk_core  3.604         3.802            0.422           0.149
-clk_dac   4.078         4.225            0.358           0.121
-clk_cfg   3.766         3.778            0.040           0.023
+clk_core  3.960         4.076            0.333           0.109
+clk_dac   4.074         4.306            0.431           0.158
+clk_cfg   4.104         4.109            0.023           0.020
 ========  ============  ===============  ==============  =============
 
-The early groups lie 0.97 and 0.84 ns ahead of their domains' means, so
-no late group spends the 4.5 - 3.802 = 0.70 ns left under the ceiling on
-the core tree. Hold buffers came to 281 cells and 1,699 um2, 0.16% of the
-standard-cell area.
+The taps of ``clk_dac`` arrive between 2.118 and 2.272 ns at ss and those
+of ``clk_core`` between 1.974 and 2.016 ns. This grade's ``clk_dac`` trunk
+has one stage more than the 100 MHz grade's, because its lane gates sit
+a little apart on its own placement, and its mean and latest sink lie 0.21
+and 0.14 ns after the other grade's. Hold buffers came to 367 cells and
+2,024 um2, 0.18% of the standard-cell area.

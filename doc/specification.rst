@@ -366,6 +366,51 @@ domain. Clock gates are sky130_fd_sc_hd__sdlclkp cells with SCE on
 chain, so in functional mode ``scan_out`` shows that flop's state and
 carries no meaning.
 
+Clock and reset distribution
+----------------------------
+
+Each clock has a tree of its own from its pin on the left edge. The tops
+of the ``clk_dac`` and ``clk_core`` trees are trunks of clkbuf_16 stages
+that the layout flow places from the floorplan, with the same number of
+stages and the same length from the pin to every tap. The taps are the
+lane clock gates, the SB read faces and the lane adder for ``clk_dac``,
+and the shaper's gate, the elbow logic, the IB block, MT, the CS pair and
+the SB write face for ``clk_core``. Below each tap the registers hang in
+regions of at most 40 on one clkbuf_16, reached by a fan-out of up to
+eight buffers a level, and every subtree is padded with clock buffer
+stages to one target latency per domain. Every SRAM clock pin has a leaf
+buffer of its own beside it. ``clk_cfg`` has a short tree behind a chain
+of clock buffers that brings its mean arrival to the fast trees', since in
+shift mode one clock drives all three. The datapath resets leave their
+synchronizers (``u_reset_dac_dp`` beside its pin, ``u_reset_core_dp`` where
+the core trunk enters the elbow) on buf_16 fan-outs that follow the same
+trunks to the same tap regions. The design, its limits and the measured
+arrivals are in ``skew_plan.rst``.
+
+The picture shows the 100 MHz grade's trunks (thick) and reset fan-outs
+(dashed), each square a stage and each labelled square a tap. The 133 MHz
+grade has the same taps on its own placement (``clock_trunks_133.png``).
+
+.. image:: clock_trunks.png
+   :width: 100%
+
+The tables give every trunk stage with its place and its routed output
+arrival at ss, and at each tap the mean latency down to its clock pins.
+The target latency from tap to register was 1.7 ns for ``clk_dac`` and
+1.8 ns for ``clk_core`` at the tree stage, in both grades. They are
+written by ``make clock-tables`` from the routed layout of the release's
+sign-off run.
+
+100 MHz grade
+~~~~~~~~~~~~~
+
+.. include:: clock_trunks.inc
+
+133 MHz grade
+~~~~~~~~~~~~~
+
+.. include:: clock_trunks_133.inc
+
 Derived sizes and margins
 -------------------------
 
