@@ -12,8 +12,9 @@ below.
 
 .. image:: layout.png
 
-The picture is the routed layout of commit 0f50434 after the ECO stage and
-before fill. The eleven SRAMs are pink under their instance names, the
+The picture is the routed 100 MHz layout of release 1.3 (layout of
+commit da6efc8, ``make -f flow/flow.mk pnr-picture-routed``) after the ECO
+stage and before fill. The eleven SRAMs are pink under their instance names, the
 signal wires on met1 to met4 are drawn in the viewer's layer colours, and
 the notch is the dark box at the upper right, which no wire enters. The
 supply grid, met5, and the tap and filler cells are hidden. The wiring is
