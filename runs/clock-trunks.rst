@@ -9,9 +9,10 @@ follows the attempts from the plan as written to the structure that went
 into the record runs, and compares the result with release 1.2.
 
 Unless a line names another run, the figures come from the layouts of
-commit da6efc8, built in the clean checkout of the release 1.3 record runs
-(``final.def`` of the 100 MHz grade byte-equal to the working build that
-the routed checks below were read from). Routed clock figures are from
+commit da6efc8, which the release 1.3 record runs rebuilt in a clean
+checkout of f8fbbf0 (later commits change documents and views only): the
+record runs' ``final.def`` of each grade is byte-equal to the working
+build that the routed checks below were read from. Routed clock figures are from
 ``make -f flow/flow.mk pnr-clock-check-routed``, slacks from sign-off's
 slack check.
 
@@ -105,6 +106,8 @@ worst recovery in func (ns)           0.649             1.635             0.298 
 worst removal at ff in func (ns)      0.241             0.630             0.147             0.268
 hold buffers                          345, 0.19%        349, 0.20%        281, 0.16%        367, 0.18%
 setup / hold slack (ns)               0.507 / 0.104     0.127 / 0.100     0.246 / 0.088     0.297 / 0.145
+clock / total power, tt (mW)          34.2 / 217.9      43.9 / 227.6      36.0 / 242.7      {P133}
+leaf-clustering spread, core / DAC    not checked       0.065 / 0.129     not checked       {L133}
 router markers                        0                 0                 0                 0
 ====================================  ================  ================  ================  ================
 
@@ -112,8 +115,8 @@ The worst recovery of release 1.3 is no longer on a datapath reset: in the
 133 MHz grade the core and DAC fan-outs meet recovery at 7.5 ns by
 1.845 and 4.483 ns with zero offsets (the layout tool's timer on the
 hand-off parasitics), and sign-off's worst (+1.582 ns) is a reset pin into
-``u_reset_dac_dp``. Clock and total power are in the record runs'
-figures (``runs/release-1.3.rst``).
+``u_reset_dac_dp``. The padding stages and the longer trunks add about
+10 mW of clock power at 100 MHz.
 
 Aims of the plan
 ----------------
@@ -126,9 +129,8 @@ skew among unscheduled flops at most 0.45 ns        0.371 / 0.394    0.333 / 0.4
 taps within 0.1 ns, clk_dac / clk_core              0.120 / 0.093    0.154 / 0.042    missed
                                                                                       on DAC
 three means within 0.3 ns at ss and ff              0.293 / 0.138    0.144 / 0.020    met
-latest sink moves at most 0.15 ns between leaf      make             make             see the
-clusterings                                         clock-leaves     clock-leaves     record
-                                                                                      runs
+latest sink moves at most 0.15 ns between leaf      0.065 / 0.129    {L133A}     met
+clusterings, core / DAC
 the grades' clk_dac trees within 0.2 ns, mean /     0.210 / 0.142                     mean
 latest                                                                                missed
 latest reset pin at most 4.5 ns after its           4.98 / 5.51      5.91 / 5.24      missed
@@ -170,7 +172,8 @@ What went unchecked
 -------------------
 
 The leaf-clustering spread is checked by ``make clock-leaves`` in each
-grade's ``make signoff``; its figures are those of the record runs. The
-tree-stage trials above were read from the flow's logs and are not kept.
+grade's ``make signoff`` (release 1.2's three cluster settings mapped onto
+the designed leaves: regions of 40 registers in clusters no wider than
+300 um, clusters no wider than 400 um, regions of 28). The tree-stage trials above were read from the flow's logs and are not kept.
 Crosstalk on the long trunk and reset nets is not checked by sign-off; the
 stage nets carry the root rule's double spacing.
