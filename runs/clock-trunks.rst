@@ -106,8 +106,8 @@ worst recovery in func (ns)           0.649             1.635             0.298 
 worst removal at ff in func (ns)      0.241             0.630             0.147             0.268
 hold buffers                          345, 0.19%        349, 0.20%        281, 0.16%        367, 0.18%
 setup / hold slack (ns)               0.507 / 0.104     0.127 / 0.100     0.246 / 0.088     0.297 / 0.145
-clock / total power, tt (mW)          34.2 / 217.9      43.9 / 227.6      36.0 / 242.7      {P133}
-leaf-clustering spread, core / DAC    not checked       0.065 / 0.129     not checked       {L133}
+clock / total power, tt (mW)          34.2 / 217.9      43.9 / 227.6      36.0 / 242.7      50.3 / 257.8
+leaf-clustering spread, core / DAC    not checked       0.065 / 0.129     not checked       0.117 / 0.048
 router markers                        0                 0                 0                 0
 ====================================  ================  ================  ================  ================
 
@@ -116,7 +116,9 @@ The worst recovery of release 1.3 is no longer on a datapath reset: in the
 1.845 and 4.483 ns with zero offsets (the layout tool's timer on the
 hand-off parasitics), and sign-off's worst (+1.582 ns) is a reset pin into
 ``u_reset_dac_dp``. The padding stages and the longer trunks add about
-10 mW of clock power at 100 MHz.
+10 mW of clock power at 100 MHz and 14 mW at 133 MHz. Both grades' record
+runs on f8fbbf0 read SIGNOFF PASS, 30 passed, with every own check of the
+grade passed in the same ``make signoff``.
 
 Aims of the plan
 ----------------
@@ -129,7 +131,7 @@ skew among unscheduled flops at most 0.45 ns        0.371 / 0.394    0.333 / 0.4
 taps within 0.1 ns, clk_dac / clk_core              0.120 / 0.093    0.154 / 0.042    missed
                                                                                       on DAC
 three means within 0.3 ns at ss and ff              0.293 / 0.138    0.144 / 0.020    met
-latest sink moves at most 0.15 ns between leaf      0.065 / 0.129    {L133A}     met
+latest sink moves at most 0.15 ns between leaf      0.065 / 0.129    0.117 / 0.048     met
 clusterings, core / DAC
 the grades' clk_dac trees within 0.2 ns, mean /     0.210 / 0.142                     mean
 latest                                                                                missed

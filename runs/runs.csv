@@ -60,3 +60,4 @@ g133-release-1.2,2026-12-22,b21a321,signoff,0.246,0.0,0.088,0,0,1093334,100573,s
 g100-release-1.2,2026-12-22,b21a321,signoff,0.507,0.0,0.104,0,0,1090677,97545,same clean checkout make signoff --release: SIGNOFF PASS 31 passed; record 19 of 19 within 2%; every own check passed; final.def equal to 4d02a59's (runs/release-1.2.rst)
 ci-875b9b4,2026-12-22,875b9b4,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 35 of 35 steps in 15:16 (release 1.2 records; cases 13 of 13)
 g100-record-1.3,2026-12-22,f8fbbf0,signoff,0.127,0.0,0.100,0,0,1113011,98436,clean checkout make signoff --record with the designed clock trunks and reset fan-outs: SIGNOFF PASS 30 passed; every own check passed (clock checks, leaf spread 0.065/0.129 ns, floorplan, views, scan, cases 15 of 15); 227.6 mW (runs/clock-trunks.rst)
+g133-record-1.3,2026-12-22,f8fbbf0,signoff,0.297,0.0,0.145,0,0,1117932,101332,same clean checkout make signoff GRADE=133 --record with the designed clock trunks and reset fan-outs: SIGNOFF PASS 30 passed; every own check passed (leaf spread 0.117/0.048 ns, five carriers fewest 23, swap gap, cases 15 of 15); 257.8 mW (runs/clock-trunks.rst)

@@ -28,7 +28,7 @@ port budgets. Only `clk_core` differs.
 | grade | `clk_core` | sign-off configuration | build folder | state |
 |---|---|---|---|---|
 | 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.3 record run **SIGNOFF PASS**; release run open |
-| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.3 record run under way at this commit; release run open |
+| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.3 record run **SIGNOFF PASS**; release run open |
 
 Release 1.3 replaces the clock trees of release 1.2, which came from the
 tree builder's clustering and were picked from three draws by result,
@@ -37,13 +37,13 @@ with trunks and reset fan-outs that the flow designs from the floorplan
 builds those layouts, so release 1.2's figures (`runs/release-1.2.rst`,
 `doc/release-1.2.rst`) no longer come from this tree. From one clean
 checkout of f8fbbf0, with `build/` linked to an empty folder, the 100 MHz
-grade's record run in `make signoff` read
+grade's and then the 133 MHz grade's record runs in `make signoff` read
 
     SIGNOFF PASS wittenoom_mod: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS wittenoom_mod_133: 30 passed; not applicable: frozen, levels, faults, record
 
-and every own check of the grade passed. The 133 MHz grade's record run
-on the same checkout is the next step, then both grades under the release
-bars (`--release`).
+and every own check of each grade passed. Both grades under the release
+bars (`--release`) are the next step.
 
 The 100 MHz grade's shaper gives 48.5 to 50 Msym/s in all, so five
 carriers at their top rate of 12.8 Msym/s cannot run together there. At
@@ -53,41 +53,41 @@ the grade carries it.
 
 ## Targets and measured figures
 
-The 100 MHz column comes from the release 1.3 record run on f8fbbf0
-(the sign-off command's checks and, in the same `make signoff`, the own
-checks named in the last column). The 133 MHz column gives the same
-layout's own routed checks and sign-off's slack, electrical and clock
-checks run alone on it (`runs/clock-trunks.rst`); its whole record run is
-not yet on record. The figures of record are in `runs/signoff.csv`.
+Every figure comes from the release 1.3 record runs on f8fbbf0 (the
+sign-off command's checks and, in the same `make signoff`, the own checks
+named in the last column; `runs/clock-trunks.rst`). The figures of record
+are in `runs/signoff.csv`.
 
 | target | 100 MHz | 133 MHz | check |
 |---|---|---|---|
-| 128 samples in at most 132 core cycles | 128 cycles a slice in the workload window | as release 1.2 (RTL unchanged); not yet rerun | 100: sign-off `goals`; 133: `make slice-rate GRADE=133` |
-| swap gap at most 4 cycles | 0 cycles in the workload window | as release 1.2; not yet rerun | 100: sign-off `goals`; 133: `make swap-gap GRADE=133` |
+| 128 samples in at most 132 core cycles | 128 cycles a slice in the workload window | every slice 128 samples in 128 cycles | 100: sign-off `goals`; 133: `make slice-rate GRADE=133` |
+| swap gap at most 4 cycles | 0 cycles in the workload window | 0 idle cycles where the next slice was waiting, workload and five-carrier runs | 100: sign-off `goals`; 133: `make swap-gap GRADE=133` |
+| 133 MHz: workload window at most 134 cycles a slice (the five lanes' demand, 64 Msym/s) | - | 134 | sign-off `goals` |
+| five carriers at 12.8 Msym/s together | underflows, as the specification says | bit-exact, no underflow, fewest ring samples 23 | `make five-carriers GRADE=133`; at 10 ns `make case-five-carriers-100` |
 | die at most 8,884,288 um2 | 8,884,288 um2 | 8,884,288 um2 | sign-off `goals` |
-| cells (planned 94,500 at LANES = 5) | 82,842 synthesized, 98,436 placed with taps | 85,675 synthesized | sign-off `size`, `placement` |
+| cells (planned 94,500 at LANES = 5) | 82,842 synthesized, 98,436 placed with taps | 85,675 synthesized, 101,332 placed with taps | sign-off `size`, `placement` |
 | setup, both modes, three corners | +0.127 ns (func, ss, `clk_cfg` to `clk_dac` bridge bound) | +0.297 ns | sign-off `slack` |
 | hold, both modes, three corners | +0.100 ns (ff) | +0.145 ns (ff) | sign-off `slack` |
 | slew, capacitance, port buffers | 19 of 19 | 19 of 19 | sign-off `electrical` |
-| clock pin slew at most 150 ps at tt | 139.3 ps | 142.0 ps on the layout before the ECO's 20% slew margin | sign-off `clocks` |
+| clock pin slew at most 150 ps at tt | 139.3 ps | 141.7 ps | sign-off `clocks` |
 | insertion delay at most 4.5 ns at ss (core / DAC / register port) | 4.286 / 4.164 / 3.975 ns | 4.076 / 4.306 / 4.109 ns | `pnr-clock-check-routed` |
 | skew among unscheduled flops at most 0.6 ns at ss (core / DAC / register port) | 0.371 / 0.394 / 0.086 ns | 0.333 / 0.431 / 0.023 ns | `pnr-clock-check-routed` |
 | the three trees' means within 0.3 ns, ss / ff | 0.293 / 0.138 ns | 0.144 / 0.020 ns | `pnr-clock-check-routed` |
 | skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.175 ns off | all offsets 0 (the reset groups too), worst 0.190 ns off | `pnr-clock-check-routed` |
 | hold buffers under 2% of cell area | 0.20% | 0.18% | `pnr-clock-check-routed` |
-| latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.065 / 0.129 ns | not yet run | `make clock-leaves` |
-| static IR drop at most 3% per rail | 0.610% / 0.601% | not yet run | sign-off `ir` |
-| power on the workload at tt | 227.6 mW (clock 43.9 mW) | not yet run | sign-off `power` |
-| DRC, LVS, antennas | 0 markers, clean, none | not yet run | sign-off `drc`, `lvs`, `antenna` |
-| metal density (kit deck, largest over the block) | pass, met1 23.0% | not yet run | `make density` |
-| equivalence with the RTL | synthesized and routed netlists proved | not yet run | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
-| coverage at least 90% of lines and branches | 98.7% / 98.0% | not yet run | sign-off `coverage` |
-| mutants killed: 85% of all, 70% of control | 29 of 30, 18 of 20 | not yet run | sign-off `mutants` |
-| hand-off views equal to built, model read back | 10 of 10 equal; within 7 ps | 10 of 10 equal (in the interrupted run) | sign-off `rebuilt`; `make views-check` |
+| latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.065 / 0.129 ns | 0.117 / 0.048 ns | `make clock-leaves` |
+| static IR drop at most 3% per rail | 0.610% / 0.601% | 0.618% / 0.607% | sign-off `ir` |
+| power on the workload at tt | 227.6 mW (clock 43.9 mW) | 257.8 mW (clock 50.3 mW) | sign-off `power` |
+| DRC, LVS, antennas | 0 markers, clean, none | 0 markers, clean, none | sign-off `drc`, `lvs`, `antenna` |
+| metal density (kit deck, largest over the block) | pass, met1 23.0% | pass | `make density` |
+| equivalence with the RTL | synthesized and routed netlists proved | synthesized and routed netlists proved | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
+| coverage at least 90% of lines and branches | 98.7% / 98.0% | 98.7% / 98.2% | sign-off `coverage` |
+| mutants killed: 85% of all, 70% of control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| hand-off views equal to built, model read back | 10 of 10 equal; within 7 ps | 10 of 10 equal; read back | sign-off `rebuilt`; `make views-check` |
 | `rtl/` equal to release 1.0 | pass | pass | `make release-rtl` |
-| no control output unknown after reset | pass | not yet run | `make xprop` |
-| 16 scan chains shift through | 16 of 16 | not yet run | `make scan` |
-| each own check fails on its bad input | 15 of 15 | not yet run | `make cases` |
+| no control output unknown after reset | pass | pass | `make xprop` |
+| 16 scan chains shift through | 16 of 16 | 16 of 16 | `make scan` |
+| each own check fails on its bad input | 15 of 15 | 15 of 15 | `make cases` |
 
 The limits copies in `signoff/` equal the locked ones (`signoff lock`), and
 `signoff/pending` is empty.
@@ -126,8 +126,8 @@ each step, with its make target, are in
 
 ## Open points
 
-- Release 1.3 is not finished: the 133 MHz grade's record run, then both
-  grades' release runs from one clean checkout, the release record and
+- Release 1.3 is not finished: both grades' release runs from one clean
+  checkout, the release record and
   notes, and CI on the release commit.
 - Aims of the designed trees that were missed after three attempts each
   (`runs/clock-trunks.rst`): latest sink at most 4.0 ns (best 4.076 ns,
@@ -137,8 +137,8 @@ each step, with its make target, are in
   5.91 ns), and the two grades' `clk_dac` means within 0.2 ns (0.210 ns).
   Every target of the specification holds.
 - The designed trees are later than release 1.2's: the `clk_core` mean
-  rose by 0.17 ns (100 MHz) and 0.36 ns (133 MHz), clock power by about
-  10 mW, and the 100 MHz grade's worst setup slack is now +0.127 ns on a
+  rose by 0.17 ns (100 MHz) and 0.36 ns (133 MHz), clock power by 10 and
+  14 mW, and the 100 MHz grade's worst setup slack is now +0.127 ns on a
   `clk_cfg` to `clk_dac` bridge bound after the ECO's 20% slew margin.
   The three trees' means at ss lie 0.293 ns apart at 100 MHz, against the
   0.3 ns limit.
