@@ -201,17 +201,17 @@ the power of the bench's workload at tt.
 ============================================  ===========  ===========  =============================
 case                                          VDD          VSS          source
 ============================================  ===========  ===========  =============================
-every strap end fed, sign-off                 0.583%       0.575%       ``runs/signoff-100-draws.rst``
-                                              (10.5 mV)    (10.3 mV)    (record run)
-notch edge unfed, same layout                 0.600%       0.592%       ``runs/ir-notch-unfed.rst``
-                                              (10.8 mV)    (10.7 mV)    (``make ir-notch-unfed``)
+every strap end fed, sign-off                 0.610%       0.601%       ``runs/release-1.3.rst``
+                                              (11.0 mV)    (10.8 mV)    (release run)
+notch edge unfed, same layout                 0.622%       0.611%       ``runs/ir-notch-unfed.rst``
+                                              (11.2 mV)    (11.0 mV)    (``make ir-notch-unfed``)
 ============================================  ===========  ===========  =============================
 
 With every feed, the worst drop lies in the lane band near the bottom
 edge, which the left and right feeds serve. Without the notch edge the
-upper bar is fed from the left alone, and its worst drop rises from 0.29%
-to 0.60%, at the elbow below the notch (x = 1,570 to 1,880 um), just above
-the lane band's 0.58%. The encoder may therefore cover the notch edge. Every strap end on the left and right
+upper bar is fed from the left alone, and its worst drop rises from 0.30%
+to 0.62%, at the elbow below the notch (x = 1,650 to 1,700 um), just above
+the lane band's 0.61%. The encoder may therefore cover the notch edge. Every strap end on the left and right
 edges must be fed, and the drop of the chip's own grid up to them comes on
 top of these figures.
 
@@ -392,15 +392,17 @@ it must balance to these figures, which belong to the views in
 ==========================================  ===========  ===========
 figure                                      100 MHz      133 MHz
 ==========================================  ===========  ===========
-power on the workload, tt                   217.9 mW     242.7 mW
-static drop, every strap end fed, VDD       0.583%       0.591%
-static drop, every strap end fed, VSS       0.575%       0.58%
+power on the workload, tt                   227.6 mW     257.8 mW
+static drop, every strap end fed, VDD       0.610%       0.618%
+static drop, every strap end fed, VSS       0.601%       0.607%
 ==========================================  ===========  ===========
 
-The faster core adds 25 mW, and the drop stays a fifth of the 3% limit.
-With the notch edge unfed (``make ir-notch-unfed GRADE=133``) the worst
-drop moves to the elbow below the notch and reads 0.683% on VDD and
-0.669% on VSS (``runs/ir-notch-unfed.rst``).
+The figures are those of the release 1.3 release runs
+(``runs/release-1.3.rst``). The faster core adds 30 mW, and the drop
+stays a fifth of the 3% limit. With the notch edge unfed (``make
+ir-notch-unfed GRADE=133``) the worst drop moves to the elbow below the
+notch and reads 0.733% on VDD and 0.713% on VSS
+(``runs/ir-notch-unfed.rst``).
 
 Estimates and unchecked items
 -----------------------------
@@ -427,7 +429,7 @@ this page:
 * Drop analysis. The IR figures are static, at the workload's power at tt,
   with ideal sources at the strap ends. The chip's own grid up to those
   ends, dynamic drop and electromigration are not included.
-* Power. The 217.9 mW (242.7 mW at 133 MHz) of sign-off is the tt figure
+* Power. The 227.6 mW (257.8 mW at 133 MHz) of sign-off is the tt figure
   on the bench's workload. No other corner or workload was run.
 * Scan capture and ``scan_en``. Only func and shift are timed. The capture
   cycle (``scan_mode`` = 1, ``scan_en`` = 0) is not a mode of the SDC, and

@@ -101,6 +101,42 @@ at the elbow below the notch, x = 1,570 to 1,880 um and y = 1,660 to
 sit. The 133 MHz grade draws 25 mW more and reads 0.68%. Both stay under
 a quarter of the 3% limit with the notch edge unfed.
 
+Layouts with the designed clock trunks (release 1.3)
+-----------------------------------------------------
+
+``make ir-notch-unfed`` and ``make ir-notch-unfed GRADE=133`` ran again on
+2026-12-22 on the final layouts of the clean checkout of 4a27310, those of
+the release 1.3 release runs (``runs/release-1.3.rst``), in 410 s and
+458 s at four threads. The same 92 strap ends came off (158 and 160
+points left). The fed figures are the release runs' own sign-off IR
+check::
+
+    100 MHz, unfed:  drop/VDD 0.62222 % (at most 3), 11.2 mV at u_rrc_shaper.g_tap[5].u_mult_q.low_part[3]$_DFF_PP0_ (1696.25, 1694.56)
+                     drop/VSS 0.61083 % (at most 3), 11 mV at clk_dac_fan_lane1_417378 (1653.24, 206.72)
+    133 MHz, unfed:  drop/VDD 0.73294 % (at most 3), 13.2 mV at clk_core_group_rrc_shaper_016863 (1587.46, 1765.28)
+                     drop/VSS 0.71339 % (at most 3), 12.8 mV at clk_core_group_rrc_shaper_016863 (1587.46, 1762.56)
+
+========================================  ==================  ==================  ==================  ==================
+figure (4a27310)                          100 MHz, fed        100 MHz, unfed      133 MHz, fed        133 MHz, unfed
+========================================  ==================  ==================  ==================  ==================
+worst drop VDD                            0.610% (11.0 mV)    0.622% (11.2 mV)    0.618% (11.1 mV)    0.733% (13.2 mV)
+worst drop VSS                            0.601% (10.8 mV)    0.611% (11.0 mV)    0.607% (10.9 mV)    0.713% (12.8 mV)
+average drop VDD / VSS                    4.66 / 4.60 mV      6.43 / 6.24 mV      5.12 / 5.05 mV      7.21 / 6.99 mV
+worst drop above y = 1,558 um, VDD        0.299% (5.4 mV)     0.622% (11.2 mV)    0.380% (6.8 mV)     0.733% (13.2 mV)
+worst drop above y = 1,558 um, VSS        0.302% (5.4 mV)     0.605% (10.9 mV)    0.381% (6.9 mV)     0.713% (12.8 mV)
+========================================  ==================  ==================  ==================  ==================
+
+The rows are read as above; the upper-bar rows are percentages of 1.8 V.
+With every feed, the worst drop of both grades is in the lane band near
+the bottom edge, at the DAC lane fan-out buffers near x = 1,650 to
+1,700 um. Unfed, the upper bar's drop doubles again and becomes the
+block's worst on ``VDD``, at the elbow below the notch (x = 1,590 to
+1,700 um, y = 1,690 to 1,770 um), where the shaper's registers and the
+``clk_core`` group buffers of the designed tree sit. The designed trees
+add clock power (10 and 14 mW), so the figures rose from those on 01923ac
+by 0.02 points at 100 MHz and 0.05 points at 133 MHz. Both grades stay
+under a quarter of the 3% limit with the notch edge unfed.
+
 Not checked: the drop is static, at tt power on one workload, with ideal
 sources. Dynamic drop, electromigration, the other corners and a chip that
 also leaves part of the left or right edge unfed were not run.

@@ -39,10 +39,10 @@ trial133-place,2026-12-21,f5c9c57,place,0.132,0.0,,,,1113827,85686,the same RTL 
 g133-stock-tree,2026-12-21,f5c9c57,route,0.096,0.0,0.146,0,,,,stock tree: clk_dac latest 4.587 ns at ss over the 4.5 ns ceiling (runs/clk-dac-insertion.rst)
 g133-draws,2026-12-21,5e826f0,route,-0.159,-2.4,0.088,0,,,,three tree draws kept draw 2: clk_dac latest 4.209 ns; ECO stage left core and DAC datapath reset recovery at -0.13 and -0.27 ns
 g133-reset-offsets,2026-12-21,54e6f57,signoff,0.246,0.0,0.088,0,,1093334,,reset synchronizers 1.0 ns early; --only slack electrical clocks sdc pass
-rebuild100-df12eaf,2026-12-21,df12eaf,final,,,,,,,,clean clone: netlist, layout and 10 views equal to release 1.0 (runs/rebuild-100-df12eaf.rst)
-g133-record,2026-12-21,54e6f57,signoff,0.246,0.0,0.088,0,0,1093334,100573,clean checkout make signoff GRADE=133 --record: SIGNOFF OPEN 29 passed, goals open (bench figures 134 and 6, pending); every own check passed (runs/signoff-133.rst)
+rebuild100-df12eaf,2026-12-21,df12eaf,final,,,,,,,,"clean clone: netlist, layout and 10 views equal to release 1.0 (runs/rebuild-100-df12eaf.rst)"
+g133-record,2026-12-21,54e6f57,signoff,0.246,0.0,0.088,0,0,1093334,100573,"clean checkout make signoff GRADE=133 --record: SIGNOFF OPEN 29 passed, goals open (bench figures 134 and 6, pending); every own check passed (runs/signoff-133.rst)"
 g100-record,2026-12-21,01923ac,signoff,0.507,0.0,0.104,0,0,1090677,97545,clean checkout make signoff --record: SIGNOFF PASS 30 passed; layout with the tree draws (views equal to 146763b); every own check passed (runs/signoff-100-draws.rst)
-g133-record-2,2026-12-21,01923ac,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout as g100-record: make signoff GRADE=133 --record: SIGNOFF OPEN 29 passed, goals open on the same two bench figures; figures equal to g133-record; every own check passed (runs/signoff-133.rst)
+g133-record-2,2026-12-21,01923ac,signoff,0.246,0.0,0.088,0,0,1093334,100573,"same clean checkout as g100-record: make signoff GRADE=133 --record: SIGNOFF OPEN 29 passed, goals open on the same two bench figures; figures equal to g133-record; every own check passed (runs/signoff-133.rst)"
 g100-release,2026-12-21,5a12099,signoff,0.507,0.0,0.104,0,0,1090677,97545,same clean checkout make signoff --release: SIGNOFF PASS 31 passed; record 19 of 19 within 2%; every own check passed (runs/release-1.1.rst)
 ci-a291afd,2026-12-21,a291afd,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 33 of 33 steps in 22:16 (both grades through detailed routing with early sign-off)
 g133-release,2026-12-21,a291afd,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout make signoff GRADE=133 --release: SIGNOFF FAIL 30 passed; goals fail on the two pending bench figures; record 20 of 20; every own check passed (runs/release-1.1.rst)
@@ -59,5 +59,10 @@ g133-record-1.2,2026-12-21,acd5c3c,signoff,0.246,0.0,0.088,0,0,1093334,100573,cl
 g133-release-1.2,2026-12-22,b21a321,signoff,0.246,0.0,0.088,0,0,1093334,100573,same clean checkout make signoff GRADE=133 --release: SIGNOFF PASS 31 passed; record 19 of 19 within 2%; every own check passed (runs/release-1.2.rst)
 g100-release-1.2,2026-12-22,b21a321,signoff,0.507,0.0,0.104,0,0,1090677,97545,same clean checkout make signoff --release: SIGNOFF PASS 31 passed; record 19 of 19 within 2%; every own check passed; final.def equal to 4d02a59's (runs/release-1.2.rst)
 ci-875b9b4,2026-12-22,875b9b4,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run passed 35 of 35 steps in 15:16 (release 1.2 records; cases 13 of 13)
-g100-record-1.3,2026-12-22,f8fbbf0,signoff,0.127,0.0,0.100,0,0,1113011,98436,clean checkout make signoff --record with the designed clock trunks and reset fan-outs: SIGNOFF PASS 30 passed; every own check passed (clock checks, leaf spread 0.065/0.129 ns, floorplan, views, scan, cases 15 of 15); 227.6 mW (runs/clock-trunks.rst)
-g133-record-1.3,2026-12-22,f8fbbf0,signoff,0.297,0.0,0.145,0,0,1117932,101332,same clean checkout make signoff GRADE=133 --record with the designed clock trunks and reset fan-outs: SIGNOFF PASS 30 passed; every own check passed (leaf spread 0.117/0.048 ns, five carriers fewest 23, swap gap, cases 15 of 15); 257.8 mW (runs/clock-trunks.rst)
+g100-record-1.3,2026-12-22,f8fbbf0,signoff,0.127,0.0,0.100,0,0,1113011,98436,"clean checkout make signoff --record with the designed clock trunks and reset fan-outs: SIGNOFF PASS 30 passed; every own check passed (clock checks, leaf spread 0.065/0.129 ns, floorplan, views, scan, cases 15 of 15); 227.6 mW (runs/clock-trunks.rst)"
+g133-record-1.3,2026-12-22,f8fbbf0,signoff,0.297,0.0,0.145,0,0,1117932,101332,"same clean checkout make signoff GRADE=133 --record with the designed clock trunks and reset fan-outs: SIGNOFF PASS 30 passed; every own check passed (leaf spread 0.117/0.048 ns, five carriers fewest 23, swap gap, cases 15 of 15); 257.8 mW (runs/clock-trunks.rst)"
+ci-4a27310,2026-12-22,4a27310,ci,,,,,,,,fresh clone with an empty HOME on the new machine: bash .ci/run passed 35 of 35 steps in 16:11 (release 1.3 records; cases 15 of 15)
+g100-release-1.3,2026-12-22,4a27310,signoff,0.127,0.0,0.100,0,0,1113011,98436,same clean checkout with an empty build folder make signoff --release: SIGNOFF PASS 31 passed; record 19 of 19 equal; every own check passed (runs/release-1.3.rst)
+g133-release-1.3,2026-12-22,4a27310,signoff,0.297,0.0,0.145,0,0,1117932,101332,same clean checkout make signoff GRADE=133 --release: SIGNOFF PASS 31 passed; record 19 of 19 equal; every own check passed (runs/release-1.3.rst)
+ir-unfed-100-1.3,2026-12-22,4a27310,ir,,,,,,,,make ir-notch-unfed on the release 1.3 layout: drop 0.622% VDD / 0.611% VSS (fed 0.610/0.601); upper bar 0.622/0.605 (runs/ir-notch-unfed.rst)
+ir-unfed-133-1.3,2026-12-22,4a27310,ir,,,,,,,,make ir-notch-unfed GRADE=133 on the release 1.3 layout: drop 0.733% VDD / 0.713% VSS at the elbow below the notch (fed 0.618/0.607) (runs/ir-notch-unfed.rst)

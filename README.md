@@ -27,8 +27,8 @@ port budgets. Only `clk_core` differs.
 
 | grade | `clk_core` | sign-off configuration | build folder | state |
 |---|---|---|---|---|
-| 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.3 record run **SIGNOFF PASS**; release run open |
-| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.3 record run **SIGNOFF PASS**; release run open |
+| 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
+| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
 
 Release 1.3 replaces the clock trees of release 1.2, which came from the
 tree builder's clustering and were picked from three draws by result,
@@ -36,14 +36,15 @@ with trunks and reset fan-outs that the flow designs from the floorplan
 (`doc/skew_plan.rst`, Trees; `runs/clock-trunks.rst`). The checkout's flow
 builds those layouts, so release 1.2's figures (`runs/release-1.2.rst`,
 `doc/release-1.2.rst`) no longer come from this tree. From one clean
-checkout of f8fbbf0, with `build/` linked to an empty folder, the 100 MHz
-grade's and then the 133 MHz grade's record runs in `make signoff` read
+checkout, with `build/` linked to an empty folder, both grades' record
+runs on f8fbbf0 read SIGNOFF PASS, 30 passed, and their release runs
+(`--release`) on 4a27310, which adds only the records, read
 
-    SIGNOFF PASS wittenoom_mod: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS wittenoom_mod_133: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS wittenoom_mod: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS wittenoom_mod_133: 31 passed; not applicable: frozen, levels, faults
 
-and every own check of each grade passed. Both grades under the release
-bars (`--release`) are the next step.
+with every own check of each grade passed in the same `make signoff`
+(`runs/release-1.3.rst`, `doc/release-1.3.rst`).
 
 The 100 MHz grade's shaper gives 48.5 to 50 Msym/s in all, so five
 carriers at their top rate of 12.8 Msym/s cannot run together there. At
@@ -53,9 +54,11 @@ the grade carries it.
 
 ## Targets and measured figures
 
-Every figure comes from the release 1.3 record runs on f8fbbf0 (the
-sign-off command's checks and, in the same `make signoff`, the own checks
-named in the last column; `runs/clock-trunks.rst`). The figures of record
+Every figure comes from the release 1.3 runs: the record runs on f8fbbf0
+and the release runs on 4a27310, which rebuilt both layouts from an empty
+build folder and gave the same figures (the sign-off command's checks and,
+in the same `make signoff`, the own checks named in the last column;
+`runs/release-1.3.rst`, `runs/clock-trunks.rst`). The figures of record
 are in `runs/signoff.csv`.
 
 | target | 100 MHz | 133 MHz | check |
@@ -79,10 +82,10 @@ are in `runs/signoff.csv`.
 | static IR drop at most 3% per rail | 0.610% / 0.601% | 0.618% / 0.607% | sign-off `ir` |
 | power on the workload at tt | 227.6 mW (clock 43.9 mW) | 257.8 mW (clock 50.3 mW) | sign-off `power` |
 | DRC, LVS, antennas | 0 markers, clean, none | 0 markers, clean, none | sign-off `drc`, `lvs`, `antenna` |
-| metal density (kit deck, largest over the block) | pass, met1 23.0% | pass | `make density` |
+| metal density (kit deck, largest over the block) | pass, met1 23.0% | pass, met1 23.0% | `make density` |
 | equivalence with the RTL | synthesized and routed netlists proved | synthesized and routed netlists proved | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
 | coverage at least 90% of lines and branches | 98.7% / 98.0% | 98.7% / 98.2% | sign-off `coverage` |
-| mutants killed: 85% of all, 70% of control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| mutants killed: 85% of all, 70% of control | 29 of 30; 18 of 20 (record), 19 of 20 (release) | 29 of 30; 18 of 20 (record), 18 of 20 (release) | sign-off `mutants` |
 | hand-off views equal to built, model read back | 10 of 10 equal; within 7 ps | 10 of 10 equal; read back | sign-off `rebuilt`; `make views-check` |
 | `rtl/` equal to release 1.0 | pass | pass | `make release-rtl` |
 | no control output unknown after reset | pass | pass | `make xprop` |
@@ -105,9 +108,8 @@ Every target takes `GRADE=100` (the default) or `GRADE=133`.
   100 MHz grade goes on to GDS, views, routed equivalence, the density
   deck and the bad-input cases, and the 133 MHz grade runs its source
   checks, bench runs, slice-rate, swap-gap and five-carrier runs. A fresh
-  clone of 875b9b4 with an empty HOME passed it, 35 steps of 35, in
-  15 minutes; it has not been run on the release 1.3 commits (a run on
-  00e81ec stopped when the machine's disk filled).
+  clone of 4a27310 with an empty HOME passed it, 35 steps of 35, in
+  16 minutes.
 - `make views` builds the layout to GDS and the hand-off views into
   `build/`; the committed views are `handoff/` and `handoff/g133/`.
 - `make signoff` rebuilds the layout, runs the sign-off command and every
@@ -126,9 +128,6 @@ each step, with its make target, are in
 
 ## Open points
 
-- Release 1.3 is not finished: both grades' release runs from one clean
-  checkout, the release record and
-  notes, and CI on the release commit.
 - Aims of the designed trees that were missed after three attempts each
   (`runs/clock-trunks.rst`): latest sink at most 4.0 ns (best 4.076 ns,
   worst 4.306 ns; the matched trunks bring every tap level with the
@@ -161,9 +160,9 @@ each step, with its make target, are in
 
 ## Documents
 
-- `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-1.2.rst`:
-  each release's contents, changes and limitations; release 1.3's record
-  so far is `runs/clock-trunks.rst`
+- `doc/release-1.0.rst` to `doc/release-1.3.rst`: each release's
+  contents, changes and limitations; `runs/release-1.2.rst` and
+  `runs/release-1.3.rst` hold the release runs
 - `doc/specification.rst`, `doc/interface.rst`: signal processing,
   scheduling, the 133 MHz grade, ports, registers and resets
 - `doc/integration.rst`: outline, pins, clocks, power, reset, scan and
