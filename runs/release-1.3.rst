@@ -229,6 +229,10 @@ A fresh clone of 4a27310 ran ``bash .ci/run`` with an empty HOME on the
 new machine, beside run 2: 35 steps of 35 passed in 16 min 11 s, with
 every bad-input case failing as it should (15 of 15) and the 133 MHz
 grade's bench, slice-rate, swap-gap and five-carrier steps passing.
+A fresh clone of 68acf38, the commit of these release records (documents
+and ``runs/`` only on top of 4a27310), then ran it the same way: 35 steps
+of 35 passed in 17 min 40 s, with 15 of 15 bad-input cases failing as they
+should.
 
 Other runs on the release layouts
 ---------------------------------

@@ -66,3 +66,4 @@ g100-release-1.3,2026-12-22,4a27310,signoff,0.127,0.0,0.100,0,0,1113011,98436,sa
 g133-release-1.3,2026-12-22,4a27310,signoff,0.297,0.0,0.145,0,0,1117932,101332,same clean checkout make signoff GRADE=133 --release: SIGNOFF PASS 31 passed; record 19 of 19 equal; every own check passed (runs/release-1.3.rst)
 ir-unfed-100-1.3,2026-12-22,4a27310,ir,,,,,,,,make ir-notch-unfed on the release 1.3 layout: drop 0.622% VDD / 0.611% VSS (fed 0.610/0.601); upper bar 0.622/0.605 (runs/ir-notch-unfed.rst)
 ir-unfed-133-1.3,2026-12-22,4a27310,ir,,,,,,,,make ir-notch-unfed GRADE=133 on the release 1.3 layout: drop 0.733% VDD / 0.713% VSS at the elbow below the notch (fed 0.618/0.607) (runs/ir-notch-unfed.rst)
+ci-68acf38,2026-12-22,68acf38,ci,,,,,,,,fresh clone of the release 1.3 records' commit with an empty HOME: bash .ci/run passed 35 of 35 steps in 17:40 (cases 15 of 15)

@@ -108,8 +108,8 @@ Every target takes `GRADE=100` (the default) or `GRADE=133`.
   100 MHz grade goes on to GDS, views, routed equivalence, the density
   deck and the bad-input cases, and the 133 MHz grade runs its source
   checks, bench runs, slice-rate, swap-gap and five-carrier runs. A fresh
-  clone of 4a27310 with an empty HOME passed it, 35 steps of 35, in
-  16 minutes.
+  clone with an empty HOME passed it, 35 steps of 35, on 4a27310 in
+  16 minutes and on 68acf38, the release records' commit, in 18 minutes.
 - `make views` builds the layout to GDS and the hand-off views into
   `build/`; the committed views are `handoff/` and `handoff/g133/`.
 - `make signoff` rebuilds the layout, runs the sign-off command and every
