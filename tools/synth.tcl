@@ -1,5 +1,5 @@
-# gatesyn script: gatesyn tools/synth.tcl TOP FILE_LIST LANES OUT_DIR SDC THREADS
-lassign $argv top file_list lanes out_dir sdc threads
+# gatesyn script: gatesyn tools/synth.tcl TOP FILE_LIST LANES OUT_DIR SDC THREADS [DEFINES]
+lassign $argv top file_list lanes out_dir sdc threads defines
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set memories {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
@@ -36,7 +36,15 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 
-read_rtl -top $top -parameter LANES=$lanes {*}$sources
+# LANES is "-" where the defines set it
+if {$lanes eq "-"} {
+    foreach define $defines {
+        read_rtl -define $define
+    }
+    read_rtl -top $top {*}$sources
+} else {
+    read_rtl -top $top -parameter LANES=$lanes {*}$sources
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates stay even where their enable is constant

@@ -4,9 +4,11 @@ TOP ?= wittenoom_mod
 LANES ?= 5
 THREADS ?= 4
 
-# Speed grade: 100 (release 1.0, clk_core at 10 ns) or 133 (clk_core at
-# 7.5 ns). Both build from one RTL; each grade has its own sign-off
-# configuration, functional constraints and build folder.
+# Configuration: the speed grades 100 (release 1.0, clk_core at 10 ns) and
+# 133 (clk_core at 7.5 ns) at LANES = 5, and l8, the eight-lane derivative
+# at 10 ns, whose LANES comes from a define as its design file sets it. All
+# build from one RTL; each has its own sign-off configuration, functional
+# constraints and build folder.
 GRADE ?= 100
 ifeq ($(GRADE),100)
 CONFIG_NAME := $(TOP)
@@ -16,8 +18,14 @@ else ifeq ($(GRADE),133)
 CONFIG_NAME := $(TOP)_133
 BUILD_DIR := build/g133
 PERIOD_NS := 7.5
+else ifeq ($(GRADE),l8)
+CONFIG_NAME := $(TOP)_l8
+BUILD_DIR := build/l8
+PERIOD_NS := 10
+override LANES := 8
+DEFINES := WITTENOOM_LANES=8
 else
-$(error GRADE is 100 or 133)
+$(error GRADE is 100, 133 or l8)
 endif
 
 SYNTH_TOOL ?= gatesyn
@@ -36,10 +44,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-# $(call synth_run,LANES,OUT_DIR)
+# $(call synth_run,LANES,OUT_DIR); with DEFINES set, LANES comes from them
+DEFINES ?=
 synth_run = mkdir -p $(2) && \
-	$(SYNTH_TOOL) --run-record $(2)/run.json tools/synth.tcl $(TOP) $(FILE_LIST) $(1) $(2) $(FUNC_SDC) $(THREADS) \
-	> $(2)/synth.log 2>&1
+	$(SYNTH_TOOL) --run-record $(2)/run.json tools/synth.tcl $(TOP) $(FILE_LIST) $(if $(DEFINES),-,$(1)) $(2) $(FUNC_SDC) $(THREADS) \
+	$(if $(DEFINES),"$(DEFINES)") > $(2)/synth.log 2>&1
+SIM_DEFINES := $(addprefix -D ,$(DEFINES))
 
 # Place and route: the flow runs OpenROAD scripts in the layout tool
 OPENROAD_EXE := $(shell command -v $(PNR_TOOL_EXE))
@@ -61,13 +71,13 @@ SIM_MODELS := tb/models/*.v
 
 # $(call sim_run,NAME,PLUSARGS)
 sim_run = mkdir -p $(SIM_DIR) && \
-	$(SIM_TOOL) sim $(SIM_FILES) --top $(SIM_TOP) --threads $(THREADS) \
+	$(SIM_TOOL) sim $(SIM_DEFINES) $(SIM_FILES) --top $(SIM_TOP) --threads $(THREADS) \
 	--cache $(SIM_DIR)/cache $(2) > $(SIM_DIR)/$(1).log 2>&1
 
 # $(call slice_rate_run,RTL_LIST,DIR,NAME,PLUSARGS) is one bench run with
 # the shaper's slice-rate check bound in
 slice_rate_run = mkdir -p $(2) && \
-	$(SIM_TOOL) sim -f $(1) -f tb/files.f tests/whitebox/slice_rate_check.sv --top $(SIM_TOP) \
+	$(SIM_TOOL) sim $(SIM_DEFINES) -f $(1) -f tb/files.f tests/whitebox/slice_rate_check.sv --top $(SIM_TOP) \
 	--threads $(THREADS) --cache $(2)/cache $(4) > $(2)/$(3).log 2>&1
 
 # $(call lanes_run,LANES) builds and runs the RTL alone at that size
@@ -97,7 +107,7 @@ EQUIV_NETLIST = $(SYNTH_NETLIST)
 EQUIV_REF_ARGS =
 
 equiv_ref = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
-	$(SYNTH_TOOL) ref --top $(TOP) -f $(FILE_LIST) -G LANES=$(LANES) $(addprefix --lib ,$(KIT_LIBS)) \
+	$(SYNTH_TOOL) ref --top $(TOP) -f $(FILE_LIST) $(if $(DEFINES),$(SIM_DEFINES),-G LANES=$(LANES)) $(addprefix --lib ,$(KIT_LIBS)) \
 	$(EQUIV_REF_ARGS) -o $(EQUIV_DIR)/in/ref.v > $(EQUIV_DIR)/ref.log 2>&1 && \
 	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages && \
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
@@ -135,7 +145,7 @@ netlist_sim_run = $(SIM_TOOL) sim $(1) --top $(2) --threads $(THREADS) --cache $
 
 # $(call xprop_run,LOG) runs the four-state reset check on the RTL
 xprop_run = mkdir -p $(BUILD_DIR)/xprop && \
-	$(SIM_TOOL) sim -f rtl/files.f $(SIM_MODELS) tests/xprop/xprop_tb.sv --top xprop_tb --seed 1 > $(1) 2>&1
+	$(SIM_TOOL) sim $(SIM_DEFINES) -f rtl/files.f $(SIM_MODELS) tests/xprop/xprop_tb.sv --top xprop_tb --seed 1 > $(1) 2>&1
 
 # Five-carrier bench
 
@@ -148,18 +158,36 @@ five_carriers_run = mkdir -p $(1) && \
 	$(SIM_TOOL) sim $(FIVE_CARRIERS_FILES) --top five_carriers_tb --threads $(THREADS) \
 	--cache $(1)/cache $(3) > $(1)/$(2).log 2>&1
 
+# Eight-carrier bench
+
+# $(call eight_carriers_run,DIR,NAME,PLUSARGS) is one run of the eight-lane
+# design with the ring fill monitor bound into the sample buffer. The bench
+# needs eight lanes, so the define is set here whatever the grade.
+EIGHT_CARRIERS_DEFINES := -D WITTENOOM_LANES=8
+EIGHT_CARRIERS_FILES := -f rtl/files.f $(SIM_MODELS) model/wittenoom_model_pkg.sv tb/bench_pkg.sv \
+	tests/eight_carriers/eight_carriers_tb.sv tests/five_carriers/ring_fill_monitor.sv
+
+eight_carriers_run = mkdir -p $(1) && \
+	$(SIM_TOOL) sim $(EIGHT_CARRIERS_DEFINES) $(EIGHT_CARRIERS_FILES) --top eight_carriers_tb --threads $(THREADS) \
+	--cache $(1)/cache $(3) > $(1)/$(2).log 2>&1
+
 # Swap-gap check
 
 # $(call swap_gap_run,RTL_LIST,DIR,NAME,PLUSARGS) is the bench's workload
-# run with the swap-gap check bound in; swap_gap_five_run is the same with
-# the five-carrier bench
+# run with the swap-gap check bound in; swap_gap_five_run and
+# swap_gap_eight_run are the same with the five- and eight-carrier benches
 SWAP_GAP_CHECK := tests/whitebox/swap_gap_check.sv
 
 swap_gap_run = mkdir -p $(2) && \
-	$(SIM_TOOL) sim -f $(1) -f tb/files.f $(SWAP_GAP_CHECK) --top $(SIM_TOP) \
+	$(SIM_TOOL) sim $(SIM_DEFINES) -f $(1) -f tb/files.f $(SWAP_GAP_CHECK) --top $(SIM_TOP) \
 	--threads $(THREADS) --cache $(2)/cache $(4) > $(2)/$(3).log 2>&1
 
 swap_gap_five_run = mkdir -p $(2) && \
 	$(SIM_TOOL) sim -f $(1) $(SIM_MODELS) model/wittenoom_model_pkg.sv tb/bench_pkg.sv \
 	tests/five_carriers/five_carriers_tb.sv $(SWAP_GAP_CHECK) --top five_carriers_tb \
 	--threads $(THREADS) --cache $(2)/cache_five $(4) > $(2)/$(3).log 2>&1
+
+swap_gap_eight_run = mkdir -p $(2) && \
+	$(SIM_TOOL) sim $(EIGHT_CARRIERS_DEFINES) -f $(1) $(SIM_MODELS) model/wittenoom_model_pkg.sv tb/bench_pkg.sv \
+	tests/eight_carriers/eight_carriers_tb.sv $(SWAP_GAP_CHECK) --top eight_carriers_tb \
+	--threads $(THREADS) --cache $(2)/cache_eight $(4) > $(2)/$(3).log 2>&1
