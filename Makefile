@@ -11,6 +11,7 @@ include tools/tools.mk
 include tests/scan/scan.mk
 include tests/cases/cases.mk
 include tests/five_carriers/five_carriers.mk
+include tests/eight_carriers/eight_carriers.mk
 
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
@@ -53,17 +54,20 @@ slice-rate:
 
 # Swap gap of the shaper at the slice boundaries where the next slice was
 # already waiting, with the check bound in beside the bench's workload run
-# and, at 133 MHz, the five-carrier run. The bench's throughput window
-# also counts the cycles in which the shaper waits for ring room.
+# and, at 133 MHz, the five-carrier run, or in the eight-lane derivative
+# the eight-carrier run. The bench's throughput window also counts the
+# cycles in which the shaper waits for ring room.
 SWAP_GAP_RTL ?= rtl/files.f
 SWAP_GAP_DIR ?= $(BUILD_DIR)/swap_gap
-SWAP_GAP_RUNS := workload $(if $(filter 133,$(GRADE)),five_carriers)
+SWAP_GAP_RUNS := workload $(if $(filter 133,$(GRADE)),five_carriers) $(if $(filter l8,$(GRADE)),eight_carriers)
 swap-gap:
 	@failed=0; \
 	for run in $(SWAP_GAP_RUNS); do \
 	  log=$(SWAP_GAP_DIR)/$$run.log; \
 	  if [ $$run = workload ]; then \
 	    $(call swap_gap_run,$(SWAP_GAP_RTL),$(SWAP_GAP_DIR),$$run,+test=workload +period_ns=$(PERIOD_NS)) && status=0 || status=$$?; \
+	  elif [ $$run = eight_carriers ]; then \
+	    $(call swap_gap_eight_run,$(SWAP_GAP_RTL),$(SWAP_GAP_DIR),$$run,+period_ns=$(PERIOD_NS) +ratio=9) && status=0 || status=$$?; \
 	  else \
 	    $(call swap_gap_five_run,$(SWAP_GAP_RTL),$(SWAP_GAP_DIR),$$run,+period_ns=$(PERIOD_NS)) && status=0 || status=$$?; \
 	  fi; \
@@ -139,23 +143,50 @@ equiv-run:
 	$(equiv_run)
 	tail -n 5 $(EQUIV_DIR)/check.log
 
-# Both grades build from the RTL of release 1.0 (e46a278): every file of
-# rtl/ and no other must match the manifest. RELEASE_RTL_DIR points the
-# check at another copy.
+# Every configuration builds from the RTL of release 1.0 (e46a278): every
+# file of rtl/ and no other must match the manifest. The top may differ only
+# where the eight-lane derivative's define reaches, so it is held by its
+# tokens, preprocessed without defines, and those must be release 1.0's. RELEASE_RTL_DIR points
+# the check at another copy.
 RELEASE_RTL_MANIFEST := tests/release/rtl_1.0.sha256
+RELEASE_RTL_TOP := rtl/$(TOP).sv
 RELEASE_RTL_DIR ?= .
+
+# $(call release_rtl_tokens,FILE) is the SHA-256 of the file's tokens, one
+# a line, as the open preprocessor leaves them without defines
+release_rtl_tokens = verilator -E -P $(1) | python3 $(CURDIR)/tests/release/sv_tokens.py | sha256sum | cut -d' ' -f1
+
 release-rtl:
-	@cd $(RELEASE_RTL_DIR) && grep -v '^#' $(CURDIR)/$(RELEASE_RTL_MANIFEST) | sha256sum --check --strict --quiet
-	@listed=$$(grep -v '^#' $(RELEASE_RTL_MANIFEST) | awk '{print $$2}' | sort); \
+	@cd $(RELEASE_RTL_DIR) && grep -v -e '^#' -e '^tokens ' $(CURDIR)/$(RELEASE_RTL_MANIFEST) | sha256sum --check --strict --quiet
+	@listed=$$(grep -v '^#' $(RELEASE_RTL_MANIFEST) | awk '{print $$NF}' | sort); \
 	present=$$(cd $(RELEASE_RTL_DIR) && ls rtl/* | sort); \
 	test "$$listed" = "$$present" || { echo "FAIL rtl/ holds other files than release 1.0"; exit 1; }
-	@echo "release-rtl: rtl/ is the RTL of release 1.0"
+	@wanted=$$(awk '$$1 == "tokens" && $$3 == "$(RELEASE_RTL_TOP)" {print $$2}' $(RELEASE_RTL_MANIFEST)); \
+	test -n "$$wanted" || { echo "FAIL $(RELEASE_RTL_MANIFEST) holds no token hash for $(RELEASE_RTL_TOP)"; exit 1; }; \
+	seen=$$($(call release_rtl_tokens,$(RELEASE_RTL_DIR)/$(RELEASE_RTL_TOP))) || \
+	  { echo "FAIL $(RELEASE_RTL_TOP) could not be preprocessed"; exit 1; }; \
+	test "$$seen" = "$$wanted" || \
+	  { echo "FAIL $(RELEASE_RTL_TOP) without WITTENOOM_LANES is not the top of release 1.0: its preprocessed tokens differ"; exit 1; }
+	@echo "release-rtl: rtl/ is the RTL of release 1.0, the top at its default"
 
+# The release top is preprocessed from a copy outside the work tree
 release-rtl-manifest:
-	(echo "# SHA-256 of rtl/ at e46a278, the RTL of release 1.0; written by make release-rtl-manifest"; \
+	@scratch=$$(mktemp -d); \
+	echo "# SHA-256 of rtl/ at e46a278, the RTL of release 1.0; written by make release-rtl-manifest" > $$scratch/manifest; \
+	echo "# The top's line holds the SHA-256 of its tokens, preprocessed without defines" >> $$scratch/manifest; \
 	for file in $$(git ls-tree --name-only e46a278 rtl/ | sort); do \
-	  printf "%s  %s\n" "$$(git show e46a278:$$file | sha256sum | cut -d' ' -f1)" "$$file"; \
-	done) > $(RELEASE_RTL_MANIFEST)
+	  git show e46a278:$$file > $$scratch/$$(basename $$file); \
+	  if [ $$file = $(RELEASE_RTL_TOP) ]; then \
+	    hash=$$($(call release_rtl_tokens,$$scratch/$$(basename $$file))); \
+	    printf "tokens %s  %s\n" "$$hash" "$$file" >> $$scratch/manifest; \
+	  else \
+	    hash=$$(sha256sum < $$scratch/$$(basename $$file) | cut -d' ' -f1); \
+	    printf "%s  %s\n" "$$hash" "$$file" >> $$scratch/manifest; \
+	  fi; \
+	done; \
+	grep -q '^tokens ' $$scratch/manifest; \
+	mv $$scratch/manifest $(RELEASE_RTL_MANIFEST); \
+	rm -rf $$scratch
 
 # Mutant 110 of the sign-off draw (second_last loaded on the inverted
 # condition) survives the bench because no output can tell it: an
@@ -197,6 +228,7 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) scan SCAN_LAYOUT=$(BUILD_DIR)/pnr SCAN_STAGE=13_finish || status=1; \
 	$(MAKE) release-rtl || status=1; \
 	$(if $(filter 133,$(GRADE)),$(MAKE) five-carriers || status=1;) \
+	$(if $(filter l8,$(GRADE)),$(MAKE) eight-carriers || status=1;) \
 	$(MAKE) xprop || status=1; \
 	$(MAKE) slice-rate || status=1; \
 	$(MAKE) swap-gap || status=1; \
@@ -271,6 +303,7 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-test
 	$(MAKE) release-rtl
 	$(if $(filter 133,$(GRADE)),$(MAKE) five-carriers)
+	$(if $(filter l8,$(GRADE)),$(MAKE) eight-carriers)
 	$(MAKE) sim
 	$(MAKE) slice-rate
 	$(MAKE) swap-gap

@@ -6,7 +6,7 @@
 // two bridges. Each domain's reset is released through its own synchronizer,
 // and either datapath reset also clears the other side.
 module wittenoom_mod #(
-  parameter int LANES = 5
+  parameter int LANES = `ifdef WITTENOOM_LANES `WITTENOOM_LANES `else 5 `endif
 ) (
   input  logic              clk_core,
   input  logic              clk_dac,

@@ -1,7 +1,8 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= $(BUILD_DIR)/cases
-CASES := skew-offset skew-group clock-means leaf-spread xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl five-carriers-100
+CASES := skew-offset skew-group clock-means leaf-spread trunk-budget xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl release-rtl-default five-carriers-100 \
+	eight-carriers-r8
 CASE_INPUTS := tests/cases
 
 .PHONY: cases $(addprefix case-,$(CASES))
@@ -69,6 +70,14 @@ case-leaf-spread:
 	@$(PYTHON) flow/leaf_spread.py --limit $(CTS_SPREAD_LIMIT) $(CASE_INPUTS)/leaves_a.latest $(CASE_INPUTS)/leaves_b.latest \
 	  > $(CASES_DIR)/leaf_spread.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,leaf-spread,leaf settings check,1,$(CASES_DIR)/leaf_spread.log,'^FAIL leaf settings clk_dac ')
+
+# Trunk budget on the eight-lane derivative's taps with the DAC tree's latest
+# sink moved to 4.40 ns, over its budget at the tree stage
+case-trunk-budget:
+	@mkdir -p $(CASES_DIR)
+	@$(PYTHON) flow/trunk_budget.py $(CASE_INPUTS)/trunk_budget_plan.json $(CASE_INPUTS)/trunk_budget_late.latest \
+	  > $(CASES_DIR)/trunk_budget.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,trunk-budget,trunk budget check,1,$(CASES_DIR)/trunk_budget.log,'^FAIL trunk budget clk_dac ' '^PASS trunk budget clk_core ')
 
 # Four-state reset check on a copy of the RTL whose frm_ready resets to X.
 # The copy keeps the paths that xprop_run expects, so the command is the
@@ -215,3 +224,17 @@ case-release-rtl:
 	  > $(CASE_RELEASE_DIR)/check.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,release-rtl,release RTL check,2,$(CASE_RELEASE_DIR)/check.log,'rrc_taps_pkg.sv: FAILED')
 
+# The release RTL check on a copy of rtl/ whose top defaults to six lanes
+# when no define is given
+CASE_RELEASE_DEFAULT_DIR = $(CASES_DIR)/release_rtl_default
+
+case-release-rtl-default:
+	@rm -rf $(CASE_RELEASE_DEFAULT_DIR)
+	@mkdir -p $(CASE_RELEASE_DEFAULT_DIR)
+	@cp -r rtl $(CASE_RELEASE_DEFAULT_DIR)/
+	@sed -i 's/`else 5 `endif/`else 6 `endif/' $(CASE_RELEASE_DEFAULT_DIR)/rtl/$(TOP).sv
+	@grep -q 'parameter int LANES = .*`else 6 `endif' $(CASE_RELEASE_DEFAULT_DIR)/rtl/$(TOP).sv || \
+	  { echo "case release-rtl-default: the edit no longer changes the default of LANES in rtl/$(TOP).sv"; exit 1; }
+	@$(MAKE) -s --no-print-directory release-rtl RELEASE_RTL_DIR=$(CASE_RELEASE_DEFAULT_DIR) \
+	  > $(CASE_RELEASE_DEFAULT_DIR)/check.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,release-rtl-default,release RTL check,2,$(CASE_RELEASE_DEFAULT_DIR)/check.log,'^FAIL rtl/$(TOP).sv without WITTENOOM_LANES is not the top of release 1.0')

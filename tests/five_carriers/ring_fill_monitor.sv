@@ -5,7 +5,7 @@
 // that needs a sample while it reads 0 underflows. The fewest samples of
 // each lane are printed when the last running lane stops, or at the end
 // of a run that stops first. The sign-off bench may not reach inside the
-// design, so make five-carriers binds this in.
+// design, so make five-carriers and make eight-carriers bind this in.
 module ring_fill_monitor #(
   parameter int LANES = 8
 ) (
