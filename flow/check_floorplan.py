@@ -9,8 +9,7 @@ import sys
 
 UTILIZATION_TARGET = 56.0
 UTILIZATION_TOLERANCE = 1.0
-NOTCH_WIDTH_SHARE = 0.40
-NOTCH_HEIGHT_SHARE = 0.45
+NOTCH_SIZE = (1254.0, 1275.0)
 EDGE_KEEP_OUT = 30.0
 CHANNEL = 60.0
 CHANNEL_FACING = 150.0
@@ -24,7 +23,8 @@ ROW_HEIGHT = 2.72
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_PIN_LAYER = "met5"
 SYNCHRONIZER_PIN_REACH = 80.0
-CORE_SYNCHRONIZER_AT = (800.0, 1030.0)
+# from the notch's lower left corner
+CORE_SYNCHRONIZER_OFFSET = (800.0, -528.0)
 SYNCHRONIZER_REACH = 60.0
 NOT_COUNTED = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_")
 
@@ -177,9 +177,8 @@ def check(layout, checks, report):
     notch_box = (notch_x, notch_y, width, height)
     report("die %.2f x %.2f um, notch %.2f x %.2f um at (%.2f, %.2f)"
            % (width, height, width - notch_x, height - notch_y, notch_x, notch_y))
-    checks.expect(abs((width - notch_x) / width - NOTCH_WIDTH_SHARE) < 0.005
-                  and abs((height - notch_y) / height - NOTCH_HEIGHT_SHARE) < 0.005,
-                  "notch is not 40% of the width and 45% of the height")
+    checks.expect(abs(width - notch_x - NOTCH_SIZE[0]) < 1e-3 and abs(height - notch_y - NOTCH_SIZE[1]) < 1e-3,
+                  "notch is not the encoder's %g x %g um" % NOTCH_SIZE)
 
     # Core: the L, pulled in to the rows' margins
     left = min(x for x, _, _ in layout.rows)
@@ -295,7 +294,8 @@ def check(layout, checks, report):
             target = (box[2], (box[1] + box[3]) / 2) if box else None
             reach = SYNCHRONIZER_PIN_REACH
         else:
-            target, reach = CORE_SYNCHRONIZER_AT, SYNCHRONIZER_REACH
+            target = (CORE_SYNCHRONIZER_OFFSET[0], notch_y + CORE_SYNCHRONIZER_OFFSET[1])
+            reach = SYNCHRONIZER_REACH
         if not checks.expect(target is not None, "%s: no pin %s" % (name, anchor)):
             continue
         for flop in flops:
