@@ -213,7 +213,8 @@ cts route final views: $(SYNTH_NETLIST)
 # The whole sign-off: the layout rebuilt to GDS and views, the sign-off
 # command, then the project's own checks of what the command does not
 # measure (floorplan, clock trees and skew plan, hand-off views, scan
-# shift, four-state reset, slice rate), the equivalence of the synthesized
+# shift, four-state reset, slice rate; in the eight-lane derivative the
+# trunk budget and the eight-carrier run), the equivalence of the synthesized
 # and routed netlists with the RTL, and each own check on its bad input.
 # Every part runs, and any failure fails the target. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv.
@@ -224,6 +225,7 @@ signoff: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
 	$(MAKE) -f flow/flow.mk clock-leaves || status=1; \
+	$(if $(filter l8,$(GRADE)),$(MAKE) -f flow/flow.mk trunk-budget || status=1;) \
 	$(MAKE) density || status=1; \
 	$(MAKE) scan SCAN_LAYOUT=$(BUILD_DIR)/pnr SCAN_STAGE=13_finish || status=1; \
 	$(MAKE) release-rtl || status=1; \
@@ -326,7 +328,7 @@ INTEGRATION_LAYOUT ?= $(BUILD_DIR)/pnr/final
 INTEGRATION_VIEWS ?= $(BUILD_DIR)/pnr/handoff
 INSERTION_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: integration-tables integration-insertion ir-notch-unfed
+.PHONY: integration-tables integration-insertion ir-notch-unfed power-eight-carriers
 
 integration-tables:
 	python3 flow/pin_table.py $(INTEGRATION_LAYOUT).def --out doc/integration_pins.inc
@@ -348,3 +350,25 @@ ir-notch-unfed:
 	  --out $(INTEGRATION_DIR)/notch_unfed/$(TOP).toml
 	signoff run $(INTEGRATION_DIR)/notch_unfed/$(TOP).toml --only ir -j 4 -D layout=$(INTEGRATION_LAYOUT) \
 	  --out $(INTEGRATION_DIR)/ir_unfed
+
+# Power and static drop at tt on the eight-carrier run's activity, in the
+# eight-lane derivative: a copy of the sign-off configuration whose power
+# workload is that run's full-load window, since the locked workload's
+# power window plays three carriers
+EIGHT_POWER_DIR := $(INTEGRATION_DIR)/eight_carriers
+define eight_power_script
+import re, sys
+config = open("$(SIGNOFF_CONFIG)").read()
+pattern = r'^workload = .*\nfrom_ns = .*\nto_ns = .*\n'
+if len(re.findall(pattern, config, re.M)) != 1:
+    sys.exit("power-eight-carriers: no workload window in $(SIGNOFF_CONFIG)")
+config = re.sub(pattern, 'workload = "ratio=9"\nfrom_ns = "eight_start_ns"\nto_ns = "eight_end_ns"\n', config, flags=re.M)
+open("$(EIGHT_POWER_DIR)/$(CONFIG_NAME).toml", "w").write(config)
+endef
+export eight_power_script
+
+power-eight-carriers:
+	@test "$(GRADE)" = l8 || { echo "power-eight-carriers: eight lanes are only in GRADE=l8"; exit 1; }
+	mkdir -p $(EIGHT_POWER_DIR)
+	python3 -c "$$eight_power_script"
+	signoff run $(EIGHT_POWER_DIR)/$(CONFIG_NAME).toml --only power,ir -j 4 --out $(EIGHT_POWER_DIR)/signoff

@@ -22,13 +22,13 @@ foreach {fanout spec} $reset_synchronizers {
   dict set fanouts $fanout [list [lindex $spec 1] [microns $x] [microns $y]]
 }
 trunk_geometry {clk_dac clk_core} $fanouts
-# Buffers that placement put on a fan-out go, so that the stages start
-# from the whole net.
+# Buffers that placement put on a fan-out go, bufbuf cells among them, so
+# that the stages start from the whole net.
 proc fanout_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {__(clk)?buf(buf)?_[0-9]+$} [[$inst getMaster] getName]]} {
       lappend found [plain [$inst getName]] {*}[fanout_buffers [[$inst findITerm X] getNet]]
     }
   }

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 12_eco
+load_stage [env_or PNR_FINISH_INPUT 12_eco]
 file mkdir $build_dir/reports
 
 # Decap and fill

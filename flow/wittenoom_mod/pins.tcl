@@ -19,9 +19,16 @@ place_port_row $frm_ports $pin_layer_vertical_edge right $notch_x \
 place_port_row [ports_matching {dac_i* dac_q*}] $pin_layer_horizontal_edge bottom 0 \
   [expr {$die_width / 2.0}] $pin_pitch_horizontal_edge
 
-# Clocks and resets on the left edge, each in the band of its own logic
+# Clocks and resets on the left edge, each in the band of its own logic.
+# The DAC pins sit halfway up the lane band, or, in a taller band, at the
+# distance below the SB row that PNR_DAC_PIN_BELOW_SB gives, so that the DAC
+# trunk reaches the SB read faces no farther than from the grades' pin.
+set dac_pin_y [expr {$sb_bottom / 2}]
+if {[env_or PNR_DAC_PIN_BELOW_SB 0] > 0} {
+  set dac_pin_y [expr {$sb_bottom - $::env(PNR_DAC_PIN_BELOW_SB)}]
+}
 place_port_row [ports_matching {rst_dac_n clk_dac}] $pin_layer_vertical_edge left 0 \
-  [expr {$sb_bottom / 2}] $pin_pitch_vertical_edge
+  $dac_pin_y $pin_pitch_vertical_edge
 place_port_row [ports_matching {rst_core_n clk_core}] $pin_layer_vertical_edge left 0 \
   [expr {($sb_top + $mt_bottom) / 2}] $pin_pitch_vertical_edge
 

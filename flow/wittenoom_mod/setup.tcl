@@ -20,11 +20,12 @@ set site unithd
 
 # Outline
 # The die is an L, a box with the encoder's notch cut from its upper right
-# corner. Both sides scale together when the outline is derived again.
+# corner. The notch is the encoder's frozen outline in every configuration;
+# the eight-lane derivative takes its added area as height in the lower bar.
 set die_width [env_or PNR_DIE_WIDTH 3136]
 set die_height [env_or PNR_DIE_HEIGHT 2833]
-set notch_width [expr {round(0.40 * $die_width)}]
-set notch_height [expr {round(0.45 * $die_height)}]
+set notch_width 1254
+set notch_height 1275
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
 set core_margin 5.0

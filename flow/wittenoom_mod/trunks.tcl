@@ -47,11 +47,11 @@ set trunk_macro_taps {
 # Planned places of the datapath reset synchronizers: the DAC one beside its
 # pin in the lane band, the core one in the first legal rows where the core
 # trunk enters the elbow, since the pin opens into the channel between SB0
-# and MT where only capture registers and buffers may sit.
-set reset_synchronizers {
-  rst_dac_dp {u_reset_dac_dp clk_dac pin 25.0 0.0}
-  rst_core_dp {u_reset_core_dp clk_core at 800.0 1030.0}
-}
+# and MT where only capture registers and buffers may sit. The core one is
+# placed from the notch's lower edge, so that it moves with the macro rows.
+set reset_synchronizers [list \
+  rst_dac_dp {u_reset_dac_dp clk_dac pin 25.0 0.0} \
+  rst_core_dp [list u_reset_core_dp clk_core at 800.0 [expr {$notch_y - 528.0}]]]
 
 proc plain {name} {
   return [string map {\\ {}} $name]

@@ -1,0 +1,181 @@
+# ECO on the routed layout, second round: drivers sized up in place
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The first round's new buffers can land on nets that the router then takes
+# round the congestion under the SB row, and that round's closing
+# extraction does not see them. A session of its own extracts them; every
+# driver of a pin near its slew or load limit goes to the strongest cell of
+# its function, and setup is repaired by sizing alone, so that only the
+# wires of the resized cells are routed again.
+load_stage 12_eco
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build_dir/reports $build_dir/spef
+
+# Scenes, as in the first round
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty $fast_lib
+set rc_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict create ss $rc_dir/rules.openrcx.sky130A.max.calibre \
+  ff $rc_dir/rules.openrcx.sky130A.min.calibre]
+set func_sdc $::env(PNR_SDC)
+set shift_sdc [env_or PNR_SHIFT_SDC [string map {.func. .shift.} $func_sdc]]
+set ::clock_tree_built 1
+
+proc read_modes {} {
+  set_mode func
+  read_sdc -mode func $::func_sdc
+  set_mode shift
+  read_sdc -mode shift $::shift_sdc
+}
+
+set names [list [file rootname [file tail $slow_lib]]]
+set fast_names [list [file rootname [file tail $fast_lib]]]
+foreach lib $macro_libs {
+  lappend names [file rootname [file tail $lib]]_lib
+  lappend fast_names [file rootname [file tail $lib]]_lib
+}
+read_modes
+foreach corner {ss ff} {
+  set spef $build_dir/spef/12_eco_fix.$corner.spef
+  extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+  write_spef $spef
+  read_spef -name $corner $spef
+}
+foreach mode {func shift} {
+  define_scene ss_$mode -mode $mode -liberty $names -spef ss
+  define_scene ff_$mode -mode $mode -liberty $fast_names -spef ff
+}
+read_modes
+global_route -start_incremental
+
+# Pins near their limits
+# Sign-off's extraction read up to 13% more slew than this one on long
+# nets, so pins over 87% of their slew limit or 90% of their load limit
+# count.
+set report $build_dir/reports/eco_fix_limits.rpt
+report_check_types -scenes {ss_func ss_shift} -max_slew -max_capacitance -max_count 400 -digits 3 > $report
+set near {}
+set handle [open $report]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> pin limit value] && $limit > 0} {
+    if {$value > 0.87 * $limit} {
+      lappend near $pin
+    }
+  }
+}
+close $handle
+puts "pins near their slew or load limit: [llength [lsort -unique $near]]"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# Drivers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set resized 0
+set held {}
+foreach pin [lsort -unique $near] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [$driver instance]]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> function drive]} {
+    continue
+  }
+  # Clock and held nets keep their drivers: the trees are balanced as built
+  if {[$inst isDoNotTouch] || [[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
+    lappend held [$inst getName]
+    continue
+  }
+  set strongest $drive
+  foreach cell [get_lib_cells ${function}_*] {
+    set cell_name [get_name $cell]
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $cell_name]} {
+        set barred 1
+      }
+    }
+    if {[regexp {_([0-9]+)$} $cell_name -> size] && $size > $strongest && $size <= 16 && !$barred} {
+      set strongest $size
+    }
+  }
+  if {$strongest > $drive} {
+    replace_cell [$inst getName] ${function}_$strongest
+    incr resized
+  }
+}
+puts "drivers sized up: $resized; clock and held drivers left as built: [lsort -unique $held]"
+
+# Setup by sizing alone
+repair_timing -setup -setup_margin 0.05 -sequence size -skip_pin_swap -skip_gate_cloning -skip_remap
+
+set changed {}
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unchanged $inst
+  }
+}
+puts "ECO cells resized: [llength $changed]"
+
+# Placement of the resized cells alone
+foreach inst $unchanged {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Routes of their nets
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO nets rerouted: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_fix.rpt
+set_thread_count 8
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 0 \
+  -output_drc $build_dir/reports/detail_route_eco_fix_drc.rpt -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+  check_antennas
+  set violations [ant::antenna_violation_count]
+  puts "ECO antenna round $round: $violations nets over"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 0 \
+    -output_drc $build_dir/reports/detail_route_eco_fix_drc.rpt -verbose 1
+}
+
+# Checks
+check_antennas -report_file $build_dir/reports/antenna_eco_fix.rpt
+check_wiring
+drt::check_drc -output_file $build_dir/reports/drc_eco_fix.rpt
+
+save_stage 12_eco2
