@@ -328,7 +328,7 @@ INTEGRATION_LAYOUT ?= $(BUILD_DIR)/pnr/final
 INTEGRATION_VIEWS ?= $(BUILD_DIR)/pnr/handoff
 INSERTION_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: integration-tables integration-insertion ir-notch-unfed power-eight-carriers
+.PHONY: integration-tables integration-insertion ir-notch-unfed power-eight-carriers gds-compare
 
 integration-tables:
 	python3 flow/pin_table.py $(INTEGRATION_LAYOUT).def --out doc/integration_pins.inc
@@ -372,3 +372,10 @@ power-eight-carriers:
 	mkdir -p $(EIGHT_POWER_DIR)
 	python3 -c "$$eight_power_script"
 	signoff run $(EIGHT_POWER_DIR)/$(CONFIG_NAME).toml --only power,ir -j 4 --out $(EIGHT_POWER_DIR)/signoff
+
+# The final GDS against a reference build's (GDS_REFERENCE), record by
+# record with the dates left out, for a release rebuilt elsewhere
+GDS_REFERENCE ?=
+gds-compare:
+	@test -n "$(GDS_REFERENCE)" || { echo "gds-compare: set GDS_REFERENCE to the reference GDS"; exit 1; }
+	python3 flow/gds_compare.py $(GDS_REFERENCE) $(BUILD_DIR)/pnr/final.gds

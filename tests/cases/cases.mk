@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= $(BUILD_DIR)/cases
-CASES := skew-offset skew-group clock-means leaf-spread trunk-budget xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl release-rtl-default five-carriers-100 \
+CASES := skew-offset skew-group clock-means leaf-spread trunk-budget gds-compare xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl release-rtl-default five-carriers-100 \
 	eight-carriers-r8
 CASE_INPUTS := tests/cases
 
@@ -79,6 +79,21 @@ case-trunk-budget:
 	  > $(CASES_DIR)/trunk_budget.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,trunk-budget,trunk budget check,1,$(CASES_DIR)/trunk_budget.log,'^FAIL trunk budget clk_dac ' '^PASS trunk budget clk_core ')
 
+# GDS comparison of the density case's plate with a copy that has one
+# coordinate moved
+CASE_GDS_DIR = $(CASES_DIR)/gds_compare
+
+case-gds-compare:
+	@rm -rf $(CASE_GDS_DIR)
+	@mkdir -p $(CASE_GDS_DIR)
+	@python3 $(CASE_INPUTS)/density_plate.py $(CASE_GDS_DIR)/plate.gds $(TOP)
+	@python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); \
+	  at = data.rfind(bytes([0x00, 0x2c, 0x10, 0x03])); assert at > 0, "no XY record"; data[at + 7] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(CASE_GDS_DIR)/plate.gds $(CASE_GDS_DIR)/moved.gds
+	@python3 flow/gds_compare.py $(CASE_GDS_DIR)/plate.gds $(CASE_GDS_DIR)/moved.gds \
+	  > $(CASE_GDS_DIR)/compare.log 2>&1 && status=0 || status=$$?; \
+	$(call case_verdict,gds-compare,GDS comparison,1,$(CASE_GDS_DIR)/compare.log,'^FAIL gds: record [0-9]+ differs')
+
 # Four-state reset check on a copy of the RTL whose frm_ready resets to X.
 # The copy keeps the paths that xprop_run expects, so the command is the
 # same as in make xprop.
@@ -97,16 +112,22 @@ case-xprop:
 	$(call case_verdict,xprop,four-state reset check,1,$(CASE_XPROP_DIR)/xprop.log,'^XPROP after reset: frm_ready unknown' '^XPROP FAIL')
 
 # Floorplan check on a placed DEF with the symbol table's SRAM turned,
-# cfg_ack on the right edge and a core reset synchronizer flop in a channel
+# cfg_ack on the right edge, a core reset synchronizer flop in a channel
+# and the notch 2 um wider. The channel under MT lies 255.3 um higher in
+# the eight-lane derivative.
+CASE_CHANNEL_Y := $(if $(filter l8,$(GRADE)),1305300,1050000)
+
 case-floorplan:
 	@$(call case_inputs,floorplan,$(PNR_DIR)/placed.def)
 	@mkdir -p $(CASES_DIR)
-	@sed -f $(CASE_INPUTS)/floorplan.sed $(PNR_DIR)/placed.def > $(CASES_DIR)/placed.def
-	@test $$(diff $(PNR_DIR)/placed.def $(CASES_DIR)/placed.def | grep -c '^>') -eq 3 || \
-	  { echo "case floorplan: floorplan.sed no longer makes its three changes to $(PNR_DIR)/placed.def"; exit 1; }
+	@sed -f $(CASE_INPUTS)/floorplan.sed $(PNR_DIR)/placed.def \
+	  | sed 's/PLACED ( 400000 1050000 )/PLACED ( 400000 $(CASE_CHANNEL_Y) )/' > $(CASES_DIR)/placed.def
+	@test $$(diff $(PNR_DIR)/placed.def $(CASES_DIR)/placed.def | grep -c '^>') -eq 4 || \
+	  { echo "case floorplan: floorplan.sed no longer makes its four changes to $(PNR_DIR)/placed.def"; exit 1; }
 	@$(PYTHON) flow/check_floorplan.py $(CASES_DIR)/placed.def > $(CASES_DIR)/floorplan.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,floorplan,floorplan check,1,$(CASES_DIR)/floorplan.log,'^FAIL u_symbol_table.u_mt.u_sram is S' '^FAIL pin cfg_ack is not on the left edge' \
-	  '^FAIL u_reset_core_dp.meta.* from its planned place' '^FAIL u_reset_core_dp.meta.* sits in a channel')
+	  '^FAIL u_reset_core_dp.meta.* from its planned place' '^FAIL u_reset_core_dp.meta.* sits in a channel' \
+	  "^FAIL notch is not the encoder's")
 
 # The route check of .ci/run, taken from its script as it stands and run in
 # a folder that holds only a short router log and a pending list. The log
