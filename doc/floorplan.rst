@@ -34,10 +34,10 @@ Outline
 -------
 
 The die is the polygon (0, 0) (W, 0) (W, Y) (X, Y) (X, H) (0, H), so the
-notch is the box from (X, Y) to (W, H). The notch always takes 40% of the
-width and 45% of the height, which leaves an L of 0.82 W H. The core is the
-same L drawn 5 um inside the die. The router takes the polygon as it is,
-so rows, straps and pins follow the notch. The polygon die also brings a
+notch is the box from (X, Y) to (W, H). The notch is the encoder's frozen
+1,254 x 1,275 um, 40% of the grades' width and 45% of their height. The
+core is the same L drawn 5 um inside the die. The router takes the polygon
+as it is, so rows, straps and pins follow the notch. The polygon die also brings a
 placement blockage and an obstruction on every layer over the notch, so
 that a tool that reads only the bounding box keeps out of it too.
 
@@ -96,6 +96,47 @@ then derived again as above.
 The SB row sets the smallest outline. Four banks with their channels and a
 30 um keep-out at each end need 3,062 um, so the width cannot fall below
 that whatever the cell area.
+
+Eight-lane derivative
+---------------------
+
+The derivative (``GRADE=l8``) places 1.571 mm2 of cells at LANES = 8. It
+keeps the grades' width of 3,136 um, so the trunks reach no farther
+across, and takes all of its added area as height in the lower bar. With
+the notch fixed, the L-shaped core at 56% gives::
+
+    (3,136 - 10)(H - 10) - 1,254 x 1,275 = (1.552 + 2.942) / 0.56 mm2
+
+so H = 3,089 um and a bounding box of 3,136 x 3,089 um (9,687,104 um2),
+where 1.552 mm2 was the planned cell area with taps and 2.942 mm2 the
+macros. The placed layout measured 56.28%. The flow and the check take the
+notch as the encoder's fixed 1,254 x 1,275 um in every configuration; the
+grades' 40% and 45% round to exactly that size, so their layouts did not
+move. ``PNR_DIE_HEIGHT`` sets the height, and every macro rule below,
+counted from the notch, puts the macros 255.3 um higher than in the grades
+(the 6.9 um grid rounds the 256 um). The lane band grows from about 560 to
+816 um, with lanes c and c + 4 side by side under bank c mod 4.
+
+Three placement rules of the derivative come from its first layouts
+(``runs/derivative-l8.rst``), each set by a variable of
+``flow/flow.mk`` for ``GRADE=l8`` alone:
+
+* ``clk_dac`` and ``rst_dac_n`` sit 289 um below the SB row, as in the
+  grades, rather than halfway up the taller band. The farthest DAC tap then
+  lies 2,962 um from the pin, as in the grades, and the trunk keeps three
+  levels; from halfway up it lay 3,090 um away and took a fourth.
+* The lane adder is fenced to the middle 1,200 um of the 120 um band along
+  the bottom edge, and each lane's output registers join its own fence.
+  Cells of no fence stay out of the lane fences, and with eight lanes the
+  adder and the output registers otherwise went above the SB row.
+* The DAC register file and the cone in front of it are fenced to the lane
+  band, so that of its nets only the bridge's request fields and read data
+  cross the SB row. Split across the row, it put 517 nets on the channel
+  between SB1 and SB2.
+
+The core reset synchronizer is placed 528 um below the notch's lower edge
+and 800 um from the left edge, which is (800, 1,030) in the grades and
+(800, 1,286) in the derivative.
 
 Macros
 ------
@@ -230,8 +271,8 @@ Checks
 ``build/pnr/placed.def``. It reads only the DEF and the kit's LEF files, and
 fails on any of these:
 
-* the die is not an L whose notch takes 40% of the width and 45% of the
-  height, or utilization is off 56% by more than 1.0 point,
+* the die is not an L whose notch is the encoder's 1,254 x 1,275 um, or
+  utilization is off 56% by more than 1.0 point,
 * an instance is unplaced, or a cell, pin or wire lies in the notch,
 * a macro is missing, turned otherwise than in the table, outside the L
   core, off the grids, closer than 30 um to an edge or overlapping another,

@@ -88,6 +88,19 @@ measured costs: 26,000 + 5 x 13,700 = 94,500 cells as placed. The
 released layout holds 95,486 cells without taps after placement (98,396
 after the clock trees, repairs and ECO), and its synthesis 82,842.
 
+The eight-lane derivative (``wittenoom_mod_l8``) builds the same RTL at
+LANES = 8, from the define ``WITTENOOM_LANES=8``, for a gateway that plays
+eight carriers. Its planned size is the estimate for eight lanes, 88,000
+cells, doubled into a ceiling of 176,000 as in the grades. Its synthesis
+holds 118,728 cells (1.234 mm2 without the SRAMs), and its placement 1.571
+mm2 of cells on a 3,136 x 3,089 um outline (``doc/floorplan.rst``). Only
+``frm_space`` grows, to 8 bits; the lane adder already sums eight inputs
+in fixed levels, so its latency is unchanged. Eight equal carriers are
+admissible at R >= 9 (a wait of 24 + 8 x 132 + 20 = 1,100 cycles against
+1,125 at R = 9, 45.5 Msym/s in all); at R = 8 they ask 102.4 Msample/s,
+more than the shaper gives, and underflow (``make eight-carriers
+GRADE=l8``, ``make case-eight-carriers-r8``).
+
 Frame format
 ------------
 

@@ -67,3 +67,7 @@ g133-release-1.3,2026-12-22,4a27310,signoff,0.297,0.0,0.145,0,0,1117932,101332,s
 ir-unfed-100-1.3,2026-12-22,4a27310,ir,,,,,,,,make ir-notch-unfed on the release 1.3 layout: drop 0.622% VDD / 0.611% VSS (fed 0.610/0.601); upper bar 0.622/0.605 (runs/ir-notch-unfed.rst)
 ir-unfed-133-1.3,2026-12-22,4a27310,ir,,,,,,,,make ir-notch-unfed GRADE=133 on the release 1.3 layout: drop 0.733% VDD / 0.713% VSS at the elbow below the notch (fed 0.618/0.607) (runs/ir-notch-unfed.rst)
 ci-68acf38,2026-12-22,68acf38,ci,,,,,,,,fresh clone of the release 1.3 records' commit with an empty HOME: bash .ci/run passed 35 of 35 steps in 17:40 (cases 15 of 15)
+l8-place-13,2026-12-22,6ec1fc4,place,0.054,0.0,,,,1570857,,eight-lane derivative placed at 56.28% on 3136 x 3089 um; floorplan check 1937 passed; clk_dac +0.411 ns; tree stage 4.317/4.013 ns within the trunk budget (runs/derivative-l8.rst)
+l8-route-13,2026-12-22,6ec1fc4,signoff-partial,-0.320,-1.207,,1276,0,1637796,,"sign-off --only slack,electrical: setup -0.320 ns on lane 5, 23 slew pins at ss (held reset trunk net routed 2351 um); routed clocks 4.395/4.420 ns latest, skew 0.392/0.553 ns, means 0.101/0.072 ns (runs/derivative-l8.rst)"
+l8-mutants,2026-12-22,6ec1fc4,mutants,,,,,,,,"sign-off --only bench,mutants,coverage at LANES = 8: 25 of 30 over all (bar 85%), 18 of 20 control; lines 98.7% branches 98.0% (runs/derivative-l8.rst)"
+rebuild-grades-6ec1fc4,2026-12-22,6ec1fc4,rebuild,,,,,,,,"clean clone make views GRADE=100 and 133: netlists, placed and final DEF, routed netlist, 10 views and parasitics equal to release 1.3 byte for byte; GDS equal record for record but for dates (make gds-compare)"

@@ -29,6 +29,7 @@ port budgets. Only `clk_core` differs.
 |---|---|---|---|---|
 | 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
 | 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
+| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | layout in progress, **not signed off** (`runs/derivative-l8.rst`) |
 
 Release 1.3 replaces the clock trees of release 1.2, which came from the
 tree builder's clustering and were picked from three draws by result,
@@ -51,6 +52,19 @@ carriers at their top rate of 12.8 Msym/s cannot run together there. At
 133 MHz the bench's workload window reads the five lanes' demand
 (64 Msym/s) rather than the shaper, and the five-carrier run shows that
 the grade carries it.
+
+The eight-lane derivative `wittenoom_mod_l8` is the same RTL at
+LANES = 8, set by the define `WITTENOOM_LANES=8` in its design file
+(`design_l8.json`), at 100 MHz on a 3,136 x 3,089 um outline around the
+same notch. Its layout of commit 6ec1fc4 places within 5% of each period
+and meets every clock target routed (latest sinks 4.395 and 4.420 ns,
+skew 0.392 and 0.553 ns, means 0.101 ns apart), but sign-off's electrical
+and slack checks still fail on wires routed round the congestion under
+SB1 and SB2 (setup -0.320 ns on lane 5, 23 slew pins at ss). At LANES = 8
+the locked bench catches 25 of 30 mutants, under the 85% bar
+(`runs/derivative-l8.rst`). A clean clone of 6ec1fc4 rebuilt both grades'
+netlists, layouts and views byte-equal to release 1.3's, and their GDS
+equal record for record but for dates, so release 1.3 stands.
 
 ## Targets and measured figures
 
@@ -97,7 +111,8 @@ The limits copies in `signoff/` equal the locked ones (`signoff lock`), and
 
 ## Build, test and sign off
 
-Every target takes `GRADE=100` (the default) or `GRADE=133`.
+Every target takes `GRADE=100` (the default), `GRADE=133` or `GRADE=l8`
+(the eight-lane derivative).
 
 - `make test` is the test command: the sign-off command's source checks
   (lock, design, bench, mutants, coverage), every bench run, the
@@ -158,6 +173,13 @@ each step, with its make target, are in
   `rrc_shaper.sv:104`, which `make proof-second-last` proves equivalent,
   the control figure reads 18 of 20 (three of release 1.1's four runs).
 
+- The eight-lane derivative is not signed off: sign-off's electrical
+  and slack checks fail on detours under SB1 and SB2, the whole sign-off,
+  its record and release runs, power and drop on the eight-carrier run
+  (`make power-eight-carriers GRADE=l8`) and the integration notes of
+  its layout have not been run or written, and its release run will fail
+  the mutant bar with the locked bench alone (25 of 30 at LANES = 8).
+
 ## Documents
 
 - `doc/release-1.0.rst` to `doc/release-1.3.rst`: each release's
@@ -171,5 +193,6 @@ each step, with its make target, are in
   skew plan of each grade
 - `doc/design_review.rst`: the review table and how each row is covered
 - `runs/`: the table of runs (`runs.csv`) and a record of each run that
-  decided something
+  decided something; `runs/derivative-l8.rst` follows the eight-lane
+  derivative's layouts
 - `tests/cases/`: the bad input each own check must fail on
