@@ -65,11 +65,14 @@ committed = "handoff/l8/wittenoom_mod.shift.ff_n40C_1v95.sdc"
 built = "$pnr/handoff/wittenoom_mod.shift.ff_n40C_1v95.sdc"
 
 # Eight carriers at R = 9 from one START, bit-exact with no underflow; a
-# bench of its own that also plays the lanes above the grades' five
+# bench of its own that also plays the lanes above the grades' five. The
+# restart run overflows one carrier's region, then stops, flushes and
+# restarts the odd lanes and after them the even lanes with new gains and
+# frequencies while the other four play.
 [[extra_bench]]
 top = "eight_carriers_tb"
 files = ["model/wittenoom_model_pkg.sv", "tb/bench_pkg.sv", "tests/eight_carriers/eight_carriers_tb.sv"]
-plusargs = ["+ratio=9"]
+plusargs = ["+ratio=9", "+ratio=9 +test=restart"]
 
 # Power
 [power]

@@ -4,8 +4,9 @@ EIGHT_CARRIERS_DIR ?= $(BUILD_DIR)/eight_carriers
 
 .PHONY: eight-carriers case-eight-carriers-r8
 
-# At R = 9 and the grade's core period. Eight lanes exist only in the l8
-# grade, so the others refuse the run rather than invent a configuration.
+# At R = 9 and the grade's core period: the full-load run, then the restart
+# run. Eight lanes exist only in the l8 grade, so the others refuse the run
+# rather than invent a configuration.
 eight-carriers:
 	@if [ "$(GRADE)" != l8 ]; then echo "FAIL eight carriers: the eight-lane run belongs to GRADE=l8"; exit 1; fi
 	@log=$(EIGHT_CARRIERS_DIR)/ratio_9.log; \
@@ -15,6 +16,14 @@ eight-carriers:
 	  echo "pass eight carriers at R = 9, $(PERIOD_NS) ns"; \
 	else \
 	  echo "FAIL eight carriers at R = 9, $(PERIOD_NS) ns ($$log)"; exit 1; \
+	fi
+	@log=$(EIGHT_CARRIERS_DIR)/restart_9.log; \
+	$(call eight_carriers_run,$(EIGHT_CARRIERS_DIR),restart_9,+period_ns=$(PERIOD_NS) +ratio=9 +test=restart) && status=0 || status=$$?; \
+	grep -E '^(BENCH carrier [0-9]+ overflow|CHECK epoch [0-9]+:|FIGURE|BENCH FAIL)' $$log || true; \
+	if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS'; then \
+	  echo "pass eight carriers restarted at R = 9, $(PERIOD_NS) ns"; \
+	else \
+	  echo "FAIL eight carriers restarted at R = 9, $(PERIOD_NS) ns ($$log)"; exit 1; \
 	fi
 
 # The same run at R = 8 and 10 ns, where eight lanes ask for 102.4
