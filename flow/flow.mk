@@ -27,7 +27,7 @@ SKEW_PLAN ?= $(PNR_SCRIPTS)/skew_plan$(CONFIG_SUFFIX).csv
 # as in the grades, the lane adder fenced to the bottom edge and the DAC
 # register file to the lane band (doc/floorplan.rst)
 PNR_OUTLINE_ENV := $(if $(filter l8,$(GRADE)),PNR_DIE_HEIGHT=3089 PNR_DAC_PIN_BELOW_SB=289 PNR_ADDER_AT_BOTTOM=1 \
-	PNR_DAC_REGS_IN_BAND=1)
+	PNR_DAC_REGS_IN_BAND=1 PNR_LANE_GATES_PLACED=1 PNR_DAC_MEAN_GAP=0.3 PNR_FANOUT_ROW_SPLIT=1)
 
 export PNR_THREADS
 PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_FUNC_SDC=$(FUNC_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \

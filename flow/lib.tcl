@@ -142,11 +142,12 @@ proc is_cone_boundary {inst} {
 }
 
 # Fences into the boxes of a new inclusive region the instances whose names
-# give index through pattern, less those that match free, and the
-# combinational cone that drives them back to the registers. owners_name
+# give index through pattern, less those that match free, with the
+# instances in seeds, and the combinational cone that drives them back to
+# the registers. owners_name
 # names a dict, shared between calls, that keeps each cell in the first
 # fence that claims it.
-proc fence_cone {name boxes pattern free index owners_name} {
+proc fence_cone {name boxes pattern free index owners_name {seeds {}}} {
   upvar 1 $owners_name owners
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -158,6 +159,13 @@ proc fence_cone {name boxes pattern free index owners_name} {
   set queue {}
   foreach inst [$block getInsts] {
     if {[regexp $pattern [$inst getName] -> found] && $found == $index && ![regexp $free [$inst getName]]} {
+      lappend queue $inst
+      dict set owners [$inst getName] $name
+    }
+  }
+  # Instances named by the caller join the named ones
+  foreach inst $seeds {
+    if {![dict exists $owners [$inst getName]]} {
       lappend queue $inst
       dict set owners [$inst getName] $name
     }

@@ -28,6 +28,8 @@ puts "scan_en drives [llength [$scan_enable getITerms]] pins at the port"
 # The slew aim at ss keeps the clock pins under sign-off's 150 ps at
 # typical, about 1.5 times faster than ss.
 source [file join [file dirname [info script]] trunks.tcl]
+# Leaf clusters and fan-outs split at the SB row first (trunks.tcl, split_half)
+set row_split [env_or PNR_FANOUT_ROW_SPLIT 0]
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
@@ -110,7 +112,7 @@ foreach domain {clk_dac clk_core} {
       set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
       if {$span > $cluster_span && [llength $cluster] > 1} {
-        lappend clusters {*}[split_half $cluster]
+        lappend clusters {*}[split_half $cluster $row_split]
       } else {
         lappend compact $cluster
       }
@@ -154,7 +156,7 @@ foreach domain {clk_dac clk_core} {
         set next {}
         foreach part $parts {
           if {[llength $part] > $tap_entries} {
-            lappend next {*}[split_half $part]
+            lappend next {*}[split_half $part $row_split]
           } else {
             lappend next $part
           }
@@ -253,7 +255,7 @@ foreach group $groups {
   } else {
     set net [[$inst findITerm X] getNet]
   }
-  lappend region_nets {*}[designed_fanout $net ${domain}_fan_$tap $clock_tree_buffer $region_sinks]
+  lappend region_nets {*}[designed_fanout $net ${domain}_fan_$tap $clock_tree_buffer $region_sinks 3 $row_split]
 }
 puts "[llength $region_nets] leaf regions"
 
@@ -559,6 +561,51 @@ set delay_cells {
   sky130_fd_sc_hd__clkbuf_4 0.15
   sky130_fd_sc_hd__clkbuf_16 0.12
 }
+# DAC clock held back
+# With its lane gates placed at the clk_dac pin's height, the eight-lane
+# derivative's DAC trunk has 20 stages against the core trunk's 14 and
+# reaches its taps sooner: its mean arrival lay 0.38 ns before clk_core's at
+# this stage and 0.44 ns routed, against the aim of 0.3 ns, and in shift
+# mode the scan clock drives both trees. Where PNR_DAC_MEAN_GAP is set, a
+# chain of clock buffers at the clk_dac root brings its mean to within that
+# gap of clk_core's, in the same way as clk_cfg's chain below. The chain
+# drives the trunk's first wire, where a stage adds more than its table
+# delay: a clkbuf_1 added 0.26 ns at this stage where 0.18 were asked, and a
+# clkbuf_4 0.22 ns here and 0.30 ns routed, which took the routed DAC tree
+# to 4.558 ns, over the 4.5 ns limit. The chain therefore takes clkbuf_4
+# and clkbuf_16 stages only, and the gap is set at 0.3 ns, which at the
+# means of this stage asks for one clkbuf_16.
+set dac_delay_cells {
+  sky130_fd_sc_hd__clkbuf_4 0.15
+  sky130_fd_sc_hd__clkbuf_16 0.12
+}
+set dac_chain 0
+set dac_mean_gap [env_or PNR_DAC_MEAN_GAP ""]
+if {$dac_mean_gap ne ""} {
+  set dac_port_box [[$block findBTerm clk_dac] getBBox]
+  set dac_chain_x [expr {[microns [$dac_port_box xMax]] + 10.0}]
+  set dac_chain_y [microns [$dac_port_box yMin]]
+  while {$dac_chain < 10} {
+    set gap [expr {[mean_arrival clk_core] - [mean_arrival clk_dac] - $dac_mean_gap}]
+    set chosen ""
+    foreach {cell delay} $dac_delay_cells {
+      if {$delay <= $gap + 0.05} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    insert_buffer -net clk_dac -buffer_cell $chosen -buffer_name clk_dac_delay \
+      -location [list $dac_chain_x $dac_chain_y]
+    estimate_parasitics -placement
+    incr dac_chain
+  }
+  puts [format "clk_dac: %d clock buffer stages, mean arrival %.3f ns against %.3f ns for clk_core" \
+    $dac_chain [mean_arrival clk_dac] [mean_arrival clk_core]]
+}
+
 set fast_mean [expr {([mean_arrival clk_core] + [mean_arrival clk_dac]) / 2}]
 set cfg_port [$block findBTerm clk_cfg]
 set port_box [$cfg_port getBBox]

@@ -14,6 +14,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # below are left to repair. The tree stage builds the clock trunks on the
 # same geometry.
 source [file join [file dirname [info script]] trunks.tcl]
+# Scan stitching's repair can buffer a synchronizer's output where the chain
+# takes it far away, and such buffers go as after global placement.
+clear_synchronizer_buffers
 set reset_region 40
 set fanouts [dict create]
 foreach {fanout spec} $reset_synchronizers {
@@ -64,7 +67,7 @@ foreach {fanout spec} $reset_synchronizers {
     if {[dict get $stage kind] eq "tap" && [dict exists $made $id]} {
       set inst [[ord::get_db_block] findInst [dict get $made $id]]
       incr regions [llength [designed_fanout [[$inst findITerm X] getNet] ${fanout}_fan_[dict get $stage tap] \
-        $reset_cell $reset_region 2]]
+        $reset_cell $reset_region 2 [env_or PNR_FANOUT_ROW_SPLIT 0]]]
     }
   }
   puts [format "%s: %d loads in %d tap regions, %d stages, %d leaf regions" $fanout [llength $pins] \

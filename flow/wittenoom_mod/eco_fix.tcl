@@ -117,17 +117,126 @@ puts "drivers sized up: $resized; clock and held drivers left as built: [lsort -
 # Setup by sizing alone
 repair_timing -setup -setup_margin 0.05 -sequence size -skip_pin_swap -skip_gate_cloning -skip_remap
 
-set changed {}
+# Loads of macro pins
+# Setup repair can hang a large cell on an SRAM's read data: in the
+# eight-lane derivative a clkinv_16 gave u_sb2's dout1[17] 49.5 fF against
+# the 27.56 fF that the SDC allows the pin. A macro output pin near its
+# load limit has each load stronger than drive 4 set to drive 4, which
+# keeps the function and about a third of the input load.
+set macro_loads 0
+foreach pin [lsort -unique $near] {
+  set pin_object [get_pins $pin]
+  if {[get_property $pin_object direction] ne "output"} {
+    continue
+  }
+  set owner [$block findInst [get_full_name [$pin_object instance]]]
+  if {$owner eq "NULL" || ![[$owner getMaster] isBlock]} {
+    continue
+  }
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin_object] -filter "direction == input"] {
+    set inst [$block findInst [get_full_name [$load instance]]]
+    if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> function drive]
+        && $drive > 4 && [llength [get_lib_cells ${function}_4]]} {
+      replace_cell [$inst getName] ${function}_4
+      incr macro_loads
+    }
+  }
+}
+puts "loads of macro pins sized down: $macro_loads"
+
+# Clock leaves
+# Sign-off holds clock pins to 150 ps at tt. The first round gives a far
+# group of a leaf's pins a twin buffer where a pin reads over 235 ps at ss,
+# and in the eight-lane derivative compact leaves of 25 to 34 registers
+# still read up to 151 ps at tt (32 pins over), 236 to 250 ps at ss on the
+# flow's extraction. A leaf whose pins read over 232 ps at ss on this
+# extraction is split in two along its longer side, and the half farther
+# from its clkbuf_16 goes to a twin clkbuf_16 at the half's centre, fed
+# from the leaf's own input so that both halves keep their depth in the
+# tree; a clkbuf_1 to clkbuf_4 in front goes up to clkbuf_16, as in the
+# first round. At 210 ps, 73 leaves were split, and the padding stages that
+# then drove two clkbuf_16 took the latest clk_core sink from 4.496 to
+# 4.639 ns.
+set leaf_slew_limit 0.232
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $leaf_slew_limit} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set leaf_drivers [get_full_name [$driver instance]] 1
+    }
+  }
+}
+set split_leaves {}
+foreach name [dict keys $leaf_drivers] {
+  set leaf [$block findInst $name]
+  if {$leaf eq "NULL" || [[$leaf getMaster] getName] ne $leaf_buffer} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] \
+        [microns $x] [microns $y]]
+    }
+  }
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [[$leaf findITerm X] getAvgXY] - leaf_x leaf_y
+  set leaf_at [list [microns $leaf_x] [microns $leaf_y]]
+  set far {}
+  set far_distance -1.0
+  set far_centre {}
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    set distance [expr {abs($cx - [lindex $leaf_at 0]) + abs($cy - [lindex $leaf_at 1])}]
+    if {$distance > $far_distance} {
+      set far $part
+      set far_distance $distance
+      set far_centre [list $cx $cy]
+    }
+  }
+  set twin [insert_buffer -load_pins [lmap load $far {lindex $load 0}] -buffer_cell $leaf_buffer \
+    -buffer_name clkbuf_half -net_name clknet_half -location $far_centre]
+  set input [$twin findITerm A]
+  $input disconnect
+  set feed [[$leaf findITerm A] getNet]
+  set held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  $input connect $feed
+  $feed setDoNotTouch $held
+  lappend split_leaves $leaf
+  set feeder [$feed getFirstOutput]
+  if {$feeder ne "NULL" && [regexp {__clkbuf_[124]$} [[[$feeder getInst] getMaster] getName]]} {
+    replace_cell [string map {\\ {}} [[$feeder getInst] getName]] $leaf_buffer
+  }
+}
+puts "clock leaves over [expr {round(1000 * $leaf_slew_limit)}] ps at ss: [dict size $leaf_drivers], split in two: [llength $split_leaves]"
+
+set changed $split_leaves
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {$inst in $split_leaves} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     lappend unchanged $inst
   }
 }
-puts "ECO cells resized: [llength $changed]"
+puts "ECO cells resized, added or with loads moved: [llength $changed]"
 
 # Placement of the resized cells alone
 foreach inst $unchanged {

@@ -32,15 +32,20 @@ set order [lsort -command {apply {{a b} {
 puts "lanes found: $lanes, columns in order $order"
 lassign [macro_box [dict get $macros u_sb0]] bank_left bank_bottom
 set top [expr {$bank_bottom - $macro_halo - $capture_depth}]
+# Where the DAC register file gets a strip of its own along the lanes' top
+# (PNR_DAC_REGS_IN_BAND, below), the lane fences end under it.
+set lane_top [expr {[env_or PNR_DAC_REGS_IN_BAND 0] ? $top - $dac_regs_strip : $top}]
 set column_width [expr {($core_right - $core_left) / [llength $order]}]
 set owners [dict create]
+set columns [dict create]
 set free_outputs [expr {[env_or PNR_ADDER_AT_BOTTOM 0] ? {^$} : {\.out_[iq]\\?\[}}]
 set column 0
 foreach lane $order {
   set left [expr {$core_left + $column * $column_width}]
   set right [expr {$left + $column_width}]
-  fence_cone lane_$lane [list [list $left $adder_band $right $top]] \
+  fence_cone lane_$lane [list [list $left $adder_band $right $lane_top]] \
     {^u_lane\\?\[([0-9]+)\\?\]} $free_outputs $lane owners
+  dict set columns $lane [list $left $right]
   incr column
 }
 
@@ -65,10 +70,45 @@ if {[env_or PNR_ADDER_AT_BOTTOM 0]} {
 # write decode filled the channel between SB1 and SB2 (517 of the 674 nets
 # on its overflowed edges). Where PNR_DAC_REGS_IN_BAND is set, the file and
 # the cone behind it stay in the lane band, so that only the bridge's own
-# request fields and read data cross the SB row.
+# request fields and read data cross the SB row. A fence over the whole band
+# overlapped the lane fences, and the placer packed the file's 39,000 um2
+# into about 1,000 x 60 um under SB1 and SB2, above lane cells, where the
+# route then detoured (1.9% of the die over 100% of what detailed routing
+# fills). The file therefore gets a strip of its own across the band's
+# width, between the lane fences and the read faces' capture strips, where
+# each lane's settings can sit above its column and the read-back runs along
+# the strip. The fence keeps the bottom edge beside the adder's fence too,
+# as the whole-band fence did: left open, it drew 1,300 cells of no fence
+# and the sample buffer's into the bottom corners, 2,500 um from their taps,
+# and both trees took 0.2 ns longer at the tree stage.
+#
+# The sample buffer's DAC side (its read scheduler, the synchronizers of
+# the write pointers and the read capture) joins the strip. Left free, the
+# placer drew about 370 of its registers above the SB row, towards the
+# core-side write pointers and the few read-address pins on the banks' top
+# faces. They then hung on the SB read taps through the channels between
+# banks: the reset fan-out's net from SB1's read tap reached them over
+# 1,784 to 2,602 um of wire (1.0 to 1.12 ns of slew at sign-off), and their
+# clock leaves were the DAC tree's latest sinks (4.41 to 4.62 ns routed,
+# skew 0.61 to 0.87 ns). Those registers are the ones that clk_dac clocks
+# directly.
 if {[env_or PNR_DAC_REGS_IN_BAND 0]} {
-  fence_cone dac_regs [list [list $core_left [microns [$core yMin]] $core_right $top]] \
-    {^(u_dac_regs)\.} {^$} u_dac_regs owners
+  set bottom [microns [$core yMin]]
+  set middle [expr {($core_left + $core_right) / 2}]
+  set dac_side {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_sample_buffer.*} [$inst getName]]} {
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getName] eq "clk_dac"} {
+        lappend dac_side $inst
+      }
+    }
+  }
+  puts "sample buffer registers on clk_dac: [llength $dac_side]"
+  fence_cone dac_regs [list [list $core_left $lane_top $core_right $top] \
+                         [list $core_left $bottom [expr {$middle - 600}] $adder_band] \
+                         [list [expr {$middle + 600}] $bottom $core_right $adder_band]] \
+    {^(u_dac_regs)\.} {^$} u_dac_regs owners $dac_side
 }
 
 # Port buffers
@@ -85,23 +125,7 @@ global_placement -timing_driven -density $place_density
 # Placement's repair can put a buffer between the synchronizer and its
 # mux, which then move together, so such buffers go first.
 source [file join [file dirname [info script]] trunks.tcl]
-foreach {fanout spec} $reset_synchronizers {
-  set synced [[ord::get_db_block] findInst "[lindex $spec 0].synced\$_DFF_PN0_"]
-  while 1 {
-    set between {}
-    foreach iterm [[[$synced findITerm Q] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {__(clk)?buf(buf)?_[0-9]+$} [[$inst getMaster] getName]]} {
-        lappend between [plain [$inst getName]]
-      }
-    }
-    if {![llength $between]} {
-      break
-    }
-    remove_buffers $between
-    puts "$fanout: buffers [join $between] removed between synchronizer and mux"
-  }
-}
+clear_synchronizer_buffers
 foreach {fanout spec} $reset_synchronizers {
   lassign [reset_synchronizer [lindex $spec 0]] cells -
   lassign [reset_synchronizer_point $spec] x y
@@ -112,6 +136,30 @@ foreach {fanout spec} $reset_synchronizers {
     set offset [expr {$offset + 12.0}]
   }
   puts [format "%s: synchronizer at %.0f %.0f" $fanout $x $y]
+}
+
+# Lane clock gates
+# Each lane's clock gate is a tap of the clk_dac trunk. The placer drew the
+# gates to the top of their fences, after their enables in the DAC register
+# file, and where the file moved the farthest gate moved from 2,904 to
+# 3,026 um of trunk from the pin, past SB3's read face (2,962 um); the trunk
+# then took a fourth level and 0.7 ns more at the tree stage. Where
+# PNR_LANE_GATES_PLACED is set, each gate goes to the middle of its column
+# at the height of the clk_dac pin: the trunk no longer follows where the
+# placer leaves the gates, the farthest gate lies 2,935 um from the pin, and
+# each gate sits inside its registers' span rather than at its edge.
+if {[env_or PNR_LANE_GATES_PLACED 0]} {
+  lassign [port_xy clk_dac] - gate_y
+  foreach lane [dict keys $columns] {
+    lassign [dict get $columns $lane] left right
+    set gate [[ord::get_db_block] findInst "u_lane\\\[$lane\\\].u_carrier_lane.u_clock_gate.u_icg"]
+    if {$gate eq "NULL"} {
+      error "lane $lane has no clock gate"
+    }
+    $gate setLocation [dbu [expr {($left + $right) / 2}]] [dbu $gate_y]
+    $gate setPlacementStatus PLACED
+    puts [format "lane %s: clock gate at %.0f %.0f" $lane [expr {($left + $right) / 2}] $gate_y]
+  }
 }
 
 # The fences only steer global placement. Repair buffers join no fence, and

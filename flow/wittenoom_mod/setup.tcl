@@ -109,6 +109,8 @@ set tap_distance 14
 # Placement
 set place_density 0.60
 set adder_band 120.0
+# Height of the DAC register file's strip where it has one (global_place.tcl)
+set dac_regs_strip 55.0
 set tie_cell sky130_fd_sc_hd__conb_1
 # and2_0 draws its nitride poly cut 0.16 um inside its left edge between
 # y = 1.345 and 1.9 um, and beside a cell whose cut reaches the edge there

@@ -313,6 +313,28 @@ proc reset_synchronizer {name} {
   return [list $cells $fanout]
 }
 
+# Removes the buffers that repair put between each datapath reset
+# synchronizer and its bypass mux
+proc clear_synchronizer_buffers {} {
+  foreach {fanout spec} $::reset_synchronizers {
+    set synced [[ord::get_db_block] findInst "[lindex $spec 0].synced\$_DFF_PN0_"]
+    while 1 {
+      set between {}
+      foreach iterm [[[$synced findITerm Q] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {__(clk)?buf(buf)?_[0-9]+$} [[$inst getMaster] getName]]} {
+          lappend between [plain [$inst getName]]
+        }
+      }
+      if {![llength $between]} {
+        break
+      }
+      remove_buffers $between
+      puts "$fanout: buffers [join $between] removed between synchronizer and mux"
+    }
+  }
+}
+
 proc reset_synchronizer_point {spec} {
   lassign $spec name domain kind x y
   if {$kind eq "pin"} {
@@ -399,7 +421,32 @@ proc register_loads {net} {
   return $loads
 }
 
-proc split_half {sinks} {
+# With row_split, a part whose loads lie on both sides of the SB row's
+# middle is split there first. The reset fan-outs and the clock trees' leaf
+# clusters ask for it where PNR_FANOUT_ROW_SPLIT is set: in the eight-lane
+# derivative the halving put reset loads in the channel between SB0 and SB1
+# and above the row behind one buf_16 beside SB1's read face; its net took
+# both channels, routed in 2,602 um, and read 1.0 ns of slew at sign-off
+# (limit 0.75). On the clock trees the split took the DAC tree's routed
+# skew from 0.682 to 0.614 ns between two runs that differed in it alone.
+proc split_half {sinks {row_split 0}} {
+  if {$row_split} {
+    set macros [sram_macros]
+    lassign [macro_box [dict get $macros u_sb0]] - row_bottom - row_top
+    set middle [expr {($row_bottom + $row_top) / 2}]
+    set below {}
+    set above {}
+    foreach sink $sinks {
+      if {[lindex $sink 2] > $middle} {
+        lappend above $sink
+      } else {
+        lappend below $sink
+      }
+    }
+    if {[llength $below] && [llength $above]} {
+      return [list $below $above]
+    }
+  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -419,7 +466,7 @@ proc centre {sinks} {
   return [list [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]]
 }
 
-proc designed_fanout {net name cell size {per_level 3}} {
+proc designed_fanout {net name cell size {per_level 3} {row_split 0}} {
   set sinks [register_loads $net]
   if {[llength $sinks] <= $size} {
     return [list $net]
@@ -432,7 +479,7 @@ proc designed_fanout {net name cell size {per_level 3}} {
     set next {}
     foreach part $parts {
       if {[llength $part] > 1} {
-        lappend next {*}[split_half $part]
+        lappend next {*}[split_half $part $row_split]
       } else {
         lappend next $part
       }
@@ -444,7 +491,8 @@ proc designed_fanout {net name cell size {per_level 3}} {
   foreach part $parts {
     set buffer [insert_buffer -load_pins [lmap sink $part {lindex $sink 0}] -buffer_cell $cell \
       -buffer_name ${name}_$index -net_name ${name}_$index -location [centre $part]]
-    lappend regions {*}[designed_fanout [[$buffer findITerm X] getNet] ${name}_$index $cell $size $per_level]
+    lappend regions {*}[designed_fanout [[$buffer findITerm X] getNet] ${name}_$index $cell $size $per_level \
+      $row_split]
     incr index
   }
   return $regions
