@@ -270,6 +270,19 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 set_thread_count 8
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 0 \
   -output_drc $build_dir/reports/detail_route_eco_fix_drc.rpt -verbose 1
+# Antennas with a margin
+# The router's check passes a net at the rule's ratio, and sign-off's reads
+# it on the GDS: in the eight-lane derivative a write-pointer
+# synchronizer's input, which crosses the SB row on met3, read 400.00
+# against at most 400. Nets within 5% of a ratio get diodes first.
+set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *diode*]]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 5
+set diodes_after [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *diode*]]
+puts "antenna diodes within 5% of a ratio: [expr {$diodes_after - $diodes_before}] added"
+if {$diodes_after > $diodes_before} {
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 0 \
+    -output_drc $build_dir/reports/detail_route_eco_fix_drc.rpt -verbose 1
+}
 for {set round 1} {$round <= 3} {incr round} {
   check_antennas
   set violations [ant::antenna_violation_count]
