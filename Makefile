@@ -331,7 +331,7 @@ INSERTION_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 .PHONY: integration-tables integration-insertion ir-notch-unfed power-eight-carriers gds-compare
 
 integration-tables:
-	python3 flow/pin_table.py $(INTEGRATION_LAYOUT).def --out doc/integration_pins.inc
+	python3 flow/pin_table.py $(INTEGRATION_LAYOUT).def --out doc/integration_pins$(if $(filter l8,$(GRADE)),_l8).inc
 
 integration-insertion:
 	mkdir -p $(INTEGRATION_DIR)
@@ -354,15 +354,29 @@ ir-notch-unfed:
 # Power and static drop at tt on the eight-carrier run's activity, in the
 # eight-lane derivative: a copy of the sign-off configuration whose power
 # workload is that run's full-load window, since the locked workload's
-# power window plays three carriers
+# power window plays three carriers. The power check takes its workload
+# from the design file's bench, so the copy's design file names the
+# eight-carrier bench in its place.
 EIGHT_POWER_DIR := $(INTEGRATION_DIR)/eight_carriers
 define eight_power_script
-import re, sys
+import json, re, sys
 config = open("$(SIGNOFF_CONFIG)").read()
 pattern = r'^workload = .*\nfrom_ns = .*\nto_ns = .*\n'
 if len(re.findall(pattern, config, re.M)) != 1:
     sys.exit("power-eight-carriers: no workload window in $(SIGNOFF_CONFIG)")
 config = re.sub(pattern, 'workload = "ratio=9"\nfrom_ns = "eight_start_ns"\nto_ns = "eight_end_ns"\n', config, flags=re.M)
+design_line = r'^design = "design_l8\.json"$$'
+if len(re.findall(design_line, config, re.M)) != 1:
+    sys.exit("power-eight-carriers: no design file line in $(SIGNOFF_CONFIG)")
+config = re.sub(design_line, 'design = "$(EIGHT_POWER_DIR)/design.json"', config, flags=re.M)
+extra = re.search(r'^\[\[extra_bench\]\]\ntop = "eight_carriers_tb"\nfiles = (\[.*\])\n', config, re.M)
+if not extra:
+    sys.exit("power-eight-carriers: no eight-carrier bench in $(SIGNOFF_CONFIG)")
+config = config[:extra.start()] + config[extra.end():].split("\n", 1)[1]
+design = json.load(open("design_l8.json"))
+design["bench"] = {"top": "eight_carriers_tb", "files": json.loads(extra.group(1)), "inc": [], "data": [],
+                   "seconds": 40, "plusargs": ["+ratio=9"]}
+json.dump(design, open("$(EIGHT_POWER_DIR)/design.json", "w"), indent=2)
 open("$(EIGHT_POWER_DIR)/$(CONFIG_NAME).toml", "w").write(config)
 endef
 export eight_power_script

@@ -82,12 +82,15 @@ def read_pins(text, unit):
 def edge_of(pin, edges):
     x1, y1, x2, y2 = pin["box"]
     for name, axis, fixed, (low, high) in edges:
+        # A pin belongs to the edge that its box touches and along which its
+        # centre lies: at the notch's inner corner a strap's pin reaches
+        # past the corner, inside the die
         if axis == "x":
-            touches = x1 <= fixed <= x2 and low <= y1 and y2 <= high
             along = (y1 + y2) / 2
+            touches = x1 <= fixed <= x2 and low <= along <= high
         else:
-            touches = y1 <= fixed <= y2 and low <= x1 and x2 <= high
             along = (x1 + x2) / 2
+            touches = y1 <= fixed <= y2 and low <= along <= high
         if touches:
             return name, along
     fail(f"pin {pin['name']} at {pin['box']} lies on no edge of the die")
