@@ -15,8 +15,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # same geometry.
 source [file join [file dirname [info script]] trunks.tcl]
 # Scan stitching's repair can buffer a synchronizer's output where the chain
-# takes it far away, and such buffers go as after global placement.
-clear_synchronizer_buffers
+# takes it far away. Where such a buffer takes the bypass mux off the
+# synchronizer's output, the buffers go as after global placement; where
+# the mux stays on it, as in the grades, nothing moves.
+set mux_lost 0
+foreach {fanout spec} $reset_synchronizers {
+  if {[catch {reset_synchronizer [lindex $spec 0]}]} {
+    set mux_lost 1
+  }
+}
+if {$mux_lost} {
+  clear_synchronizer_buffers
+}
 set reset_region 40
 set fanouts [dict create]
 foreach {fanout spec} $reset_synchronizers {
