@@ -266,6 +266,19 @@ dict for {name net} $touched {
   }
 }
 puts "ECO nets rerouted: [dict size $touched]"
+# Notch edge
+# Sign-off takes the notch as a wide shape on every layer, so metal keeps
+# 0.28 um from its edges on met1 and met2, while the flow's obstructions
+# there start 0.28 um inside the notch. In the eight-lane derivative a via
+# pad of a net passing the notch's inner corner lay 0.205 um from the inner
+# edge. For this round's routing, met1 and met2 obstructions start 0.15 um
+# outside the notch's edges, so that detailed routing moves any shape
+# nearer than 0.29 um, and they go again before the stage is saved.
+set notch_guard {}
+foreach name {met1 met2} {
+  lappend notch_guard [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+    [dbu [expr {$notch_x - 0.15}]] [dbu [expr {$notch_y - 0.15}]] [dbu $die_width] [dbu $die_height]]
+}
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_fix.rpt
 set_thread_count 8
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -or_seed 0 \
@@ -299,5 +312,9 @@ for {set round 1} {$round <= 3} {incr round} {
 check_antennas -report_file $build_dir/reports/antenna_eco_fix.rpt
 check_wiring
 drt::check_drc -output_file $build_dir/reports/drc_eco_fix.rpt
+
+foreach obstruction $notch_guard {
+  odb::dbObstruction_destroy $obstruction
+}
 
 save_stage 12_eco2
