@@ -236,7 +236,7 @@ VIEWS_CHECK_ABSTRACT ?= $(VIEW_DIR)/$(TOP).lef
 
 # $(call views_check_session,CORNER,LIBERTY,WORK) checks one corner and
 # leaves its wrapper in WORK and its log in WORK.log
-views_check_session = mkdir -p $(3) && PNR_BUILD=$(PNR_DIR) VIEWS_CHECK_CORNER=$(1) VIEWS_CHECK_MODEL=$(2) \
+views_check_session = mkdir -p $(3) && PNR_BUILD=$(PNR_DIR) $(PNR_OUTLINE_ENV) VIEWS_CHECK_CORNER=$(1) VIEWS_CHECK_MODEL=$(2) \
 	VIEWS_CHECK_LEF=$(VIEWS_CHECK_ABSTRACT) VIEWS_CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v \
 	VIEWS_CHECK_SPEF=$(VIEW_DIR)/$(TOP).$(1).spef VIEWS_CHECK_SDC=$(VIEW_DIR)/$(TOP).func.$(1).sdc \
 	VIEWS_CHECK_WORK=$(3) $(PNR_RUN) flow/views_check.tcl > $(3).log 2>&1
