@@ -127,18 +127,20 @@ H4      The plan kept the 100 MHz views as released while     medium    Release 
                                                                         later at 100 MHz, 0.36 ns later at 133 MHz), with
                                                                         the port budgets counted from them
 J1      Growing the outline in both directions put clk_core   high      Keep the grades' width and take the added area as   make trunk-budget GRADE=l8 on the
-        over the insertion ceiling: the farthest core taps              height in the lower bar (3,136 x 3,089 um); budget  derivative's placement of 6ec1fc4: 4.317
-        moved about 140 um across and 126 um up (about 0.23             each trunk from its farthest tap at 0.88 ns/mm      / 4.013 ns against 4.479 / 4.172 ns;
-        ns at 0.88 ns/mm), and lane 7's gate landed past                plus one stage; measure the latest sinks at the     routed 4.395 / 4.420 ns, under the 4.5
-        SB3's read tap                                                  tree stage before the outline is final              ns ceiling, the DAC 0.02 ns over the 4.4
-                                                                                                                            ns aim (runs/derivative-l8.rst); not yet
-                                                                                                                            signed off
+        over the insertion ceiling: the farthest core taps              height in the lower bar (3,136 x 3,089 um); budget  release placement: 4.401 / 4.104 ns
+        moved about 140 um across and 126 um up (about 0.23             each trunk from its farthest tap at 0.88 ns/mm      against 4.479 / 4.172 ns; routed 4.496
+        ns at 0.88 ns/mm), and lane 7's gate landed past                plus one stage; measure the latest sinks at the     / 4.235 ns (pnr-clock-check-routed),
+        SB3's read tap                                                  tree stage before the outline is final              under the 4.5 ns ceiling, clk_core 0.096
+                                                                                                                            ns over the 4.4 ns aim
+                                                                                                                            (runs/derivative-l8.rst,
+                                                                                                                            runs/release-1.4.rst)
 J2      The flow cut the notch as 40% of the width and 45%    medium    The notch is the encoder's fixed 1,254 x 1,275 um   floorplan check of the derivative's
-        of the height and the floorplan check failed any                in the flow and the check for every configuration;  placement (1,937 passed, 56.28%), failed
-        other share, so a larger outline would have cut a               the grades' shares round to exactly that size       on its bad input (notch 2 um wider, make
-        notch larger than the encoder                                                                                       case-floorplan); both grades rebuilt
-                                                                                                                            from a clean clone of 6ec1fc4 byte-equal
-                                                                                                                            to release 1.3
+        of the height and the floorplan check failed any                in the flow and the check for every configuration;  release placement (1,937 passed,
+        other share, so a larger outline would have cut a               the grades' shares round to exactly that size       56.24%), failed on its bad input (notch
+        notch larger than the encoder                                                                                       2 um wider, make case-floorplan); both
+                                                                                                                            grades rebuilt in the release checkout
+                                                                                                                            equal to release 1.3
+                                                                                                                            (runs/release-1.4.rst)
 J3      Setting LANES by a define changes rtl/ and fails the  medium    The top's LANES default reads WITTENOOM_LANES, 5    make release-rtl in all three
         release RTL check, which compares every file with               without it, the one change to rtl/; the check       configurations, failed on a changed
         release 1.0 by hash                                             keeps every other file's hash and proves the top's  default (make case-release-rtl-default);
@@ -148,6 +150,6 @@ J3      Setting LANES by a define changes rtl/ and fails the  medium    The top'
 J4      The derivative's cell ceiling was looser than the     medium    Planned size 88,000 cells, doubled into 176,000     locked limits in
         grades'                                                         (264,000 synthesized at most)                       signoff/wittenoom_mod_l8.limits.toml
                                                                                                                             (LOCK PASS); 118,728 synthesized cells;
-                                                                                                                            the sign-off size check has not yet run
-                                                                                                                            on the derivative
+                                                                                                                            sign-off size check 2 of 2 in the
+                                                                                                                            record run (runs/release-1.4.rst)
 ======  ====================================================  ========  ==================================================  ========================================

@@ -100,7 +100,7 @@ that whatever the cell area.
 Eight-lane derivative
 ---------------------
 
-The derivative (``GRADE=l8``) places 1.571 mm2 of cells at LANES = 8. It
+The derivative (``GRADE=l8``) places 1.572 mm2 of cells at LANES = 8. It
 keeps the grades' width of 3,136 um, so the trunks reach no farther
 across, and takes all of its added area as height in the lower bar. With
 the notch fixed, the L-shaped core at 56% gives::
@@ -109,7 +109,7 @@ the notch fixed, the L-shaped core at 56% gives::
 
 so H = 3,089 um and a bounding box of 3,136 x 3,089 um (9,687,104 um2),
 where 1.552 mm2 was the planned cell area with taps and 2.942 mm2 the
-macros. The placed layout measured 56.28%. The flow and the check take the
+macros. The placed layout of release 1.4 measured 56.24%. The flow and the check take the
 notch as the encoder's fixed 1,254 x 1,275 um in every configuration; the
 grades' 40% and 45% round to exactly that size, so their layouts did not
 move. ``PNR_DIE_HEIGHT`` sets the height, and every macro rule below,
@@ -117,9 +117,9 @@ counted from the notch, puts the macros 255.3 um higher than in the grades
 (the 6.9 um grid rounds the 256 um). The lane band grows from about 560 to
 816 um, with lanes c and c + 4 side by side under bank c mod 4.
 
-Three placement rules of the derivative come from its first layouts
-(``runs/derivative-l8.rst``), each set by a variable of
-``flow/flow.mk`` for ``GRADE=l8`` alone:
+Five placement rules of the derivative come from its layouts
+(``runs/derivative-l8.rst``), each set by a variable of ``flow/flow.mk``
+for ``GRADE=l8`` alone:
 
 * ``clk_dac`` and ``rst_dac_n`` sit 289 um below the SB row, as in the
   grades, rather than halfway up the taller band. The farthest DAC tap then
@@ -129,10 +129,22 @@ Three placement rules of the derivative come from its first layouts
   the bottom edge, and each lane's output registers join its own fence.
   Cells of no fence stay out of the lane fences, and with eight lanes the
   adder and the output registers otherwise went above the SB row.
-* The DAC register file and the cone in front of it are fenced to the lane
-  band, so that of its nets only the bridge's request fields and read data
-  cross the SB row. Split across the row, it put 517 nets on the channel
-  between SB1 and SB2.
+* The DAC register file, the sample buffer's registers that ``clk_dac``
+  clocks (its read scheduler, the write pointers' synchronizers and the
+  read capture, 725 in all) and the cone in front of them are fenced to a
+  55 um strip across the band's width, between the lane fences and the
+  read faces' capture strips, and to the bottom edge beside the adder's
+  fence. Fenced over the whole band, the register file packed under SB1
+  and SB2 over the lanes' own cells; left free, about 370 of the sample
+  buffer's registers sat above the SB row and took their clock and reset
+  through the channels between banks.
+* Each lane's clock gate is placed at its column's middle, at the
+  ``clk_dac`` pin's height, so the DAC trunk's taps do not follow the
+  placer: lane 7's gate lies 2,935 um of trunk from the pin, inside SB3's
+  read face at 2,962 um.
+* Clock leaf clusters and reset fan-out parts are split at the SB row's
+  middle before they are halved, so that no leaf or reset net spans the
+  row.
 
 The core reset synchronizer is placed 528 um below the notch's lower edge
 and 800 um from the left edge, which is (800, 1,030) in the grades and

@@ -404,6 +404,63 @@ ir-notch-unfed GRADE=133``) the worst drop moves to the elbow below the
 notch and reads 0.733% on VDD and 0.713% on VSS
 (``runs/ir-notch-unfed.rst``).
 
+Eight-lane derivative
+---------------------
+
+The derivative ``wittenoom_mod_l8`` is the same block at LANES = 8 with
+``clk_core`` at 10 ns: eight carriers, eight lanes and an 8-bit
+``frm_space``. Its ports, registers, reset order and scan are those above;
+only the outline, the pin positions, the clock latencies and the power
+differ. Its views are in ``handoff/l8/`` and carry the same cell and
+library names as the grades', so a chip holds one configuration. All
+figures in this section belong to the layout of the release 1.4 runs
+(``runs/release-1.4.rst``).
+
+The outline keeps the grades' width and the encoder's notch and grows
+256 um in height (``floorplan.rst``, Eight-lane derivative). The notch's
+lower edge is at y = 1,814 um, and the notch's inner edge at x = 1,882 um
+carries the frame pins as in the grades. The table is generated from the
+derivative's routed DEF (``make integration-tables GRADE=l8``).
+
+.. include:: integration_pins_l8.inc
+
+========  =====================  =====================  =====================
+clock     ss_100C_1v60 (ns)      tt_025C_1v80 (ns)      ff_n40C_1v95 (ns)
+          mean / latest          mean / latest          mean / latest
+========  =====================  =====================  =====================
+clk_core  4.238 / 4.496          2.332 / 2.459          1.557 / 1.648
+clk_dac   4.015 / 4.235          2.186 / 2.325          1.435 / 1.539
+clk_cfg   4.230 / 4.332          2.276 / 2.332          1.493 / 1.522
+========  =====================  =====================  =====================
+
+The figures come from ``make integration-insertion GRADE=l8`` on the
+derivative's hand-off views. Against the 100 MHz grade the ``clk_core``
+mean at ss is 0.08 ns later and ``clk_dac`` 0.15 ns later, so a chip
+balances to these figures and not to the grade's. The ``clk_dac`` tree
+has a clock buffer chain at its root that brings its mean within 0.3 ns of
+``clk_core``'s (``skew_plan.rst``).
+
+The supplies are fed at the met5 strap ends as in the grades: 111 ``VDD``
+and 112 ``VSS`` ends on the left edge (y = 6.9 to 3,070.5 um), 65 and 66
+on the right edge (up to y = 1,800.9 um) and 46 each on the notch's inner
+edge (x = 1,880.4 um, y = 1,814.7 to 3,070.5 um), as listed in
+``signoff/wittenoom_mod_l8.toml``.
+
+==============================================  ==========================
+figure                                          derivative
+==============================================  ==========================
+power at tt, locked workload (three carriers)   235.8 mW (clock 44.9 mW)
+power at tt, eight carriers at R = 9            346.4 mW (clock 65.3 mW)
+static drop, locked workload, VDD / VSS         0.448% / 0.448%
+static drop, eight carriers, VDD / VSS          0.902% / 0.899%
+==============================================  ==========================
+
+The locked-workload figures come from the derivative's release 1.4 record
+run, the eight-carrier ones from ``make power-eight-carriers GRADE=l8`` on
+the same layout (the eight-carrier bench's full-load window, 79,180 to
+362,220 ns). The worst drop on eight carriers lies in the lane band near
+(1,500, 370) um. The chip should plan for the eight-carrier figure.
+
 Estimates and unchecked items
 -----------------------------
 

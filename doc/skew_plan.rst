@@ -449,3 +449,54 @@ has one stage more than the 100 MHz grade's, because its lane gates sit
 a little apart on its own placement, and its mean and latest sink lie 0.21
 and 0.14 ns after the other grade's. Hold buffers came to 367 cells and
 2,024 um2, 0.18% of the standard-cell area.
+
+Eight-lane derivative
+---------------------
+
+The derivative (``GRADE=l8``) reads its own plan,
+``flow/wittenoom_mod/skew_plan_l8.csv``, with the eight groups of the
+100 MHz plan at zero offset, and its routed layout meets setup and hold
+with them (``runs/release-1.4.rst``). Its ``clk_dac`` trunk has 13 taps, the
+eight lane gates, the four SB read faces and the adder, with the lane
+gates placed at their columns' middles at the ``clk_dac`` pin's height
+(``floorplan.rst``). Its 20 stages reach the taps sooner than the core
+trunk's 14 reach the core's, so a clock buffer chain at the ``clk_dac``
+root brings the DAC mean within 0.3 ns of ``clk_core``'s at the tree
+stage, in the same way as the ``clk_cfg`` chain. Leaf clusters and reset
+fan-out parts are split at the SB row's middle first, so that no leaf or
+reset net spans the row (``runs/derivative-l8.rst``).
+
+From ``make -f flow/flow.mk pnr-clock-check-routed GRADE=l8`` on the
+layout of the release 1.4 runs. Every check passes.
+
+==============  ========  =======  ========  ========
+group           domain    planned  built ss  built ff
+                          (ns)     (ns)      (ns)
+==============  ========  =======  ========  ========
+ib_read         clk_core  0        -0.117    -0.032
+mt_read         clk_core  0        +0.114    +0.033
+cs_read         clk_core  0        -0.141    -0.060
+sb_read         clk_dac   0        +0.080    +0.039
+sb_write        clk_core  0        -0.017    +0.001
+context_loop    clk_core  0        -0.053    -0.000
+lane_loops      clk_dac   0        -0.000    -0.003
+sample_counter  clk_dac   0        +0.108    +0.048
+==============  ========  =======  ========  ========
+
+========  ============  ===============  ==============  =============
+clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
+========  ============  ===============  ==============  =============
+clk_core  4.238         4.496            0.549           0.204
+clk_dac   4.015         4.235            0.403           0.170
+clk_cfg   4.230         4.332            0.141           0.042
+========  ============  ===============  ==============  =============
+
+The taps of ``clk_dac`` arrive between 2.149 and 2.339 ns at ss and those
+of ``clk_core`` between 2.175 and 2.299 ns, and the subtrees below them
+take 1.70 to 2.02 ns. The three means lie 0.224 ns apart at ss and 0.122 ns
+at ff. Hold buffers came to 295 cells and 1,674 um2, 0.11% of the
+standard-cell area. The latest ``clk_core`` sink, 4.496 ns, lies 4 ps
+under the 4.5 ns limit and 0.096 ns over the derivative's aim of 4.4 ns;
+``clk_core`` skew (0.549 ns) misses its aim of 0.45 ns, and ``clk_dac``
+meets both aims. The latest datapath reset pins lie 4.96 ns (core) and
+5.07 ns (DAC) after their synchronizers' clock pins.

@@ -92,7 +92,7 @@ The eight-lane derivative (``wittenoom_mod_l8``) builds the same RTL at
 LANES = 8, from the define ``WITTENOOM_LANES=8``, for a gateway that plays
 eight carriers. Its planned size is the estimate for eight lanes, 88,000
 cells, doubled into a ceiling of 176,000 as in the grades. Its synthesis
-holds 118,728 cells (1.234 mm2 without the SRAMs), and its placement 1.571
+holds 118,728 cells (1.234 mm2 without the SRAMs), and its placement 1.572
 mm2 of cells on a 3,136 x 3,089 um outline (``doc/floorplan.rst``). Only
 ``frm_space`` grows, to 8 bits; the lane adder already sums eight inputs
 in fixed levels, so its latency is unchanged. Eight equal carriers are

@@ -4,8 +4,8 @@ Eight-lane derivative: first layouts
 The derivative ``wittenoom_mod_l8`` builds the release RTL at LANES = 8,
 at 100 MHz, on a 3,136 x 3,089 um outline around the encoder's fixed
 1,254 x 1,275 um notch (``doc/floorplan.rst``). This record follows its
-layout from the first placement to the state of commit 6ec1fc4, which is
-not yet signed off. Every trial ran from the same synthesized netlist
+layout from the first placement (runs 1 to 13, commit 6ec1fc4) to the
+layout that release 1.4 signs off (runs 14 to 23). Every trial ran from the same synthesized netlist
 (118,728 cells, 4.176 mm2 with the macros), at four threads, on the
 working build; the flow repeats exactly, and run 13 rebuilt run 7's tree
 stage to the last digit. Routed clock figures come from ``make -f
@@ -80,74 +80,162 @@ every tap), while from 289 um below the SB row it lies 2,962 um away, as
 in the grades. The register file then packs under SB1 and SB2, next to the
 read-face capture registers, where the route is left with too few tracks.
 
+Relieving SB1 and SB2
+---------------------
+
+Run 13 failed sign-off's slack and electrical checks on wires routed round
+the congestion under SB1 and SB2 (setup -0.320 ns on lane 5, 23 slew pins
+at ss, the worst a reset fan-out net spanning 700 um and routed in 2,351
+um). Its placement picture showed why: the DAC register file's fence
+covered the whole band and overlapped the lane fences, and the placer
+packed the file's 39,000 um2 into about 1,000 x 60 um at the band's top,
+over the lanes' own cells. Runs 14 to 22 came from the same netlist, each
+judged at placement, at the tree stage and at sign-off's slack,
+electrical and clock checks (``--only slack,electrical,clocks``) on the
+routed layout.
+
+===  ======================================================  ==================================================
+run  change                                                  result
+===  ======================================================  ==================================================
+14   register file in a 40 um strip of its own across the    strip 31% full; 1,301 cells of no fence and 95 of
+     band's top, the lane fences ending under it             the sample buffer's went to the bottom corners,
+                                                             which the whole-band fence had closed; tree stage
+                                                             4.542 / 4.224 ns, both over budget: dropped
+15   the strip's fence also keeps the bottom corners         scan stitching's repair buffered a reset
+                                                             synchronizer's output and detailed placement
+                                                             stopped on it; such buffers now go ahead of the
+                                                             fan-outs there too. Lane 7's gate then sat 3,026
+                                                             um of trunk from the pin, past SB3's read face: a
+                                                             fourth trunk level, tree stage 4.708 ns: dropped
+16   lane gates placed at their columns' middles, at the     DAC trunk 20 stages, tree stage 4.362 / 3.987 ns;
+     clk_dac pin's height                                    placed +0.672 / +0.020 ns; sign-off slack passes,
+                                                             7 slew pins (a reset tap net reaching registers
+                                                             above the row through two channels, 2,602 um) and
+                                                             an SRAM output at 49.5 fF (a clkinv_16 from setup
+                                                             repair); routed means 0.465 ns apart (limit 0.3)
+17   a clock buffer chain at the clk_dac root (clkbuf_1,     a clkbuf_4 added 0.30 ns routed, DAC tree 4.558
+     then clkbuf_4) for a 0.2 ns gap to clk_core's mean      ns over the 4.5 ns ceiling: the chain takes
+                                                             clkbuf_4 and clkbuf_16 only and asks for 0.3 ns
+18   gap 0.3 ns (one clkbuf_16), reset fan-outs and clock    slack passes (+0.446 ns); means 0.293 ns apart;
+     leaves split at the SB row's middle, second ECO         DAC skew 0.614 ns (limit 0.6); 5 reset slew pins;
+     sizes macro pins' loads down                            3 clock pins at 150.12 ps at tt
+19   as 18, clock leaves not split at the row                DAC skew 0.682 ns, latest 4.506 ns: dropped
+20   as 18, parts across the row buffered in the channel     DAC skew 0.868 ns, latest 4.620 ns, the reset tap
+     nearest their loads                                     net still 1,869 um: dropped
+21   run 18 with the sample buffer's registers on clk_dac    placed +0.392 / +0.266 ns; tree stage 4.401 /
+     (725) in the strip, 55 um tall                          4.104 ns; routed DAC skew 0.378 ns; sign-off
+                                                             slack and electrical pass; 32 clock pins at up to
+                                                             151.21 ps at tt (limit 150)
+22   run 21 with the second ECO splitting clock leaves over  73 leaves split, latest clk_core sink 4.639 ns
+     210 ps at ss, then over 232 ps with weak feeders sized  behind weakened padding stages: dropped; at 232
+     up                                                      ps 5 leaves split, slack, electrical and clocks
+                                                             pass (61fd66a)
+23   run 22 with antenna diodes on nets within 5% of a       the first record run failed sign-off's antenna
+     ratio in the second ECO round                           check on one net at 400.00 against at most 400 (a
+                                                             write-pointer synchronizer's input crossing the
+                                                             SB row on met3); 68 diodes, antenna, slack,
+                                                             electrical and clocks pass, routed clocks within
+                                                             1 ps of run 22: released
+===  ======================================================  ==================================================
+
+Three causes ran through these trials. The register file needs room of
+its own and its corners closed, or the placer fills them with cells that
+then sit far from their taps. The DAC trunk's level count follows the
+farthest tap, and the lane gates, left to the placer, followed their
+enables in the register file; placed by rule, they keep the trunk at three
+levels whatever the file does. And about 370 of the sample buffer's
+registers on ``clk_dac`` (its read scheduler, the write pointers'
+synchronizers and some read capture) sat above the SB row, pulled by the
+core-side write pointers and the read-address pins on the banks' top
+faces. Both their reset and their clock then came from the SB read taps
+through the channels between banks, where the route detours. In the strip
+with the register file, they hang on the read taps below the row: the DAC
+tree's skew fell from 0.614 to 0.378 ns and the reset nets' slew misses
+went. The same-netlist trials spread by up to 0.3 ns in routed skew, so
+every change was judged by the cause it removed, not by one figure.
+
 Tree stage and routed clocks
 ----------------------------
 
 The trunk budget (``make -f flow/flow.mk trunk-budget GRADE=l8``) passes on
-the committed placement::
+the placement of 61fd66a::
 
-    PASS trunk budget clk_core farthest tap cs at 2502 um (reference 2502), latest sink 4.317 ns, budget 4.479 ns at the tree stage, 4.426 ns routed
-    PASS trunk budget clk_dac  farthest tap sb3_read at 2962 um (reference 2962), latest sink 4.013 ns, budget 4.172 ns at the tree stage, 4.304 ns routed
+    PASS trunk budget clk_core farthest tap cs at 2502 um (reference 2502), latest sink 4.401 ns, budget 4.479 ns at the tree stage, 4.426 ns routed
+    PASS trunk budget clk_dac  farthest tap sb3_read at 2962 um (reference 2962), latest sink 4.104 ns, budget 4.172 ns at the tree stage, 4.304 ns routed
 
-Routed, at ss unless marked:
+Placed at ss with scan, clock gates, derates and uncertainty, the worst
+slack is +0.392 ns (``clk_core``), +0.266 ns (``clk_dac``) and +13.45 ns
+(``clk_cfg``), and the floorplan check passes (1,937 checks, 56.24%). The
+global route leaves 66 tracks over the adjusted capacity (139 after
+repair), none over the tracks themselves, with 1.4% of the die over what
+detailed routing fills (1.9% in run 13). ``doc/placed_l8.png``,
+``doc/congestion_l8.png`` and ``doc/layout_l8.png`` are this layout's
+placement density, global-route congestion and routed wires.
+
+Routed, at ss unless marked (``make -f flow/flow.mk pnr-clock-check-routed
+GRADE=l8`` on the layout of 61fd66a, which the release runs rebuilt to the
+same DEF):
 
 ================================  ==============  ==============  =============
 figure                            clk_core        clk_dac         limit (aim)
 ================================  ==============  ==============  =============
-latest sink                       4.395 ns        4.420 ns        4.5 (4.4) ns
-skew, unscheduled flip-flops      0.392 ns        0.553 ns        0.6 (0.45) ns
-mean                              4.188 ns        4.087 ns
-skew at ff                        0.140 ns        0.178 ns        0.6 ns
-taps apart                        0.051 ns        0.238 ns        (0.1 ns)
+latest sink                       4.496 ns        4.235 ns        4.5 (4.4) ns
+skew, unscheduled flip-flops      0.549 ns        0.403 ns        0.6 (0.45) ns
+mean                              4.238 ns        4.015 ns
+skew at ff                        0.204 ns        0.170 ns        0.6 ns
+taps apart                        0.124 ns        0.190 ns        (0.1 ns)
 ================================  ==============  ==============  =============
 
-The three means lie 0.101 ns apart at ss and 0.072 ns at ff (limit 0.3 ns),
-with ``clk_cfg`` at 4.160 and 1.474 ns. Every skew-plan group is within
-0.091 ns of its zero offset, and hold buffers take 0.21% of the cell area.
-The ``clk_dac`` taps of lanes 2 and 5 arrive last (2.40 ns against 2.17 to
-2.30 ns for the others): their trunk wires run through the congestion
-under the SB row. The latest datapath reset pins are 6.56 ns (core) and
-7.57 ns (DAC) after their synchronizers, against the aim of 4.5 ns.
+The three means lie 0.223 ns apart at ss and 0.122 ns at ff (limit 0.3
+ns), with ``clk_cfg`` at 4.230 and 1.493 ns. Every skew-plan group lies
+within 0.141 ns of its zero offset, and hold buffers take 0.11% of the
+cell area. The latest ``clk_core`` sinks are 26 registers of the shaper's
+``line`` array on one leaf behind the shaper's gate (4.49 ns); the core
+taps arrive 2.175 to 2.299 ns and their subtrees take 1.88 to 2.02 ns. The
+latest datapath reset pins are 4.96 ns (core) and 5.07 ns (DAC) after
+their synchronizers, against the aim of 4.5 ns.
 
-Open in the committed layout
-----------------------------
+Aims missed, with their best figures over runs 14 to 22:
 
-Sign-off's slack and electrical checks on run 13 read::
-
-    FAIL  electrical   15 of 19 items passed
-            fail slew/func/ss_100C_1v60: 23 pins over; worst rst_dac_dp_trunk16_20087/A 1.402 ns (at most 0.75), rst_dac_dp_trunk14_20085/A 1.169 ns (at most 0.75)
-            fail slew/func/tt_025C_1v80: 2 pins over; worst rst_dac_dp_trunk16_20087/A 0.9862 ns (at most 0.75), rst_dac_dp_trunk14_20085/A 0.8112 ns (at most 0.75)
-    FAIL  slack        41 of 42 items passed
-            fail setup/func/ss_100C_1v60: -0.32018 ns (at least 0), u_lane[5].u_carrier_lane.u_cic_i.integrator2[8]$_DFF_PP0_/Q to u_lane[5].u_carrier_lane.u_cic_i.integrator2[26]$_DFF_PP0_/D; 7 of 45139 endpoints miss, by 1.207 ns in all
-
-Both come from detours under SB1 and SB2. The reset fan-out net from
-``rst_dac_dp_trunk13`` to its two stages spans about 700 um and was routed
-in 2,351 um, with the double-spaced rule that the reset trunk nets keep;
-the first ECO's buffer ``load_slew9415`` reached its load 165 um away over
-2,699 um of wire. The first ECO's closing extraction did not show these
-nets, because they were made in the same session; the second ECO extracts
-afresh, and the lane 5 paths are what its reroute left. The route of the
-band under SB1 and SB2 has to be relieved before the derivative can close;
-the whole sign-off, its record and release runs, and the power and drop on
-the eight-carrier run have not been run.
+* latest ``clk_core`` sink at most 4.4 ns: 4.496 ns here, best 4.393 ns
+  (run 18, whose DAC skew failed the 0.6 ns limit). The core trunk reaches
+  its taps at 2.175 to 2.299 ns against the 100 MHz grade's 2.119 to
+  2.212 ns, and its subtrees take 1.88 to 2.02 ns against 1.76 to 2.02 ns;
+  the same trunk on the same taps varied by 0.1 ns between these runs;
+* ``clk_core`` skew at most 0.45 ns: 0.549 ns here, best 0.419 ns (run 18);
+* ``clk_dac`` taps within 0.1 ns: 0.190 ns, best 0.190 ns;
+* datapath reset pins at most 4.5 ns after their synchronizers: best 4.96
+  and 5.07 ns, near the grades' 4.98 to 5.91 ns, for fan-outs of 6,307
+  and 13,871 reset pins.
 
 Mutants at LANES = 8
 --------------------
 
 ``signoff run signoff/wittenoom_mod_l8.toml --only bench,mutants,coverage``
-reads 25 of 30 mutants caught over all (83.3%, bar 85%) and 18 of 20 in
-control logic, with lines and branches covered 98.7% and 98.0%::
+with the eight-carrier bench's full-load and restart runs reads 28 of 30
+mutants caught over all and 18 of 20 in control logic, with lines and
+branches covered 98.7% and 98.0%. The command also reports what the
+locked bench catches alone, which is what binds at a release::
 
-    FAIL  mutants      1 of 2 items passed
-            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+    note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    note: control: 80.0% by the design's own bench alone, which is what binds at a release
 
-The survivors are ``pl_mapper.sv:580`` (as in the grades), lane 5's
-``stopping`` stuck at 1, lane 7's phase clear stuck at 0, a partial product
-bit of lane 3's Q gain and bit 7 of the frame input's region threshold. The
-locked bench leaves its workload window unchecked at LANES = 8, where eight
-lanes at R = 4 ask twice the shaper's rate, and its single-lane runs play
-one lane once each, so no run restarts or stops the upper lanes. The
-eight-carrier run counts as an extra bench outside release runs, where it
-now catches two control mutants in the sample buffer. A release run counts
-the locked bench alone, so as it stands the derivative's release run will
-read 25 of 30 and fail the mutant bar, whatever its own benches catch.
+The eight-carrier bench's restart run catches lane 7's phase clear stuck
+at 0 and a partial-product bit of lane 3's Q gain, and overflowing every
+carrier's region in turn catches bit 7 of carrier 3's region threshold
+(``frame_input.sv:90``), which an overflow of carrier 4 alone had left.
+Two mutants of the draw over all survive every bench: ``pl_mapper.sv:580``
+(as in the grades; ``make slice-rate`` catches it) and lane 5's
+``stopping`` stuck at 1, which keeps the lane's clock gate open after a
+stop and, by this reading of ``carrier_lane.sv``, changes power and no
+output; the command's proof did not settle it within its time. In the
+control draw ``sample_buffer.sv:186`` (a flush acknowledge's case match)
+and ``rrc_shaper.sv:104`` survive.
+
+The locked bench leaves its workload window unchecked at LANES = 8, where
+eight lanes at R = 4 ask twice the shaper's rate, and its single-lane runs
+play one lane once each, so no run of it restarts or stops the upper
+lanes. It takes no argument that would steer a run to another lane: its
+random draw is seeded from the test's name alone. At a release the
+command counts that bench alone, so the derivative's release run reads 25
+of 30 over all, under the bar of 26 (``runs/release-1.4.rst``).

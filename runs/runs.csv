@@ -71,3 +71,10 @@ l8-place-13,2026-12-22,6ec1fc4,place,0.054,0.0,,,,1570857,,eight-lane derivative
 l8-route-13,2026-12-22,6ec1fc4,signoff-partial,-0.320,-1.207,,1276,0,1637796,,"sign-off --only slack,electrical: setup -0.320 ns on lane 5, 23 slew pins at ss (held reset trunk net routed 2351 um); routed clocks 4.395/4.420 ns latest, skew 0.392/0.553 ns, means 0.101/0.072 ns (runs/derivative-l8.rst)"
 l8-mutants,2026-12-22,6ec1fc4,mutants,,,,,,,,"sign-off --only bench,mutants,coverage at LANES = 8: 25 of 30 over all (bar 85%), 18 of 20 control; lines 98.7% branches 98.0% (runs/derivative-l8.rst)"
 rebuild-grades-6ec1fc4,2026-12-22,6ec1fc4,rebuild,,,,,,,,"clean clone make views GRADE=100 and 133: netlists, placed and final DEF, routed netlist, 10 views and parasitics equal to release 1.3 byte for byte; GDS equal record for record but for dates (make gds-compare)"
+l8-route-16,2026-12-22,61fd66a,signoff-partial,,,,,,,,"register file in a strip of its own, lane gates placed: tree stage 4.362/3.987 ns; sign-off slack passes; 7 slew pins (reset tap net above the SB row 2602 um), SRAM dout at 49.5 fF; routed means 0.465 ns apart (runs/derivative-l8.rst, run 16)"
+l8-route-18,2026-12-22,61fd66a,signoff-partial,0.446,0.0,,,,,,"DAC root chain and row split: slack passes; DAC skew 0.614 ns; 5 reset slew pins; 3 clock pins 150.12 ps at tt (runs/derivative-l8.rst, run 18)"
+l8-place-21,2026-12-22,61fd66a,place,0.266,0.0,,66,,1571551,,"sample buffer's clk_dac registers in the 55 um strip: placed +0.392/+0.266 ns at 56.24%; tree stage 4.401/4.104 ns within the trunk budget; global route 66 tracks over adjusted capacity (runs/derivative-l8.rst, run 21)"
+l8-route-22,2026-12-22,61fd66a,signoff-partial,0.412,0.0,0.071,139,0,,,"sign-off --only slack,electrical,clocks pass; routed clocks 4.496/4.235 ns latest, skew 0.549/0.403 ns, means 0.223/0.122 ns (runs/derivative-l8.rst, run 22)"
+l8-route-23,2026-12-22,f6c76d6,signoff-partial,0.412,0.0,0.071,139,0,,,"68 antenna diodes on nets within 5% of a ratio: sign-off --only antenna,slack,electrical,clocks pass; routed clocks within 1 ps of run 22 (runs/derivative-l8.rst, run 23)"
+l8-mutants-restart,2026-12-22,5570837,mutants,,,,,,,,"sign-off --only bench,mutants with the eight-carrier bench's full-load and restart runs: 28 of 30 over all, 18 of 20 control; the locked bench alone 83.3% and 80.0% (runs/derivative-l8.rst)"
+l8-power-eight,2026-12-22,7ac793e,power,,,,,,,,"make power-eight-carriers GRADE=l8 on the release layout: 346.4 mW at tt on the eight-carrier run's full-load window 79180 to 362220 ns (clock 65.3 mW, SRAMs 83.9 mW); static drop 0.902% VDD / 0.899% VSS (16.2 mV) in the lane band"

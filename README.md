@@ -29,7 +29,7 @@ port budgets. Only `clk_core` differs.
 |---|---|---|---|---|
 | 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
 | 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
-| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | layout in progress, **not signed off** (`runs/derivative-l8.rst`) |
+| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.4 record run on 4c1cb52 SIGNOFF OPEN (29 passed, `rtl` open as a tool fault); **not signed off** under the release bars (`runs/release-1.4.rst`) |
 
 Release 1.3 replaces the clock trees of release 1.2, which came from the
 tree builder's clustering and were picked from three draws by result,
@@ -53,18 +53,27 @@ carriers at their top rate of 12.8 Msym/s cannot run together there. At
 (64 Msym/s) rather than the shaper, and the five-carrier run shows that
 the grade carries it.
 
-The eight-lane derivative `wittenoom_mod_l8` is the same RTL at
-LANES = 8, set by the define `WITTENOOM_LANES=8` in its design file
+The eight-lane derivative `wittenoom_mod_l8` (release 1.4) is the same
+RTL at LANES = 8, set by the define `WITTENOOM_LANES=8` in its design file
 (`design_l8.json`), at 100 MHz on a 3,136 x 3,089 um outline around the
-same notch. Its layout of commit 6ec1fc4 places within 5% of each period
-and meets every clock target routed (latest sinks 4.395 and 4.420 ns,
-skew 0.392 and 0.553 ns, means 0.101 ns apart), but sign-off's electrical
-and slack checks still fail on wires routed round the congestion under
-SB1 and SB2 (setup -0.320 ns on lane 5, 23 slew pins at ss). At LANES = 8
-the locked bench catches 25 of 30 mutants, under the 85% bar
-(`runs/derivative-l8.rst`). A clean clone of 6ec1fc4 rebuilt both grades'
-netlists, layouts and views byte-equal to release 1.3's, and their GDS
-equal record for record but for dates, so release 1.3 stands.
+same notch. From one clean checkout of 4c1cb52, with `build/` linked to an
+empty folder, its record run reads
+
+    SIGNOFF OPEN wittenoom_mod_l8 (not signed off): 29 passed; open: rtl; not applicable: frozen, levels, faults, record
+
+with two 'tool:' rows open in `signoff/pending`: at LANES = 8 the
+command's `rtl` check pairs registers so that seven carrier-index
+registers and six CS read-address inputs read as differing from the RTL,
+while `make equiv-routed` proves the same routed netlist equivalent to the
+RTL and the command's `equiv` check passes the synthesized netlist. Under
+the release bars the derivative cannot pass as things stand: a pending row
+blocks a release, and at a release the command counts the locked bench
+alone, which catches 25 of 30 mutants at LANES = 8 against a bar of 26
+(28 of 30 with the derivative's eight-carrier bench, which counts only
+outside a release). The release run (`--release`) and CI on the release records have not been run yet. In the same checkout both grades'
+netlists, layouts and hand-off views rebuilt byte-equal to release 1.3's
+and their GDS equal record for record but for dates, so their release 1.3
+sign-off stands (`runs/release-1.4.rst`, `doc/release-1.4.rst`).
 
 ## Targets and measured figures
 
@@ -72,42 +81,45 @@ Every figure comes from the release 1.3 runs: the record runs on f8fbbf0
 and the release runs on 4a27310, which rebuilt both layouts from an empty
 build folder and gave the same figures (the sign-off command's checks and,
 in the same `make signoff`, the own checks named in the last column;
-`runs/release-1.3.rst`, `runs/clock-trunks.rst`). The figures of record
-are in `runs/signoff.csv`.
+`runs/release-1.3.rst`, `runs/clock-trunks.rst`). The eight-lane
+derivative's column comes from its release 1.4 record run on 4c1cb52 and
+the own checks of the same checkout (`runs/release-1.4.rst`). The figures
+of record are in `runs/signoff.csv`.
 
-| target | 100 MHz | 133 MHz | check |
-|---|---|---|---|
-| 128 samples in at most 132 core cycles | 128 cycles a slice in the workload window | every slice 128 samples in 128 cycles | 100: sign-off `goals`; 133: `make slice-rate GRADE=133` |
-| swap gap at most 4 cycles | 0 cycles in the workload window | 0 idle cycles where the next slice was waiting, workload and five-carrier runs | 100: sign-off `goals`; 133: `make swap-gap GRADE=133` |
-| 133 MHz: workload window at most 134 cycles a slice (the five lanes' demand, 64 Msym/s) | - | 134 | sign-off `goals` |
-| five carriers at 12.8 Msym/s together | underflows, as the specification says | bit-exact, no underflow, fewest ring samples 23 | `make five-carriers GRADE=133`; at 10 ns `make case-five-carriers-100` |
-| die at most 8,884,288 um2 | 8,884,288 um2 | 8,884,288 um2 | sign-off `goals` |
-| cells (planned 94,500 at LANES = 5) | 82,842 synthesized, 98,436 placed with taps | 85,675 synthesized, 101,332 placed with taps | sign-off `size`, `placement` |
-| setup, both modes, three corners | +0.127 ns (func, ss, `clk_cfg` to `clk_dac` bridge bound) | +0.297 ns | sign-off `slack` |
-| hold, both modes, three corners | +0.100 ns (ff) | +0.145 ns (ff) | sign-off `slack` |
-| slew, capacitance, port buffers | 19 of 19 | 19 of 19 | sign-off `electrical` |
-| clock pin slew at most 150 ps at tt | 139.3 ps | 141.7 ps | sign-off `clocks` |
-| insertion delay at most 4.5 ns at ss (core / DAC / register port) | 4.286 / 4.164 / 3.975 ns | 4.076 / 4.306 / 4.109 ns | `pnr-clock-check-routed` |
-| skew among unscheduled flops at most 0.6 ns at ss (core / DAC / register port) | 0.371 / 0.394 / 0.086 ns | 0.333 / 0.431 / 0.023 ns | `pnr-clock-check-routed` |
-| the three trees' means within 0.3 ns, ss / ff | 0.293 / 0.138 ns | 0.144 / 0.020 ns | `pnr-clock-check-routed` |
-| skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.175 ns off | all offsets 0 (the reset groups too), worst 0.190 ns off | `pnr-clock-check-routed` |
-| hold buffers under 2% of cell area | 0.20% | 0.18% | `pnr-clock-check-routed` |
-| latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.065 / 0.129 ns | 0.117 / 0.048 ns | `make clock-leaves` |
-| static IR drop at most 3% per rail | 0.610% / 0.601% | 0.618% / 0.607% | sign-off `ir` |
-| power on the workload at tt | 227.6 mW (clock 43.9 mW) | 257.8 mW (clock 50.3 mW) | sign-off `power` |
-| DRC, LVS, antennas | 0 markers, clean, none | 0 markers, clean, none | sign-off `drc`, `lvs`, `antenna` |
-| metal density (kit deck, largest over the block) | pass, met1 23.0% | pass, met1 23.0% | `make density` |
-| equivalence with the RTL | synthesized and routed netlists proved | synthesized and routed netlists proved | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
-| coverage at least 90% of lines and branches | 98.7% / 98.0% | 98.7% / 98.2% | sign-off `coverage` |
-| mutants killed: 85% of all, 70% of control | 29 of 30; 18 of 20 (record), 19 of 20 (release) | 29 of 30; 18 of 20 (record), 18 of 20 (release) | sign-off `mutants` |
-| hand-off views equal to built, model read back | 10 of 10 equal; within 7 ps | 10 of 10 equal; read back | sign-off `rebuilt`; `make views-check` |
-| `rtl/` equal to release 1.0 | pass | pass | `make release-rtl` |
-| no control output unknown after reset | pass | pass | `make xprop` |
-| 16 scan chains shift through | 16 of 16 | 16 of 16 | `make scan` |
-| each own check fails on its bad input | 15 of 15 | 15 of 15 | `make cases` |
+| target | 100 MHz | 133 MHz | eight-lane derivative | check |
+|---|---|---|---|---|
+| 128 samples in at most 132 core cycles | 128 cycles a slice in the workload window | every slice 128 samples in 128 cycles | 128 cycles a slice in the workload window | 100: sign-off `goals`; 133: `make slice-rate GRADE=133` |
+| swap gap at most 4 cycles | 0 cycles in the workload window | 0 idle cycles where the next slice was waiting, workload and five-carrier runs | 0 cycles in the workload window | 100: sign-off `goals`; 133: `make swap-gap GRADE=133` |
+| 133 MHz: workload window at most 134 cycles a slice (the five lanes' demand, 64 Msym/s) | - | 134 | - | sign-off `goals` |
+| five carriers at 12.8 Msym/s together | underflows, as the specification says | bit-exact, no underflow, fewest ring samples 23 | eight carriers at R = 9: bit-exact, no underflow, fewest ring samples 22; R = 8 underflows (`make eight-carriers GRADE=l8`, `make case-eight-carriers-r8`) | `make five-carriers GRADE=133`; at 10 ns `make case-five-carriers-100` |
+| die at most 8,884,288 um2 | 8,884,288 um2 | 8,884,288 um2 | 9,687,104 um2 (its limit 9,687,104 um2) | sign-off `goals` |
+| cells (planned 94,500 at LANES = 5) | 82,842 synthesized, 98,436 placed with taps | 85,675 synthesized, 101,332 placed with taps | 118,728 synthesized, 139,259 placed (planned 88,000, ceiling 176,000) | sign-off `size`, `placement` |
+| setup, both modes, three corners | +0.127 ns (func, ss, `clk_cfg` to `clk_dac` bridge bound) | +0.297 ns | +0.412 ns (func, ss) | sign-off `slack` |
+| hold, both modes, three corners | +0.100 ns (ff) | +0.145 ns (ff) | +0.071 ns (shift, ff) | sign-off `slack` |
+| slew, capacitance, port buffers | 19 of 19 | 19 of 19 | 19 of 19 | sign-off `electrical` |
+| clock pin slew at most 150 ps at tt | 139.3 ps | 141.7 ps | 143.1 ps | sign-off `clocks` |
+| insertion delay at most 4.5 ns at ss (core / DAC / register port) | 4.286 / 4.164 / 3.975 ns | 4.076 / 4.306 / 4.109 ns | 4.496 / 4.235 / 4.332 ns | `pnr-clock-check-routed` |
+| skew among unscheduled flops at most 0.6 ns at ss (core / DAC / register port) | 0.371 / 0.394 / 0.086 ns | 0.333 / 0.431 / 0.023 ns | 0.549 / 0.403 / 0.141 ns | `pnr-clock-check-routed` |
+| the three trees' means within 0.3 ns, ss / ff | 0.293 / 0.138 ns | 0.144 / 0.020 ns | 0.224 / 0.122 ns | `pnr-clock-check-routed` |
+| skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.175 ns off | all offsets 0 (the reset groups too), worst 0.190 ns off | all offsets 0, worst 0.141 ns off | `pnr-clock-check-routed` |
+| hold buffers under 2% of cell area | 0.20% | 0.18% | 0.11% | `pnr-clock-check-routed` |
+| latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.065 / 0.129 ns | 0.117 / 0.048 ns | 0.010 / 0.035 ns | `make clock-leaves` |
+| static IR drop at most 3% per rail | 0.610% / 0.601% | 0.618% / 0.607% | 0.448% (VDD and VSS); 0.902% / 0.899% on eight carriers | sign-off `ir` |
+| power on the workload at tt | 227.6 mW (clock 43.9 mW) | 257.8 mW (clock 50.3 mW) | 235.8 mW (clock 44.9 mW) with three carriers; 346.4 mW on eight carriers (`make power-eight-carriers GRADE=l8`) | sign-off `power` |
+| DRC, LVS, antennas | 0 markers, clean, none | 0 markers, clean, none | 0 markers, clean, none | sign-off `drc`, `lvs`, `antenna` |
+| metal density (kit deck, largest over the block) | pass, met1 23.0% | pass, met1 23.0% | pass, met1 23.8% | `make density` |
+| equivalence with the RTL | synthesized and routed netlists proved | synthesized and routed netlists proved | synthesized netlist proved (sign-off `equiv`); routed netlist proved (`make equiv-routed`); sign-off `rtl` open as a tool fault | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
+| coverage at least 90% of lines and branches | 98.7% / 98.0% | 98.7% / 98.2% | 98.7% / 98.0% | sign-off `coverage` |
+| mutants killed: 85% of all, 70% of control | 29 of 30; 18 of 20 (record), 19 of 20 (release) | 29 of 30; 18 of 20 (record), 18 of 20 (release) | 28 of 30; 18 of 20 with the eight-carrier bench; the locked bench alone 25 of 30 (release bar 26) and 16 of 20 | sign-off `mutants` |
+| hand-off views equal to built, model read back | 10 of 10 equal; within 7 ps | 10 of 10 equal; read back | 10 of 10 equal; within 5 ps | sign-off `rebuilt`; `make views-check` |
+| `rtl/` equal to release 1.0 | pass | pass | pass, the top at its default | `make release-rtl` |
+| no control output unknown after reset | pass | pass | pass | `make xprop` |
+| 16 scan chains shift through | 16 of 16 | 16 of 16 | 16 of 16 | `make scan` |
+| each own check fails on its bad input | 15 of 15 | 15 of 15 | 19 of 19 | `make cases` |
 
 The limits copies in `signoff/` equal the locked ones (`signoff lock`), and
-`signoff/pending` is empty.
+`signoff/pending` holds only the derivative's two 'tool:' rows for the
+`rtl` check.
 
 ## Build, test and sign off
 
@@ -173,12 +185,16 @@ each step, with its make target, are in
   `rrc_shaper.sv:104`, which `make proof-second-last` proves equivalent,
   the control figure reads 18 of 20 (three of release 1.1's four runs).
 
-- The eight-lane derivative is not signed off: sign-off's electrical
-  and slack checks fail on detours under SB1 and SB2, the whole sign-off,
-  its record and release runs, power and drop on the eight-carrier run
-  (`make power-eight-carriers GRADE=l8`) and the integration notes of
-  its layout have not been run or written, and its release run will fail
-  the mutant bar with the locked bench alone (25 of 30 at LANES = 8).
+- The eight-lane derivative is not signed off. Its record run reads
+  SIGNOFF OPEN with sign-off's `rtl` check open as a tool fault (the routed
+  netlist proves equivalent in `make equiv-routed`); at a release the
+  locked bench alone catches 25 of 30 mutants at LANES = 8 against a bar
+  of 26; its release run and CI on its records have not been run. Its
+  record run's `make views-check` failed on the grades' outline, fixed in
+  686fa01 and passing on the same layout. Aims missed: latest `clk_core`
+  sink 4.496 ns (aim 4.4), `clk_core` skew 0.549 ns (aim 0.45), DAC taps
+  0.190 ns apart (aim 0.1), datapath reset pins 4.96 / 5.07 ns (aim 4.5)
+  (`runs/derivative-l8.rst`, `runs/release-1.4.rst`).
 
 ## Documents
 
