@@ -8,13 +8,16 @@ release 1.3 stay as released: from the same clean checkout their netlists,
 layouts, GDS and hand-off views rebuilt equal to release 1.3's, so their
 release 1.3 sign-off stands (``runs/release-1.4.rst``).
 
-=============  ==========================================================  ==================================
-config         record run (``--record``, commit 4c1cb52)                   release run (``--release``)
-=============  ==========================================================  ==================================
-l8             SIGNOFF OPEN, 29 passed, ``rtl`` open as a tool fault       not run yet
-100 MHz        release 1.3 stands: rebuilt equal to release 1.3            -
-133 MHz        release 1.3 stands: rebuilt equal to release 1.3            -
-=============  ==========================================================  ==================================
+=============  ==============================================  ==============================================
+config         record run (``--record``, commit 4c1cb52)       release run (``--release``, commit e1c96da)
+=============  ==============================================  ==============================================
+l8             SIGNOFF OPEN, 29 passed, ``rtl`` open as a      SIGNOFF FAIL, 29 passed; failed ``mutants``
+               tool fault                                      (the locked bench alone, 25 of 30 against 26)
+                                                               and ``rtl`` (the open tool rows); every own
+                                                               check passed
+100 MHz        release 1.3 stands: rebuilt equal to 1.3        rebuilt equal to release 1.3 again
+133 MHz        release 1.3 stands: rebuilt equal to 1.3        rebuilt equal to release 1.3 again
+=============  ==============================================  ==============================================
 
 Changes since release 1.3
 -------------------------
@@ -71,10 +74,10 @@ Changes since release 1.3
 Limitations
 -----------
 
-* The derivative is not signed off under the release bars. Its release
-  run fails the mutant bar: at a release the command counts the locked
-  bench alone, which catches 25 of 30 mutants at LANES = 8 (bar 26); the
-  bench is held as it stood at release 1.0, takes no argument that steers
+* The derivative is not signed off under the release bars: its release
+  run reads SIGNOFF FAIL. It fails the mutant bar: at a release the
+  command counts the locked bench alone, which catches 25 of 30 mutants
+  at LANES = 8 (bar 26); the bench is held as it stood at release 1.0, takes no argument that steers
   a run to another lane, and leaves the workload window and the upper
   lanes' stops and restarts unexercised at eight lanes. The derivative's
   own eight-carrier bench brings the count to 28 of 30, but counts only
@@ -83,8 +86,10 @@ Limitations
   fault: at LANES = 8 its register pairing reads seven carrier-index
   registers and six CS read-address inputs as differing from the RTL,
   while ``make equiv-routed`` proves the routed netlist equivalent to the
-  RTL and the command's ``equiv`` check passes the synthesized netlist. A
-  pending row also blocks a release.
+  RTL and the command's ``equiv`` check passes the synthesized netlist. The
+  check names the bits of the RTL's eight-entry unpacked arrays by one
+  flat index where the netlist keeps entry and bit, so 770 registers go
+  unpaired. A pending row also blocks a release.
 * Aims missed: the latest ``clk_core`` sink is 4.496 ns (aim 4.4 ns,
   limit 4.5 ns), ``clk_core`` skew 0.549 ns (aim 0.45 ns), the ``clk_dac``
   taps 0.190 ns apart (aim 0.1 ns), and the latest datapath reset pins

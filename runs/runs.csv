@@ -78,3 +78,10 @@ l8-route-22,2026-12-22,61fd66a,signoff-partial,0.412,0.0,0.071,139,0,,,"sign-off
 l8-route-23,2026-12-22,f6c76d6,signoff-partial,0.412,0.0,0.071,139,0,,,"68 antenna diodes on nets within 5% of a ratio: sign-off --only antenna,slack,electrical,clocks pass; routed clocks within 1 ps of run 22 (runs/derivative-l8.rst, run 23)"
 l8-mutants-restart,2026-12-22,5570837,mutants,,,,,,,,"sign-off --only bench,mutants with the eight-carrier bench's full-load and restart runs: 28 of 30 over all, 18 of 20 control; the locked bench alone 83.3% and 80.0% (runs/derivative-l8.rst)"
 l8-power-eight,2026-12-22,7ac793e,power,,,,,,,,"make power-eight-carriers GRADE=l8 on the release layout: 346.4 mW at tt on the eight-carrier run's full-load window 79180 to 362220 ns (clock 65.3 mW, SRAMs 83.9 mW); static drop 0.902% VDD / 0.899% VSS (16.2 mV) in the lane band"
+l8-record-1.4,2026-12-23,4c1cb52,signoff,0.412,0.0,0.071,0,0,1574872,139259,clean checkout make signoff GRADE=l8 --record: SIGNOFF OPEN 29 passed (rtl open as a tool fault); own checks passed but views-check on the grades' outline (fixed in 686fa01); 235.8 mW; log lost with the machine (runs/release-1.4.rst run 0)
+rebuild-grades-4c1cb52,2026-12-23,4c1cb52,rebuild,,,,,,,,same checkout: both grades built from synthesis to views equal to a build of 68acf38 byte for byte; GDS equal record for record but for dates (runs/release-1.4.rst run 1)
+l8-mutants-patience,2026-12-23,ff3b70d,mutants,,,,,,,,"trial with patience = 3 in an uncommitted copy of the configuration: sign-off --only bench,mutants the locked bench alone 83.3% over all (lane 5 stopping still undecided), 85.0% control; not kept"
+l8-rtl-retry,2026-12-23,ff3b70d,signoff-partial,,,,,,,,sign-off --only rtl on the rebuilt release layout: 777 registers and 6 macro inputs read as differing again; points list shows eight-entry arrays named by a flat index in the RTL reading (signoff/pending)
+l8-release-1.4,2026-12-23,e1c96da,signoff,0.412,0.0,0.071,0,0,1574872,139259,new clean checkout with an empty build folder make signoff GRADE=l8 --release: SIGNOFF FAIL 29 passed; failed mutants (locked bench alone 25 of 30) and rtl (open tool rows); record 19 of 19 equal; every own check passed (runs/release-1.4.rst run 2)
+rebuild-grades-e1c96da,2026-12-23,e1c96da,rebuild,,,,,,,,same checkout: both grades built from synthesis to views: 70 files each equal to a new build of 68acf38; GDS 17863187 and 17980039 records equal but for dates; handoff/ and handoff/g133/ equal to built (runs/release-1.4.rst run 3)
+ci-e1c96da,2026-12-23,e1c96da,ci,,,,,,,,fresh clone with an empty HOME while the release run went on: bash .ci/run passed 54 of 54 steps in 18:53 (three lanes; cases 19 of 19)

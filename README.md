@@ -29,7 +29,7 @@ port budgets. Only `clk_core` differs.
 |---|---|---|---|---|
 | 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
 | 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
-| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.4 record run on 4c1cb52 SIGNOFF OPEN (29 passed, `rtl` open as a tool fault); **not signed off** under the release bars (`runs/release-1.4.rst`) |
+| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.4: record run on 4c1cb52 SIGNOFF OPEN (29 passed, `rtl` open as a tool fault); release run on e1c96da **SIGNOFF FAIL** (29 passed; `mutants` with the locked bench alone, `rtl`): **not signed off** (`runs/release-1.4.rst`) |
 
 Release 1.3 replaces the clock trees of release 1.2, which came from the
 tree builder's clustering and were picked from three draws by result,
@@ -62,18 +62,27 @@ empty folder, its record run reads
     SIGNOFF OPEN wittenoom_mod_l8 (not signed off): 29 passed; open: rtl; not applicable: frozen, levels, faults, record
 
 with two 'tool:' rows open in `signoff/pending`: at LANES = 8 the
-command's `rtl` check pairs registers so that seven carrier-index
-registers and six CS read-address inputs read as differing from the RTL,
-while `make equiv-routed` proves the same routed netlist equivalent to the
-RTL and the command's `equiv` check passes the synthesized netlist. Under
-the release bars the derivative cannot pass as things stand: a pending row
-blocks a release, and at a release the command counts the locked bench
-alone, which catches 25 of 30 mutants at LANES = 8 against a bar of 26
-(28 of 30 with the derivative's eight-carrier bench, which counts only
-outside a release). The release run (`--release`) and CI on the release records have not been run yet. In the same checkout both grades'
-netlists, layouts and hand-off views rebuilt byte-equal to release 1.3's
-and their GDS equal record for record but for dates, so their release 1.3
-sign-off stands (`runs/release-1.4.rst`, `doc/release-1.4.rst`).
+command's `rtl` check names the bits of the RTL's eight-entry unpacked
+arrays by one flat index where the netlist keeps entry and bit, so that
+770 registers go unpaired and seven carrier-index registers and six CS
+read-address inputs read as differing, while `make equiv-routed` proves
+the same routed netlist equivalent to the RTL and the command's `equiv`
+check passes the synthesized netlist. From a new clean checkout of
+e1c96da, which rebuilt the same layout from an empty build folder, its
+release run reads
+
+    SIGNOFF FAIL wittenoom_mod_l8 (not signed off): 29 passed; failed: mutants, rtl; not applicable: frozen, levels, faults
+
+with every own check of the configuration passing in the same target and
+all 19 figures equal to the record. At a release the command counts the
+locked bench alone, which catches 25 of 30 mutants at LANES = 8 against a
+bar of 26 (28 of 30 with the derivative's eight-carrier bench, which
+counts only outside a release), and the open tool rows fail as open
+items. In both checkouts both grades' netlists, layouts and hand-off
+views rebuilt byte-equal to release 1.3's and their GDS equal record for
+record but for dates, so their release 1.3 sign-off stands
+(`runs/release-1.4.rst`, `doc/release-1.4.rst`). The derivative's routed
+layout is `doc/layout_l8.png`.
 
 ## Targets and measured figures
 
@@ -82,8 +91,9 @@ and the release runs on 4a27310, which rebuilt both layouts from an empty
 build folder and gave the same figures (the sign-off command's checks and,
 in the same `make signoff`, the own checks named in the last column;
 `runs/release-1.3.rst`, `runs/clock-trunks.rst`). The eight-lane
-derivative's column comes from its release 1.4 record run on 4c1cb52 and
-the own checks of the same checkout (`runs/release-1.4.rst`). The figures
+derivative's column comes from its release 1.4 release run on e1c96da,
+whose figures equal those of its record run on 4c1cb52, and the own checks
+in the same target (`runs/release-1.4.rst`). The figures
 of record are in `runs/signoff.csv`.
 
 | target | 100 MHz | 133 MHz | eight-lane derivative | check |
@@ -111,7 +121,7 @@ of record are in `runs/signoff.csv`.
 | equivalence with the RTL | synthesized and routed netlists proved | synthesized and routed netlists proved | synthesized netlist proved (sign-off `equiv`); routed netlist proved (`make equiv-routed`); sign-off `rtl` open as a tool fault | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
 | coverage at least 90% of lines and branches | 98.7% / 98.0% | 98.7% / 98.2% | 98.7% / 98.0% | sign-off `coverage` |
 | mutants killed: 85% of all, 70% of control | 29 of 30; 18 of 20 (record), 19 of 20 (release) | 29 of 30; 18 of 20 (record), 18 of 20 (release) | 28 of 30; 18 of 20 with the eight-carrier bench; the locked bench alone 25 of 30 (release bar 26) and 16 of 20 | sign-off `mutants` |
-| hand-off views equal to built, model read back | 10 of 10 equal; within 7 ps | 10 of 10 equal; read back | 10 of 10 equal; within 5 ps | sign-off `rebuilt`; `make views-check` |
+| hand-off views equal to built, model read back | 10 of 10 equal; within 7 ps | 10 of 10 equal; read back | 10 of 10 equal; within 6 ps | sign-off `rebuilt`; `make views-check` |
 | `rtl/` equal to release 1.0 | pass | pass | pass, the top at its default | `make release-rtl` |
 | no control output unknown after reset | pass | pass | pass | `make xprop` |
 | 16 scan chains shift through | 16 of 16 | 16 of 16 | 16 of 16 | `make scan` |
@@ -130,19 +140,24 @@ Every target takes `GRADE=100` (the default), `GRADE=133` or `GRADE=l8`
   (lock, design, bench, mutants, coverage), every bench run, the
   slice-rate and swap-gap checks, the LANES test, the four-state reset
   check, the release RTL check, and at `GRADE=133` the five-carrier run.
-- `bash .ci/run` installs what it uses and runs `make test`, then both
-  grades' flows side by side to detailed routing with early sign-off; the
-  100 MHz grade goes on to GDS, views, routed equivalence, the density
-  deck and the bad-input cases, and the 133 MHz grade runs its source
-  checks, bench runs, slice-rate, swap-gap and five-carrier runs. A fresh
-  clone with an empty HOME passed it, 35 steps of 35, on 4a27310 in
-  16 minutes and on 68acf38, the release records' commit, in 18 minutes.
+- `bash .ci/run` installs what it uses and runs `make test`, then the
+  three configurations' flows side by side to detailed routing with early
+  sign-off; the 100 MHz grade goes on to GDS, views, routed equivalence,
+  the density deck and the bad-input cases, the 133 MHz grade runs its
+  source checks, bench runs, slice-rate, swap-gap and five-carrier runs,
+  and the eight-lane derivative runs its source checks and bench runs at
+  LANES = 8, slice-rate, swap-gap, the eight-carrier runs at R = 9 and
+  R = 8 and the trunk budget on its tree stage. A fresh clone with an
+  empty HOME passed it, 54 steps of 54, on e1c96da in 19 minutes, while
+  the derivative's release run went on beside it.
 - `make views` builds the layout to GDS and the hand-off views into
-  `build/`; the committed views are `handoff/` and `handoff/g133/`.
+  `build/`; the committed views are `handoff/`, `handoff/g133/` and
+  `handoff/l8/`.
 - `make signoff` rebuilds the layout, runs the sign-off command and every
   own check of the grade (floorplan, routed clock checks, leaf-clustering
   spread, views read-back, density, scan shift, release RTL, four-state reset, slice rate, swap
-  gap, the five-carrier run at 133 MHz, both equivalence proofs, bad-input
+  gap, the five-carrier run at 133 MHz, and for the derivative the trunk
+  budget and the eight-carrier runs, both equivalence proofs, bad-input
   cases); `SIGNOFF_ARGS=--record` or `--release` pass through.
 
 The project needs the sign-off command `signoff` (version 1.6d) and the
@@ -185,15 +200,16 @@ each step, with its make target, are in
   `rrc_shaper.sv:104`, which `make proof-second-last` proves equivalent,
   the control figure reads 18 of 20 (three of release 1.1's four runs).
 
-- The eight-lane derivative is not signed off. Its record run reads
-  SIGNOFF OPEN with sign-off's `rtl` check open as a tool fault (the routed
-  netlist proves equivalent in `make equiv-routed`); at a release the
-  locked bench alone catches 25 of 30 mutants at LANES = 8 against a bar
-  of 26; its release run and CI on its records have not been run. Its
-  record run's `make views-check` failed on the grades' outline, fixed in
-  686fa01 and passing on the same layout. Aims missed: latest `clk_core`
-  sink 4.496 ns (aim 4.4), `clk_core` skew 0.549 ns (aim 0.45), DAC taps
-  0.190 ns apart (aim 0.1), datapath reset pins 4.96 / 5.07 ns (aim 4.5)
+- The eight-lane derivative is not signed off: its release run on
+  e1c96da reads SIGNOFF FAIL. At a release the locked bench alone catches
+  25 of 30 mutants at LANES = 8 against a bar of 26; the bench is locked,
+  takes no argument that steers a run to the upper lanes, and the
+  eight-carrier bench that catches three more counts only outside a
+  release. Sign-off's `rtl` check is open as a tool fault (the routed
+  netlist proves equivalent in `make equiv-routed`), and an open row
+  fails a release. Aims missed: latest `clk_core` sink 4.496 ns (aim
+  4.4), `clk_core` skew 0.549 ns (aim 0.45), DAC taps 0.190 ns apart (aim
+  0.1), datapath reset pins 4.96 / 5.07 ns (aim 4.5)
   (`runs/derivative-l8.rst`, `runs/release-1.4.rst`).
 
 ## Documents
