@@ -19,18 +19,18 @@ The trees were rebuilt from the same placement (``7_detail_place`` of
 commit 3ce53f2, synthesis unchanged) with two other buffer choices, and
 each was taken through routing, the ECO stage and the hand-off extraction.
 
-=============================  ============  ============  ============
-figure (ss unless noted)       stock list    no clkbuf_4   clkbuf_16
-                                                           trunk
-=============================  ============  ============  ============
-clk_core skew / insertion      0.460 / 3.918 0.618 / 4.097 0.263 / 3.758
-clk_dac skew / insertion       0.515 / 4.675 0.469 / 4.183 0.369 / 4.086
-clk_cfg skew / insertion       0.038 / 4.091 0.054 / 3.900 0.083 / 3.748
-clock buffers core/dac/cfg     344/626/22    392/466/12    345/624/17
-hold buffers, share of area    0.17%         0.15%         0.13%
-setup / hold after routing     +0.59/+0.09   +0.59/+0.10   +0.35/+0.14
-setup / hold after the ECO     +0.44/+0.09   +0.56/+0.07   +0.42/+0.09
-=============================  ============  ============  ============
+=============================  =============  =============  =============
+figure (ss unless noted)       stock list     no clkbuf_4    clkbuf_16
+                                                             trunk
+=============================  =============  =============  =============
+clk_core skew / insertion      0.460 / 3.918  0.618 / 4.097  0.263 / 3.758
+clk_dac skew / insertion       0.515 / 4.675  0.469 / 4.183  0.369 / 4.086
+clk_cfg skew / insertion       0.038 / 4.091  0.054 / 3.900  0.083 / 3.748
+clock buffers core/dac/cfg     344/626/22     392/466/12     345/624/17
+hold buffers, share of area    0.17%          0.15%          0.13%
+setup / hold after routing     +0.59/+0.09    +0.59/+0.10    +0.35/+0.14
+setup / hold after the ECO     +0.44/+0.09    +0.56/+0.07    +0.42/+0.09
+=============================  =============  =============  =============
 
 Skew and insertion come from ``pnr-clock-check-routed`` (skew among the
 unscheduled flip-flops, insertion over all sinks), slack is the flow's own

@@ -21,15 +21,15 @@ and the picture showed that corner overfull while the other columns were
 half empty. The fences now split the lane band into five equal columns in
 bank order (0, 4, 1, 2, 3).
 
-=====================  ===========  ===========
-figure                 half-columns even columns
-=====================  ===========  ===========
-utilization            55.94%       56.00%
-clk_core worst slack   +0.287 ns    +0.022 ns
-clk_dac worst slack    +0.446 ns    +0.195 ns
-clk_cfg worst slack    +15.617 ns   +14.715 ns
-failing endpoints      0            0
-=====================  ===========  ===========
+=====================  ============  ============
+figure                 half-columns  even columns
+=====================  ============  ============
+utilization            55.94%        56.00%
+clk_core worst slack   +0.287 ns     +0.022 ns
+clk_dac worst slack    +0.446 ns     +0.195 ns
+clk_cfg worst slack    +15.617 ns    +14.715 ns
+failing endpoints      0             0
+=====================  ============  ============
 
 Slack is at ss_100C_1v60 with the functional constraints, 5% derates and
 ideal clocks, from the flow's own report after detailed placement. The

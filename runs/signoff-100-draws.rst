@@ -57,21 +57,21 @@ attempt all passed as well. The release run follows from the record.
 Figures of record (``runs/signoff.csv``, rows ``wittenoom_mod``), against
 the release run of release 1.0 (``runs/release-1.0.rst``):
 
-============================  ===================  ===================
-figure                        this run             release 1.0
-============================  ===================  ===================
-setup, worst                  +0.507 ns (func ss)  +0.485 ns (func ss)
-hold, worst                   +0.104 ns (shift ff) +0.097 ns (shift ff)
-power on the workload (tt)    217.9 mW             216.0 mW
-static drop VDD / VSS         0.583% / 0.575%      0.585% / 0.576%
-clock pin slew at tt          140.2 ps             141.3 ps
-synthesized cells             82,842               82,842
-standard-cell area            1,090,677 um2        1,086,500 um2
-wire length                   4.839 m              4.815 m
-coverage                      98.7% / 98.0%        98.7% / 98.0%
-mutants                       29 of 30, 18 of 20   29 of 30, 18 of 20
-DRC, LVS                      0 markers, clean     0 markers, clean
-============================  ===================  ===================
+============================  ====================  ====================
+figure                        this run              release 1.0
+============================  ====================  ====================
+setup, worst                  +0.507 ns (func ss)   +0.485 ns (func ss)
+hold, worst                   +0.104 ns (shift ff)  +0.097 ns (shift ff)
+power on the workload (tt)    217.9 mW              216.0 mW
+static drop VDD / VSS         0.583% / 0.575%       0.585% / 0.576%
+clock pin slew at tt          140.2 ps              141.3 ps
+synthesized cells             82,842                82,842
+standard-cell area            1,090,677 um2         1,086,500 um2
+wire length                   4.839 m               4.815 m
+coverage                      98.7% / 98.0%         98.7% / 98.0%
+mutants                       29 of 30, 18 of 20    29 of 30, 18 of 20
+DRC, LVS                      0 markers, clean      0 markers, clean
+============================  ====================  ====================
 
 Own checks
 ----------

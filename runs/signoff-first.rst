@@ -19,28 +19,28 @@ goals (``slice_cycles`` 128, ``swap_gap_cycles`` 0). Setup slack was
 Failed, by class
 ----------------
 
-==============  ===============================================================  ================================================
-class           report lines                                                     cause and fix
-==============  ===============================================================  ================================================
-structure       ``6 latches not listed under [[allow]] what = "latch":           the scan stitch's lock-up latches; listed under
-                scan_lockup_10_733 ...``                                         ``[[allow]]`` with their reason
-crossings       ``rst_dac_n to u_reset_dac_reg.meta: stage 1 of 2 ... feeds      the stitch put a lock-up latch after a reset
-                scan_lockup_11_904, u_reset_dac_reg.synced``                     synchronizer's first stage; every first stage is
-                                                                                 now followed in its chain by its own second stage
-electrical      ``slew/func/ss_100C_1v60: 1735 pins over; worst rebuffer461/A    the scan enable tree: the flow read the
-                5.413 ns (at most 0.75)``                                        functional constraints, whose case analysis holds
-                                                                                 ``scan_en`` at 0, so no repair buffered it; the
-                                                                                 flow now reads them with ``scan_en`` free
-electrical      ``port_buffers: 3 ports meet logic with no buffer or pad         placement now buffers every port first
+==============  ================================================================  ==================================================
+class           report lines                                                      cause and fix
+==============  ================================================================  ==================================================
+structure       ``6 latches not listed under [[allow]] what = "latch":            the scan stitch's lock-up latches; listed under
+                scan_lockup_10_733 ...``                                          ``[[allow]]`` with their reason
+crossings       ``rst_dac_n to u_reset_dac_reg.meta: stage 1 of 2 ... feeds       the stitch put a lock-up latch after a reset
+                scan_lockup_11_904, u_reset_dac_reg.synced``                      synchronizer's first stage; every first stage is
+                                                                                  now followed in its chain by its own second stage
+electrical      ``slew/func/ss_100C_1v60: 1735 pins over; worst rebuffer461/A     the scan enable tree: the flow read the
+                5.413 ns (at most 0.75)``                                         functional constraints, whose case analysis holds
+                                                                                  ``scan_en`` at 0, so no repair buffered it; the
+                                                                                  flow now reads them with ``scan_en`` free
+electrical      ``port_buffers: 3 ports meet logic with no buffer or pad          placement now buffers every port first
                 between: frm_valid, rst_cfg_n, rst_core_n``
 gatesim         ``BENCH FAIL scan_out not tied low`` on the final netlist, every  the bench's own check, true only before the
-                run and start                                                    chains are stitched; it now asks for a known
-                                                                                 ``scan_out`` only
-power, ir       ``the workload test=workload fails on the final netlist``        the same bench check
+                run and start                                                     chains are stitched; it now asks for a known
+                                                                                  ``scan_out`` only
+power, ir       ``the workload test=workload fails on the final netlist``         the same bench check
 drc             ``rule/npc.2: 129 of 'npc.2 : min. npc spacing ...' at (1764.02,  decap fill beside and2_0 and similar cells, whose
-                1102.80) ...``                                                   nitride poly cut sits near their edge; such decaps
-                                                                                 now give way to plain fill
-==============  ===============================================================  ================================================
+                1102.80) ...``                                                    nitride poly cut sits near their edge; such decaps
+                                                                                  now give way to plain fill
+==============  ================================================================  ==================================================
 
 The gate-level runs on the synthesized netlist passed from all four
 starts. With the fixes above, ``--only structure,crossings,electrical`` on

@@ -20,11 +20,11 @@ Failed, by class
 ==============  ===============================================================  ================================================
 class           report lines                                                     cause and fix
 ==============  ===============================================================  ================================================
-electrical      ``slew/func/ss_100C_1v60: 4 pins over; worst rebuffer14820/A      long nets whose extracted wires read 5% to 13%
+electrical      ``slew/func/ss_100C_1v60: 4 pins over; worst rebuffer14820/A     long nets whose extracted wires read 5% to 13%
                 0.828 ns (at most 0.75)``, the same in shift                     above the global-route estimate; the new ECO
                                                                                  stage repairs them on extracted wires (7 pins
                                                                                  over by its own extraction, 0 after)
-drc             ``rule/npc.2: 14 of 'npc.2 : min. npc spacing ...' at (1366.28,   every marker sits between an and2_0 and the cell
+drc             ``rule/npc.2: 14 of 'npc.2 : min. npc spacing ...' at (1366.28,  every marker sits between an and2_0 and the cell
                 1875.18) ... and 11 more``                                       beside it (o21ai_0, o21ai_1, buf_1, clkbuf_1);
                                                                                  and2_0 draws its nitride poly cut 0.16 um inside
                                                                                  its left edge, the only cell in use to do so
