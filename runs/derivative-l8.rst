@@ -208,6 +208,52 @@ Aims missed, with their best figures over runs 14 to 22:
   and 5.07 ns, near the grades' 4.98 to 5.91 ns, for fan-outs of 6,307
   and 13,871 reset pins.
 
+Worst paths
+-----------
+
+The worst path of each path group, at ss and ff in both modes, from the
+release run of e1c96da (``runs/release-1.4.rst``, run 2). The lines come
+from ``python3 flow/worst_paths.py RUN --def build/l8/pnr/final.def
+--count 400``, keeping the first line of each mode, corner, check and
+group; each end carries its place (x, y in um) and the nearest SRAM.
+
+The worst setup path at ss is a read-back in the DAC register file, from
+a lane's ``lane_ratio`` register by SB3 to the bridge's read data by SB1,
+about 1,700 um along the strip under the read faces. The ``clk_cfg`` to
+``clk_dac`` bridge, bounded by a maximum delay, follows at +0.453 ns, and
+the core's worst is the frame input from the ``frm_start`` pin on the
+notch edge to ``frm_space``, as in the grades. Reset recovery keeps
++0.805 ns. Hold is tightest at ff: the bridge's acknowledge into its
+synchronizer in shift mode (+0.071 ns, the run's hold figure), then the
+register port's inputs, the context store's prefetch line into the
+shaper's ``line`` registers and paths between neighbouring registers of
+the DAC register file, each with 0.1 ns or more.
+
+::
+
+    func  ss_100C_1v60 setup +0.412 clk_dac      u_dac_regs.lane_ratio[4]$_DFFE_PP0P_ (2410, 775; by u_sb3) -> u_dac_regs.u_bridge.rdata[4]$_DFFE_PP_ (728, 786; by u_sb1)
+    func  ss_100C_1v60 setup +0.453 path delay   u_cfg_port.held_addr[5]$_DFFE_PP_ (778, 1314; by u_sb1) -> u_dac_regs.u_bridge.rdata[21]$_DFFE_PP_ (787, 797; by u_sb1)
+    func  ss_100C_1v60 setup +0.511 clk_core     frm_start (1881, 1876; by u_cs0) -> u_frame_input.frm_space[5]$_DFF_PP1_ (940, 2062; by u_ib1)
+    func  ss_100C_1v60 setup +0.805 asynchronous u_reset_dac_reg.synced$_DFF_PN0_ (311, 819; by u_sb0) -> u_dac_regs.lane_start[21]$_DFFE_PP0P_ (2494, 770; by u_sb3)
+    func  ss_100C_1v60 setup +13.841 clk_cfg      cfg_addr[11] (1, 2399; by u_ib2) -> u_cfg_port.cfg_rdata[30]$_DFFE_PP0P_ (48, 2032; by u_ib0)
+    func  ss_100C_1v60 hold  +0.458 clk_cfg      cfg_addr[8] (1, 2387; by u_ib2) -> u_cfg_port.held_addr[8]$_DFFE_PP_ (742, 1550; by u_sb1)
+    func  ss_100C_1v60 hold  +0.500 clk_core     u_symbol_table.pend_wdata[27]$_DFFE_PP_ (282, 1341; by u_mt) -> u_symbol_table.u_mt.u_sram (30, 1351; by u_mt)
+    func  ss_100C_1v60 hold  +0.624 clk_dac      u_sample_buffer.read_addr[3][1]$_DFF_PP0_ (2950, 811; by u_sb3) -> u_sample_buffer.u_sb3.u_sram (2349, 833; by u_sb3)
+    func  ss_100C_1v60 hold  +0.642 asynchronous u_reset_cfg.synced$_DFF_PN0_ (48, 2132; by u_ib0) -> u_cfg_port.cfg_rdata[26]$_DFFE_PP0P_ (47, 2018; by u_ib0)
+    func  ff_n40C_1v95 setup +3.632 path delay   rst_core_n (1, 1298; by u_mt) -> _162561_/A1 (823, 1287; by u_sb1)
+    func  ff_n40C_1v95 setup +3.737 clk_core     u_input_buffer.u_ib1.u_sram (1134, 2144; by u_ib1) -> u_input_buffer.bank_capture[1][30]$_DFF_P_ (1249, 2127; by u_ib1)
+    func  ff_n40C_1v95 setup +3.751 clk_dac      scan_lockup_10_849 (50, 547; by u_sb0) -> u_lane[2].u_carrier_lane.u_gain_i.sum_row[18]$_DFF_PP0_ (1569, 539; by u_sb2)
+    func  ff_n40C_1v95 setup +6.460 asynchronous u_reset_dac_reg.synced$_DFF_PN0_ (311, 819; by u_sb0) -> u_dac_regs.lane_start[21]$_DFFE_PP0P_ (2494, 770; by u_sb3)
+    func  ff_n40C_1v95 setup +18.602 clk_cfg      cfg_addr[11] (1, 2399; by u_ib2) -> u_cfg_port.cfg_rdata[30]$_DFFE_PP0P_ (48, 2032; by u_ib0)
+    func  ff_n40C_1v95 hold  +0.107 clk_cfg      cfg_addr[8] (1, 2387; by u_ib2) -> u_cfg_port.held_addr[8]$_DFFE_PP_ (742, 1550; by u_sb1)
+    func  ff_n40C_1v95 hold  +0.120 clk_core     u_context_store.prefetch_line[158]$_DFFE_PP0P_ (1590, 1765; by u_cs0) -> u_rrc_shaper.line[7][14]$_DFFE_PP0P_ (1594, 1773; by u_cs0)
+    func  ff_n40C_1v95 hold  +0.133 clk_dac      u_dac_regs.lane_freq[10]$_DFFE_PP0P_ (2326, 778; by u_sb3) -> u_dac_regs.lane_freq[9]$_DFFE_PP0P_ (2328, 781; by u_sb3)
+    func  ff_n40C_1v95 hold  +0.190 asynchronous u_reset_cfg.synced$_DFF_PN0_ (48, 2132; by u_ib0) -> u_cfg_port.cfg_rdata[26]$_DFFE_PP0P_ (47, 2018; by u_ib0)
+    shift ss_100C_1v60 setup +11.297 clk_scan     u_sample_buffer.read_data[3][8]$_DFF_P_ (2641, 778; by u_sb3) -> scan_out[9] (1, 2232; by u_ib0)
+    shift ss_100C_1v60 hold  +0.305 clk_scan     u_dac_regs.u_bridge.ack$_DFFE_PP0P_ (686, 811; by u_sb1) -> u_cfg_port.u_dac_ack_sync.meta$_DFF_PP0_ (697, 816; by u_sb1)
+    shift ff_n40C_1v95 setup +16.407 clk_scan     u_sample_buffer.read_data[3][8]$_DFF_P_ (2641, 778; by u_sb3) -> scan_out[9] (1, 2232; by u_ib0)
+    shift ff_n40C_1v95 hold  +0.071 clk_scan     u_dac_regs.u_bridge.ack$_DFFE_PP0P_ (686, 811; by u_sb1) -> u_cfg_port.u_dac_ack_sync.meta$_DFF_PP0_ (697, 816; by u_sb1)
+
 Mutants at LANES = 8
 --------------------
 
