@@ -151,5 +151,5 @@ J4      The derivative's cell ceiling was looser than the     medium    Planned 
         grades'                                                         (264,000 synthesized at most)                       signoff/wittenoom_mod_l8.limits.toml
                                                                                                                             (LOCK PASS); 118,728 synthesized cells;
                                                                                                                             sign-off size check 2 of 2 in the
-                                                                                                                            record run (runs/release-1.4.rst)
+                                                                                                                            release run (runs/release-1.4.rst)
 ======  ====================================================  ========  ==================================================  ========================================

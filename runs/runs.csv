@@ -85,3 +85,4 @@ l8-rtl-retry,2026-12-23,ff3b70d,signoff-partial,,,,,,,,sign-off --only rtl on th
 l8-release-1.4,2026-12-23,e1c96da,signoff,0.412,0.0,0.071,0,0,1574872,139259,new clean checkout with an empty build folder make signoff GRADE=l8 --release: SIGNOFF FAIL 29 passed; failed mutants (locked bench alone 25 of 30) and rtl (open tool rows); record 19 of 19 equal; every own check passed (runs/release-1.4.rst run 2)
 rebuild-grades-e1c96da,2026-12-23,e1c96da,rebuild,,,,,,,,same checkout: both grades built from synthesis to views: 70 files each equal to a new build of 68acf38; GDS 17863187 and 17980039 records equal but for dates; handoff/ and handoff/g133/ equal to built (runs/release-1.4.rst run 3)
 ci-e1c96da,2026-12-23,e1c96da,ci,,,,,,,,fresh clone with an empty HOME while the release run went on: bash .ci/run passed 54 of 54 steps in 18:53 (three lanes; cases 19 of 19)
+ci-69f2215,2026-12-23,69f2215,ci,,,,,,,,fresh clone of the release 1.4 records' commit with an empty HOME on a quiet machine: bash .ci/run passed 54 of 54 steps in 14:57 (three lanes; cases 19 of 19)

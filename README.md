@@ -148,8 +148,9 @@ Every target takes `GRADE=100` (the default), `GRADE=133` or `GRADE=l8`
   and the eight-lane derivative runs its source checks and bench runs at
   LANES = 8, slice-rate, swap-gap, the eight-carrier runs at R = 9 and
   R = 8 and the trunk budget on its tree stage. A fresh clone with an
-  empty HOME passed it, 54 steps of 54, on e1c96da in 19 minutes, while
-  the derivative's release run went on beside it.
+  empty HOME passed it, 54 steps of 54, on 69f2215, the release 1.4
+  records' commit, in 15 minutes (and on e1c96da in 19 minutes, while the
+  derivative's release run went on beside it).
 - `make views` builds the layout to GDS and the hand-off views into
   `build/`; the committed views are `handoff/`, `handoff/g133/` and
   `handoff/l8/`.
