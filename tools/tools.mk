@@ -147,6 +147,14 @@ netlist_sim_run = $(SIM_TOOL) sim $(1) --top $(2) --threads $(THREADS) --cache $
 xprop_run = mkdir -p $(BUILD_DIR)/xprop && \
 	$(SIM_TOOL) sim $(SIM_DEFINES) -f rtl/files.f $(SIM_MODELS) tests/xprop/xprop_tb.sv --top xprop_tb --seed 1 > $(1) 2>&1
 
+# Directed benches
+
+# $(call directed_run,DIR,NAME,PLUSARGS) runs tests/directed/NAME_tb.sv
+# against the RTL of the grade
+directed_run = mkdir -p $(1) && \
+	$(SIM_TOOL) sim $(SIM_DEFINES) -f rtl/files.f $(SIM_MODELS) model/wittenoom_model_pkg.sv tb/bench_pkg.sv \
+	tests/directed/$(2)_tb.sv --top $(2)_tb --threads $(THREADS) --cache $(1)/cache_$(2) $(3) > $(1)/$(2).log 2>&1
+
 # Five-carrier bench
 
 # $(call five_carriers_run,DIR,NAME,PLUSARGS) is one run with the ring fill
