@@ -12,6 +12,7 @@ include tests/scan/scan.mk
 include tests/cases/cases.mk
 include tests/five_carriers/five_carriers.mk
 include tests/eight_carriers/eight_carriers.mk
+include tests/directed/directed.mk
 
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
@@ -232,6 +233,7 @@ signoff: $(SYNTH_NETLIST)
 	$(if $(filter 133,$(GRADE)),$(MAKE) five-carriers || status=1;) \
 	$(if $(filter l8,$(GRADE)),$(MAKE) eight-carriers || status=1;) \
 	$(MAKE) xprop || status=1; \
+	$(MAKE) directed || status=1; \
 	$(MAKE) slice-rate || status=1; \
 	$(MAKE) swap-gap || status=1; \
 	$(MAKE) equiv || status=1; \
@@ -307,6 +309,7 @@ test:
 	$(if $(filter 133,$(GRADE)),$(MAKE) five-carriers)
 	$(if $(filter l8,$(GRADE)),$(MAKE) eight-carriers)
 	$(MAKE) sim
+	$(MAKE) directed
 	$(MAKE) slice-rate
 	$(MAKE) swap-gap
 	$(MAKE) lanes
