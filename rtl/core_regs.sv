@@ -4,7 +4,9 @@
 // of the core domain, behind the core end of the register bridge. A register
 // access takes effect in the cycle the bridge starts it. A TABLE access is
 // passed to the symbol table as a one-cycle request, and the bridge is
-// acknowledged when the table answers.
+// acknowledged when the table answers. A write of 1 to CARRIER is
+// acknowledged once the carrier takes words, or at once while the datapath
+// is in reset, since the carrier is then enabled before frm_ready rises.
 module core_regs #(
   parameter int LANES = 8
 ) (
@@ -23,6 +25,8 @@ module core_regs #(
   output logic [5:0]        rate [LANES],
 
   input  logic [LANES-1:0]  carrier_active,
+  input  logic [LANES-1:0]  carrier_open,
+  input  logic              datapath_up,
   input  logic              ev_slice,
   input  logic              ev_drop,
   input  logic [LANES-1:0]  ev_overflow,
@@ -58,6 +62,9 @@ module core_regs #(
   logic [2:0] field;
   logic [2:0] carrier;
   logic write_strobe;
+  logic enable_write;
+  logic enable_wait;
+  logic enable_taken;
 
   logic [31:0] slices;
   logic [31:0] drop_count;
@@ -84,6 +91,7 @@ module core_regs #(
   assign carrier_hit = reg_addr[11:6] == 6'h08 && 32'(carrier) < LANES;
   assign table_hit = reg_addr[11:9] == 3'b010;
   assign write_strobe = start && reg_write;
+  assign enable_write = write_strobe && carrier_hit && field == 3'd0 && reg_wdata[0];
 
   always_comb begin
     read_value = '0;
@@ -112,8 +120,26 @@ module core_regs #(
     end
   end
 
-  // Bridge completion
-  assign done = (start && !table_hit) || tbl_ack;
+  // Bridge completion. The enable's wait starts a cycle after the write, when
+  // the carrier's state has seen the new enable; the bridge holds the address.
+  always_comb begin
+    enable_taken = !datapath_up;
+    for (int c = 0; c < LANES; c++) begin
+      if (carrier == 3'(c) && carrier_open[c]) enable_taken = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_wait <= 1'b0;
+    end else if (enable_write) begin
+      enable_wait <= 1'b1;
+    end else if (enable_taken) begin
+      enable_wait <= 1'b0;
+    end
+  end
+
+  assign done = (start && !table_hit && !enable_write) || (enable_wait && enable_taken) || tbl_ack;
   assign done_rdata = tbl_ack ? tbl_rdata : read_value;
 
   // Table request. The symbol table takes the fields with tbl_req, one

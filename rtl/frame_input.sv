@@ -5,12 +5,15 @@
 // The region level is kept here as an up/down count (writes up, reads seen
 // as steps of rd_count down), so frm_space needs no wide subtraction. It
 // counts the word transferred in the same cycle, and sees a read one cycle
-// after rd_count steps.
+// after rd_count steps. A carrier waits for a descriptor in every cycle in
+// which it takes no words, so the first word that it can take must carry
+// frm_start.
 module frame_input #(
   parameter int LANES = 8
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_port_n,
 
   input  logic              frm_valid,
   input  logic [31:0]       frm_data,
@@ -20,8 +23,7 @@ module frame_input #(
   output logic              frm_ready,
   output logic [LANES-1:0]  frm_space,
 
-  input  logic [LANES-1:0]  carrier_active,
-  input  logic [LANES-1:0]  carrier_start,
+  input  logic [LANES-1:0]  carrier_open,
   input  logic [LANES-1:0]  region_clear,
   input  logic [11:0]       rd_count [LANES],
   output logic [11:0]       wr_count [LANES],
@@ -44,16 +46,25 @@ module frame_input #(
   logic [7:0]  in_pls;
   logic        in_start;
 
+  // frm_ready falls as either datapath reset pin falls, between edges. A word
+  // that in_valid takes as it falls is cleared by the datapath reset, which
+  // lands on the next edge, before any event of it reaches the register file.
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      frm_ready <= 1'b0;
+    end else begin
+      frm_ready <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frm_ready <= 1'b0;
       in_valid <= 1'b0;
       in_data <= '0;
       in_carrier <= '0;
       in_pls <= '0;
       in_start <= 1'b0;
     end else begin
-      frm_ready <= 1'b1;
       in_valid <= frm_valid && frm_ready;
       in_data <= frm_data;
       in_carrier <= frm_carrier;
@@ -85,7 +96,7 @@ module frame_input #(
     sel_addr = '0;
     for (int c = 0; c < LANES; c++) begin
       if (in_carrier == 4'(c)) begin
-        sel_active = carrier_active[c];
+        sel_active = carrier_open[c];
         sel_awaiting = awaiting[c];
         sel_full = (region_level[c] >= 12'(REGION));
         sel_addr = write_addr[c];
@@ -140,7 +151,7 @@ module frame_input #(
     assign read_step = (rd_count[c] != rd_seen[c]);
 
     // Word at the port that will be written; kept to a few gates after the pins
-    assign port_hit = frm_valid && frm_ready && (frm_carrier == 4'(c)) && carrier_active[c]
+    assign port_hit = frm_valid && frm_ready && (frm_carrier == 4'(c)) && carrier_open[c]
                    && (frm_start || !awaiting[c]);
 
     // Room of four after this cycle, from compares on the current level
@@ -165,17 +176,15 @@ module frame_input #(
         wr_count[c] <= '0;
         region_level[c] <= '0;
         rd_seen[c] <= '0;
-        awaiting[c] <= 1'b0;
+        awaiting[c] <= 1'b1;
         frm_space[c] <= 1'b1;
       end else if (region_clear[c]) begin
         write_addr[c] <= FIRST;
         wr_count[c] <= '0;
         region_level[c] <= '0;
         rd_seen[c] <= '0;
+        awaiting[c] <= 1'b1;
         frm_space[c] <= 1'b1;
-        if (carrier_start[c]) begin
-          awaiting[c] <= 1'b1;
-        end
       end else begin
         rd_seen[c] <= rd_count[c];
         frm_space[c] <= space_next;
@@ -191,7 +200,7 @@ module frame_input #(
           default: ;
         endcase
 
-        if (carrier_start[c]) begin
+        if (!carrier_open[c]) begin
           awaiting[c] <= 1'b1;
         end else if (write_hit[c] && in_start) begin
           awaiting[c] <= 1'b0;

@@ -4,6 +4,7 @@ module lane_adder #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
   input  logic [17:0] lane_i [LANES],
   input  logic [17:0] lane_q [LANES],
   input  logic [2:0]  out_shift,
@@ -19,19 +20,21 @@ module lane_adder #(
   end
 
   lane_sum #(.LANES(LANES)) u_sum_i (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .lane      (lane_i),
-    .out_shift (out_shift),
-    .dac       (dac_i)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_port_n (rst_port_n),
+    .lane       (lane_i),
+    .out_shift  (out_shift),
+    .dac        (dac_i)
   );
 
   lane_sum #(.LANES(LANES)) u_sum_q (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .lane      (lane_q),
-    .out_shift (out_shift),
-    .dac       (dac_q)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_port_n (rst_port_n),
+    .lane       (lane_q),
+    .out_shift  (out_shift),
+    .dac        (dac_q)
   );
 
 endmodule

@@ -5,6 +5,7 @@ module lane_sum #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
   input  logic [17:0] lane [LANES],
   input  logic [2:0]  out_shift,
   output logic [15:0] dac
@@ -86,11 +87,19 @@ module lane_sum #(
       quad[0] <= '0;
       quad[1] <= '0;
       total <= '0;
-      dac <= '0;
     end else begin
       quad[0] <= quad_next[0];
       quad[1] <= quad_next[1];
       total <= total_next;
+    end
+  end
+
+  // The output clears as either datapath reset pin falls, ahead of the
+  // datapath reset that a core reset brings in on this clock
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      dac <= '0;
+    end else begin
       dac <= clipped;
     end
   end

@@ -3,7 +3,9 @@
 // carriers up to date in a short pipeline, and when the mapper reports the end
 // of a slice it grants the best one: a self-follow goes straight to the
 // mapper, any other carrier first has its context fetched from the store.
-// Ring room counts every granted slice from the grant on.
+// Ring room counts every granted slice from the grant on. A carrier takes
+// words from the cycle after its enable, while its fresh context is written,
+// and counts as active until its flush has finished.
 module slice_scheduler #(
   parameter int LANES = 8
 ) (
@@ -18,7 +20,8 @@ module slice_scheduler #(
   output logic [LANES-1:0] flush_req,
   input  logic [LANES-1:0] flush_done,
   output logic [LANES-1:0] carrier_active,
-  output logic [LANES-1:0] carrier_start,
+  output logic [LANES-1:0] carrier_open,
+  output logic             datapath_up,
   output logic [LANES-1:0] region_clear,
 
   output logic             slice_go,
@@ -357,12 +360,12 @@ module slice_scheduler #(
       fresh_busy <= 1'b0;
       fresh_req <= 1'b0;
       fresh_carrier <= '0;
-      carrier_start <= '0;
       region_clear <= '0;
+      datapath_up <= 1'b0;
     end else begin
       fresh_req <= 1'b0;
-      carrier_start <= '0;
       region_clear <= '0;
+      datapath_up <= 1'b1;
 
       if (!fresh_busy && fresh_pick_valid) begin
         fresh_busy <= 1'b1;
@@ -377,7 +380,11 @@ module slice_scheduler #(
         if (grant && win_carrier == 4'(c)) allocated[c] <= allocated[c] + SLICE_SAMPLES;
 
         case (state[c])
+          // The need of the last slice before a stop is dropped here, so the
+          // ranking has settled on an empty region before the carrier is
+          // active again and it waits for its first descriptor.
           STOPPED: begin
+            need[c] <= 12'd1;
             if (carrier_enable[c]) state[c] <= PENDING;
           end
           PENDING: begin
@@ -386,7 +393,6 @@ module slice_scheduler #(
           WRITING: begin
             if (fresh_done) begin
               state[c] <= ACTIVE;
-              carrier_start[c] <= 1'b1;
               need[c] <= 12'd1;
             end
           end
@@ -412,7 +418,8 @@ module slice_scheduler #(
 
   always_comb begin
     for (int c = 0; c < LANES; c++) begin
-      carrier_active[c] = state[c] == ACTIVE;
+      carrier_active[c] = state[c] != STOPPED;
+      carrier_open[c] = state[c] inside {PENDING, WRITING, ACTIVE};
       flush_req[c] = state[c] == FLUSHING;
     end
   end

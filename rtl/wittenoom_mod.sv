@@ -3,8 +3,10 @@
 // Frames enter on clk_core, are mapped and shaped one 64-symbol slice at a
 // time, and wait in the sample buffer until the lanes play them on clk_dac.
 // The register port on clk_cfg reaches the core and DAC register files over
-// two bridges. Each domain's reset is released through its own synchronizer,
-// and either datapath reset also clears the other side.
+// two bridges. Each domain's reset is released through its own synchronizer.
+// Either datapath reset also clears the other side, asserted there on the
+// other clock's edge, so the registers that keep their values over it never
+// see an input change between their own edges.
 module wittenoom_mod #(
   parameter int LANES = `ifdef WITTENOOM_LANES `WITTENOOM_LANES `else 5 `endif
 ) (
@@ -44,8 +46,11 @@ module wittenoom_mod #(
     $error("wittenoom_mod: LANES must be 3 to 8");
   end
 
-  // Resets
+  // Resets. The port resets clear frm_ready and the composite output as
+  // either datapath reset pin falls.
   logic rst_datapath_n;
+  logic rst_core_port_n;
+  logic rst_dac_port_n;
   logic rst_cfg_sync_n;
   logic rst_core_reg_n;
   logic rst_core_dp_n;
@@ -54,39 +59,60 @@ module wittenoom_mod #(
 
   assign rst_datapath_n = rst_core_n & rst_dac_n;
 
+  reset_sync u_reset_core_port (
+    .clk        (clk_core),
+    .rst_in_n   (rst_datapath_n),
+    .rst_sync_n (1'b1),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_core_port_n)
+  );
+
+  reset_sync u_reset_dac_port (
+    .clk        (clk_dac),
+    .rst_in_n   (rst_datapath_n),
+    .rst_sync_n (1'b1),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_dac_port_n)
+  );
+
   reset_sync u_reset_cfg (
-    .clk       (clk_cfg),
-    .rst_in_n  (rst_cfg_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_cfg_sync_n)
+    .clk        (clk_cfg),
+    .rst_in_n   (rst_cfg_n),
+    .rst_sync_n (1'b1),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_cfg_sync_n)
   );
 
   reset_sync u_reset_core_reg (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_core_reg_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (1'b1),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_core_reg_n)
   );
 
   reset_sync u_reset_core_dp (
-    .clk       (clk_core),
-    .rst_in_n  (rst_datapath_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_core_dp_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (rst_dac_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_core_dp_n)
   );
 
   reset_sync u_reset_dac_reg (
-    .clk       (clk_dac),
-    .rst_in_n  (rst_dac_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_dac_reg_n)
+    .clk        (clk_dac),
+    .rst_in_n   (rst_dac_n),
+    .rst_sync_n (1'b1),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_dac_reg_n)
   );
 
   reset_sync u_reset_dac_dp (
-    .clk       (clk_dac),
-    .rst_in_n  (rst_datapath_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_dac_dp_n)
+    .clk        (clk_dac),
+    .rst_in_n   (rst_dac_n),
+    .rst_sync_n (rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (rst_dac_dp_n)
   );
 
   // Scan chains are stitched in the layout
@@ -126,7 +152,8 @@ module wittenoom_mod #(
 
   // Carrier state
   logic [LANES-1:0] carrier_active;
-  logic [LANES-1:0] carrier_start;
+  logic [LANES-1:0] carrier_open;
+  logic datapath_up;
   logic [LANES-1:0] region_clear;
 
   // Input buffer
@@ -208,6 +235,7 @@ module wittenoom_mod #(
   frame_input #(.LANES(LANES)) u_frame_input (
     .clk            (clk_core),
     .rst_n          (rst_core_dp_n),
+    .rst_port_n     (rst_core_port_n),
     .frm_valid      (frm_valid),
     .frm_data       (frm_data),
     .frm_carrier    (frm_carrier),
@@ -215,8 +243,7 @@ module wittenoom_mod #(
     .frm_start      (frm_start),
     .frm_ready      (frm_ready),
     .frm_space      (frm_space),
-    .carrier_active (carrier_active),
-    .carrier_start  (carrier_start),
+    .carrier_open   (carrier_open),
     .region_clear   (region_clear),
     .rd_count       (ib_rd_count),
     .wr_count       (ib_wr_count),
@@ -302,7 +329,8 @@ module wittenoom_mod #(
     .flush_req      (flush_req),
     .flush_done     (flush_done),
     .carrier_active (carrier_active),
-    .carrier_start  (carrier_start),
+    .carrier_open   (carrier_open),
+    .datapath_up    (datapath_up),
     .region_clear   (region_clear),
     .slice_go       (slice_go),
     .slice_carrier  (slice_carrier),
@@ -415,13 +443,14 @@ module wittenoom_mod #(
   end
 
   lane_adder #(.LANES(LANES)) u_lane_adder (
-    .clk       (clk_dac),
-    .rst_n     (rst_dac_dp_n),
-    .lane_i    (lane_i),
-    .lane_q    (lane_q),
-    .out_shift (out_shift),
-    .dac_i     (dac_i),
-    .dac_q     (dac_q)
+    .clk        (clk_dac),
+    .rst_n      (rst_dac_dp_n),
+    .rst_port_n (rst_dac_port_n),
+    .lane_i     (lane_i),
+    .lane_q     (lane_q),
+    .out_shift  (out_shift),
+    .dac_i      (dac_i),
+    .dac_q      (dac_q)
   );
 
   // Register port and register files
@@ -461,6 +490,8 @@ module wittenoom_mod #(
     .scramble       (scramble),
     .rate           (rate),
     .carrier_active (carrier_active),
+    .carrier_open   (carrier_open),
+    .datapath_up    (datapath_up),
     .ev_slice       (ev_slice),
     .ev_drop        (ev_drop),
     .ev_overflow    (ev_overflow),
