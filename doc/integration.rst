@@ -233,9 +233,9 @@ A start-up goes as follows:
    the supplies and the three clocks settle. The four-state reset check
    holds them for 200 ns (``runs/xprop.rst``), at least five cycles of
    each clock.
-#. Release the resets in any order. While any reset is low, ``dac_i`` and
-   ``dac_q`` are 0. ``frm_ready`` stays 0 while ``rst_core_n`` or
-   ``rst_dac_n`` is low, and ``cfg_ack`` while ``rst_cfg_n`` is low.
+#. Release the resets in any order. While ``rst_core_n`` or ``rst_dac_n``
+   is low, ``dac_i``, ``dac_q`` and ``frm_ready`` are 0, and ``cfg_ack``
+   stays 0 while ``rst_cfg_n`` is low.
 #. ``frm_ready`` rises on the second core cycle after the core datapath
    leaves reset, and the sample counter starts from 0 once both
    ``rst_core_n`` and ``rst_dac_n`` are high.
@@ -256,8 +256,9 @@ inputs held, the block raises ``cfg_ack``, the controller drops
 ======================================  =============================================
 case                                    outcome
 ======================================  =============================================
-access to a core or DAC register        waits, and completes exactly once after the
-while that domain is in reset           domain leaves reset
+access to a core register while         waits, and completes exactly once after that
+``rst_core_n`` is low, or to a DAC      reset is released. The other reset does not
+register while ``rst_dac_n`` is low     delay it
 ``rst_cfg_n`` during a transfer         the request is dropped, and a write into the
                                         core or DAC has taken effect once or not at
                                         all
@@ -270,10 +271,10 @@ address that no register decodes        reads 0, writes are ignored
 ======================================  =============================================
 
 The controller must hold the request inputs until it sees ``cfg_ack`` and
-keep ``cfg_req`` low until ``cfg_ack`` has fallen. An access to a domain
-in reset waits as long as that reset lasts, and the port takes no other
-transfer meanwhile, so software that holds a domain in reset should leave
-its registers alone until the reset is released.
+keep ``cfg_req`` low until ``cfg_ack`` has fallen. A waiting access holds
+the port, which takes no other transfer meanwhile, so software that holds
+``rst_core_n`` or ``rst_dac_n`` low should leave that domain's registers
+alone until the reset is released.
 
 Scan
 ----

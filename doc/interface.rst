@@ -78,9 +78,13 @@ fallen. ``cfg_ack`` stays 0 while the register port is in reset.
 
 Registers in the core and DAC blocks are reached over a bridge with
 two-flop synchronizers each way. A core register takes about 4 core and 4
-register cycles, and a write to a domain that is in reset waits until the
-domain leaves reset, so it takes effect exactly once. An address that no
-register decodes reads 0 and ignores writes.
+register cycles. An access waits only while the registers of its own
+domain (the domain column under Registers) are in reset, and then takes
+effect exactly once. A DAC register is therefore served at once during
+``rst_core_n`` alone, and a core register during ``rst_dac_n`` alone,
+although both datapaths are in reset. COUNT reads 0 while ``rst_core_n``
+or ``rst_dac_n`` holds the datapaths. An address that no register decodes
+reads 0 and ignores writes.
 
 Registers
 ---------
@@ -103,7 +107,9 @@ address            name         domain  access  reset     bits
 0x202 + 8c         RATE         core    RW      4         5:0 the lane's R, for ranking
 0x203 + 8c         FRAMES       core    RO      0         31:0 frames started, wraps
 0x204 + 8c         DUMMIES      core    RO      0         31:0 dummy frames started, wraps
-0x400 to 0x5FF     TABLE        core    RW      none      symbol table entry (address - 0x400)
+0x400 to 0x5FF     TABLE        core    RW      none      symbol table entry (address - 0x400),
+                                                          all 32 bits stored and read back, a
+                                                          symbol uses 27:16 and 11:0
 0x800              OUTPUT       dac     RW      0         2:0 OUT_SHIFT
 0x801              COUNT        dac     RO      0         31:0 sample counter, at the read
 0x802              UNDERFLOW    dac     RW1C    0         c: lane c has underflowed
@@ -117,6 +123,7 @@ address            name         domain  access  reset     bits
 0x905 + 8c         START        dac     RW      0         31:0 start count
 =================  ===========  ======  ======  ========  =========================================
 
+Bits that a row does not list read 0 and ignore writes, except in TABLE.
 RATE and RATIO are separate copies of one setting in two clock domains.
 Software writes both with the same value.
 
@@ -129,10 +136,11 @@ waits for its first descriptor. Writing 0 makes an active carrier stop:
 it is no longer scheduled, its slice in flight ends normally and its
 context write-back finishes, and then its ring is flushed by a handshake
 with the DAC side, which stops the lane (LANE bit 0 reads 0) and clears
-both ring pointers. Words still in its input region are discarded. Only
-then does the carrier count as stopped. A 1 written while it is stopping
-takes effect when it has stopped, so a quick disable and enable can never
-resume the old frame or play old samples. ACTIVE shows the state.
+both ring pointers. Words still in its input region are discarded, and
+they do not count in DROP_COUNT. Only then does the carrier count as
+stopped. A 1 written while it is stopping takes effect when it has
+stopped, so a quick disable and enable can never resume the old frame or
+play old samples. ACTIVE shows the state.
 
 Lanes
 -----
@@ -162,8 +170,8 @@ frame write and mapper read of a region         never meet: a full region refuse
 carrier that follows itself                     no swap and no store access, the context stays
                                                 live
 two register requests                           the port takes one at a time by its handshake
-register access to a domain in reset            the access waits and completes once after the
-                                                domain leaves reset
+register access while the registers of its      the access waits and completes once after
+domain are in reset                             that reset is released
 word for a full region, a disabled carrier,     accepted, dropped and counted (see Frame port)
 a bad tag or a carrier awaiting frm_start
 ==============================================  ===================================================
@@ -178,7 +186,8 @@ rst_core_n       core registers return to their reset values, so every carrier i
                  core and DAC datapaths are reset: input regions, contexts and rings are
                  discarded, both pointers of every ring are cleared, lanes stop and the sample
                  counter restarts from 0 when both resets are high. DAC registers keep their
-                 values, so an armed lane starts again when the counter next equals its START.
+                 values, so a lane that was armed or running starts again when the counter
+                 next equals its START.
                  ``frm_ready`` is 0 until the core datapath is out of reset.
 rst_dac_n        DAC registers return to their reset values, so every lane is disarmed. The core
                  and DAC datapaths are reset as above. Core registers keep their values, so
@@ -188,5 +197,5 @@ rst_cfg_n        only the register port. A request in flight is dropped, and its
                  the core or DAC has taken effect once or not at all.
 ===============  =================================================================================
 
-During any reset ``dac_i`` and ``dac_q`` are 0, and they stay 0 until a
-lane plays.
+During ``rst_core_n`` or ``rst_dac_n``, ``dac_i`` and ``dac_q`` are 0, and
+they stay 0 until a lane plays.

@@ -120,6 +120,8 @@ bits       field        meaning
                         (0 is treated as 1, above 360 as 360)
 =========  ===========  ==============================================
 
+Other bits are ignored.
+
 The payload is S x 90 x b bits, with b = 2 to 8 bits per symbol for
 modulation 0 to 6, sent as W = ceil(S x 90 x b / 32) words. Bits are
 taken from bit 31 of each word down to bit 0, and bits left over in the
@@ -157,9 +159,9 @@ Data symbols
   address base(m) + v, with base = 0, 4, 12, 28, 60, 124, 252 for
   modulation m = 0 to 6 (the table holds all seven constellations in 508
   words). An entry holds I in bits 27:16 and Q in bits 11:0, as 12-bit
-  two's complement numbers from -2047 to 2047. The value -2048 must not be
-  written, because a scrambler rotation negates it and 12 bits cannot
-  hold +2048.
+  two's complement numbers from -2047 to 2047, and the mapper ignores its
+  other bits. The value -2048 must not be written, because a scrambler
+  rotation negates it and 12 bits cannot hold +2048.
 
 Pilots
   A pilot symbol is (A, A).
@@ -286,8 +288,13 @@ Lane start and stop
   A lane is armed by writing 1 to LANE_CTRL bit 0. It starts in the
   cycle in which the counter equals START while it is armed and not
   running, and takes R, GAIN, SHIFT and FREQ at that moment, so a change
-  to them takes effect at the next start only. Writing 0 stops it at
-  once and its output becomes 0.
+  to them takes effect at the next start only. The arm stays set while
+  the lane runs, until 0 is written, a flush or ``rst_dac_n``. Writing 0
+  stops the lane at once. Its output is 0 from the ``clk_dac`` edge after
+  the write lands, and ``dac_i`` and ``dac_q`` lose it 3 cycles later,
+  once it has passed the adder. Writing 0 keeps the lane's place in its
+  ring. Armed again, it plays on from the first sample that it had not
+  read when it stopped.
 
 The lanes follow the reference documents in reverse. Where "RF CIC
 Decimator (fixed rate)" (section "Bit growth and accumulator width")
@@ -335,7 +342,9 @@ Admissible sets
   24 + n x 132 + 20 < 128 x R / 1.024. Three carriers at R = 4 need
   440 < 500, four need 572 and do not fit. Eight equal carriers need
   R >= 9 (1,100 < 1,125). Stopped and starved carriers rank behind, so
-  they do not enter the bound.
+  they do not enter the bound. Above the shaper's rate, a carrier whose
+  ring has run empty gets no slice while playing carriers are eligible,
+  so it stays silent until the load falls to an admissible set.
 
 Context
 -------

@@ -101,7 +101,7 @@ of record are in `runs/signoff.csv`.
 | 128 samples in at most 132 core cycles | 128 cycles a slice in the workload window | every slice 128 samples in 128 cycles | 128 cycles a slice in the workload window | 100: sign-off `goals`; 133: `make slice-rate GRADE=133` |
 | swap gap at most 4 cycles | 0 cycles in the workload window | 0 idle cycles where the next slice was waiting, workload and five-carrier runs | 0 cycles in the workload window | 100: sign-off `goals`; 133: `make swap-gap GRADE=133` |
 | 133 MHz: workload window at most 134 cycles a slice (the five lanes' demand, 64 Msym/s) | - | 134 | - | sign-off `goals` |
-| five carriers at 12.8 Msym/s together | underflows, as the specification says | bit-exact, no underflow, fewest ring samples 23 | eight carriers at R = 9: bit-exact, no underflow, fewest ring samples 22; R = 8 underflows (`make eight-carriers GRADE=l8`, `make case-eight-carriers-r8`) | `make five-carriers GRADE=133`; at 10 ns `make case-five-carriers-100` |
+| five carriers at 12.8 Msym/s together | underflows, and a carrier whose ring runs empty stays silent (specification, Admissible sets) | bit-exact, no underflow, fewest ring samples 23 | eight carriers at R = 9: bit-exact, no underflow, fewest ring samples 22; R = 8 underflows (`make eight-carriers GRADE=l8`, `make case-eight-carriers-r8`) | `make five-carriers GRADE=133`; at 10 ns `make case-five-carriers-100` |
 | die at most 8,884,288 um2 | 8,884,288 um2 | 8,884,288 um2 | 9,687,104 um2 (its limit 9,687,104 um2) | sign-off `goals` |
 | cells (planned 94,500 at LANES = 5) | 82,842 synthesized, 98,436 placed with taps | 85,675 synthesized, 101,332 placed with taps | 118,728 synthesized, 139,259 placed (planned 88,000, ceiling 176,000) | sign-off `size`, `placement` |
 | setup, both modes, three corners | +0.127 ns (func, ss, `clk_cfg` to `clk_dac` bridge bound) | +0.297 ns | +0.412 ns (func, ss) | sign-off `slack` |
