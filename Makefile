@@ -226,6 +226,7 @@ signoff: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
 	$(MAKE) -f flow/flow.mk clock-leaves || status=1; \
+	$(MAKE) -f flow/flow.mk pnr-reset-assertion || status=1; \
 	$(if $(filter l8,$(GRADE)),$(MAKE) -f flow/flow.mk trunk-budget || status=1;) \
 	$(MAKE) density || status=1; \
 	$(MAKE) scan SCAN_LAYOUT=$(BUILD_DIR)/pnr SCAN_STAGE=13_finish || status=1; \

@@ -276,6 +276,28 @@ pnr-clock-check-routed: $(PNR_DIR)/13_finish.odb $(VIEW_DIR)/$(TOP).ss_100C_1v60
 	  $(PNR_RUN) signoff/clock_checks.tcl > $(PNR_DIR)/logs/clock_checks_routed.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(PNR_DIR)/logs/clock_checks_routed.log; exit $$status
 
+# Datapath reset assertion through the cleared flops into the register
+# files, setup at ss and hold at ff, each corner in a session of its own
+RESET_CHECK_DIR ?= $(PNR_DIR)/reset_assertion
+RESET_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+# $(call reset_check_session,CORNER,LOG,EXTRA) runs one corner
+reset_check_session = mkdir -p $(RESET_CHECK_DIR) && $(3) RESET_CHECK_CORNER=$(1) RESET_CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v \
+	RESET_CHECK_SPEF=$(VIEW_DIR)/$(TOP).$(1).spef RESET_CHECK_SDC=$(PNR_SDC) RESET_CHECK_SRAM_VIEWS=$(PNR_DIR)/views \
+	$(PNR_RUN) flow/reset_assertion.tcl > $(2) 2>&1
+
+.PHONY: pnr-reset-assertion
+pnr-reset-assertion: $(VIEW_DIR)/$(TOP).v $(RESET_CHECK_CORNERS:%=$(VIEW_DIR)/$(TOP).%.spef) flow/reset_assertion.tcl
+	@failed=0; \
+	for corner in $(RESET_CHECK_CORNERS); do \
+	  log=$(RESET_CHECK_DIR)/$$corner.log; \
+	  $(call reset_check_session,$$corner,$$log,) && status=0 || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $$log || true; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $$log; then echo "FAIL $$corner: the check stopped with status $$status ($$log)"; fi; \
+	done; \
+	exit $$failed
+
 # The trunk stages' places and routed arrivals at ss, for the clock plan
 CLOCK_TABLE ?= doc/clock_trunks$(CONFIG_SUFFIX).inc
 

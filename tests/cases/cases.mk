@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= $(BUILD_DIR)/cases
-CASES := skew-offset skew-group clock-means leaf-spread trunk-budget gds-compare xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl release-rtl-default five-carriers-100 \
+CASES := reset-assertion skew-offset skew-group clock-means leaf-spread trunk-budget gds-compare xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl release-rtl-default five-carriers-100 \
 	eight-carriers-r8
 CASE_INPUTS := tests/cases
 
@@ -259,3 +259,11 @@ case-release-rtl-default:
 	@$(MAKE) -s --no-print-directory release-rtl RELEASE_RTL_DIR=$(CASE_RELEASE_DEFAULT_DIR) \
 	  > $(CASE_RELEASE_DEFAULT_DIR)/check.log 2>&1 && status=0 || status=$$?; \
 	$(call case_verdict,release-rtl-default,release RTL check,2,$(CASE_RELEASE_DEFAULT_DIR)/check.log,'^FAIL rtl/$(TOP).sv without WITTENOOM_LANES is not the top of release 1.0')
+
+# The reset assertion check asked for 20 ns of slack, which no path within
+# one cycle can have
+case-reset-assertion:
+	@$(call case_inputs,reset-assertion,$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).ss_100C_1v60.spef)
+	@mkdir -p $(CASES_DIR)
+	@$(call reset_check_session,ss_100C_1v60,$(CASES_DIR)/reset_assertion.log,RESET_CHECK_MARGIN=20) && status=0 || status=$$?; \
+	$(call case_verdict,reset-assertion,reset assertion check,1,$(CASES_DIR)/reset_assertion.log,'^FAIL timing u_reset_core_dp setup')
