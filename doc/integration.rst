@@ -225,7 +225,10 @@ reset by either ``rst_core_n`` or ``rst_dac_n``, the registers written
 through the register port only by their own domain's reset, and the
 register port only by ``rst_cfg_n``. A release therefore takes effect on the
 second edge of the domain's clock, so the clocks must run while the resets
-are released.
+are released. The other domain's datapath enters reset on the second edge
+of its own clock after the pin falls, so ``rst_core_n`` and ``rst_dac_n``
+must each stay low for at least two cycles of ``clk_core`` and two of
+``clk_dac``. ``frm_ready``, ``dac_i`` and ``dac_q`` fall with either pin.
 
 A start-up goes as follows:
 
@@ -235,7 +238,9 @@ A start-up goes as follows:
    each clock.
 #. Release the resets in any order. While ``rst_core_n`` or ``rst_dac_n``
    is low, ``dac_i``, ``dac_q`` and ``frm_ready`` are 0, and ``cfg_ack``
-   stays 0 while ``rst_cfg_n`` is low.
+   stays 0 while ``rst_cfg_n`` is low. A carrier enabled while the core
+   datapath is in reset takes words from the first cycle in which
+   ``frm_ready`` is 1.
 #. ``frm_ready`` rises on the second core cycle after the core datapath
    leaves reset, and the sample counter starts from 0 once both
    ``rst_core_n`` and ``rst_dac_n`` are high.

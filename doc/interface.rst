@@ -50,9 +50,9 @@ Frame port
 ----------
 
 A word transfers on a rising edge of ``clk_core`` at which ``frm_valid``
-and ``frm_ready`` are both 1. ``frm_ready`` is 0 while the core datapath
-is in reset and 1 from the second cycle after it leaves reset, whatever
-the tag. ``frm_space[c]`` is a registered flag that is 1 while carrier
+and ``frm_ready`` are both 1. ``frm_ready`` falls as ``rst_core_n`` or
+``rst_dac_n`` falls, and is 1 from the second cycle after the core
+datapath leaves reset, whatever the tag. ``frm_space[c]`` is a registered flag that is 1 while carrier
 c's region has room for at least four more words, counting the word
 accepted in the same cycle. The encoder may offer a word for carrier c in
 a cycle only if ``frm_space[c]`` was 1 in the cycle before, so it can
@@ -60,10 +60,11 @@ react through one register of its own and the region still never
 overflows. A full region stalls only its own carrier.
 
 A word is accepted and dropped, and counts in DROP_COUNT, when its tag is
-LANES or above (also setting BAD_TAG), when its carrier is not active,
+LANES or above (also setting BAD_TAG), when its carrier takes no words,
 when its carrier is waiting for a descriptor and ``frm_start`` is 0, or
-when its region is full (also setting that carrier's OVERFLOW flag).
-An active carrier starts waiting for a descriptor when it is enabled.
+when its region is full (also setting that carrier's OVERFLOW flag). A
+carrier takes words from the cycle after its enable, and waits for a
+descriptor until it has taken one (see Carrier enable and disable).
 
 Register port
 -------------
@@ -130,17 +131,26 @@ Software writes both with the same value.
 Carrier enable and disable
 --------------------------
 
-Writing 1 to CARRIER bit 0 of a stopped carrier writes a fresh context
-(at a frame start, delay line zero) and makes the carrier active; it then
-waits for its first descriptor. Writing 0 makes an active carrier stop:
+Writing 1 to CARRIER bit 0 of a stopped carrier makes it active. It takes
+words from the next core cycle and waits for its first descriptor, while a
+fresh context (at a frame start, delay line zero) is written for it, and
+it is scheduled once both are in place. ``cfg_ack`` for the write rises
+only when the carrier takes words, so the encoder may send the descriptor
+in any cycle after it has seen ``cfg_ack``. While the core datapath is in
+reset the write is acknowledged at once, and the carrier takes words from
+the first cycle in which ``frm_ready`` is 1. Writing 0 makes an active
+carrier stop:
 it is no longer scheduled, its slice in flight ends normally and its
 context write-back finishes, and then its ring is flushed by a handshake
 with the DAC side, which stops the lane (LANE bit 0 reads 0) and clears
 both ring pointers. Words still in its input region are discarded, and
 they do not count in DROP_COUNT. Only then does the carrier count as
 stopped. A 1 written while it is stopping takes effect when it has
-stopped, so a quick disable and enable can never resume the old frame or
-play old samples. ACTIVE shows the state.
+stopped, and is acknowledged when the carrier takes words again, so a
+quick disable and enable can never resume the old frame or play old
+samples. ACTIVE bit c reads 1 from the cycle after the enable takes effect
+until the carrier has stopped, and 0 while the core datapath is in
+reset.
 
 Lanes
 -----
@@ -183,19 +193,24 @@ Resets
 reset alone      effect
 ===============  =================================================================================
 rst_core_n       core registers return to their reset values, so every carrier is disabled. The
-                 core and DAC datapaths are reset: input regions, contexts and rings are
+                 core datapath is reset at once and the DAC datapath on the second ``clk_dac``
+                 edge after the pin falls: input regions, contexts and rings are
                  discarded, both pointers of every ring are cleared, lanes stop and the sample
                  counter restarts from 0 when both resets are high. DAC registers keep their
                  values, so a lane that was armed or running starts again when the counter
                  next equals its START.
                  ``frm_ready`` is 0 until the core datapath is out of reset.
-rst_dac_n        DAC registers return to their reset values, so every lane is disarmed. The core
-                 and DAC datapaths are reset as above. Core registers keep their values, so
-                 every enabled carrier is enabled again with a fresh context once both datapaths
-                 are out of reset, and waits for a descriptor.
+rst_dac_n        DAC registers return to their reset values, so every lane is disarmed. The DAC
+                 datapath is reset at once and the core datapath on the second ``clk_core``
+                 edge after the pin falls, with the effects above. Core registers keep their
+                 values, so every enabled carrier is enabled again with a fresh context once
+                 both datapaths are out of reset, takes words from the first cycle in which
+                 ``frm_ready`` is 1, and waits for a descriptor.
 rst_cfg_n        only the register port. A request in flight is dropped, and its write into
                  the core or DAC has taken effect once or not at all.
 ===============  =================================================================================
 
-During ``rst_core_n`` or ``rst_dac_n``, ``dac_i`` and ``dac_q`` are 0, and
-they stay 0 until a lane plays.
+From the fall of ``rst_core_n`` or ``rst_dac_n``, ``dac_i`` and ``dac_q``
+are 0, and they stay 0 until a lane plays. Each of the two pins must be
+held low for at least two cycles of ``clk_core`` and two of ``clk_dac``,
+so that the other datapath's reset synchronizer sees it.

@@ -369,8 +369,14 @@ two-flop reset synchronizer. The core and DAC datapaths (frame input,
 input buffer pointers, mapper, scheduler, shaper, contexts, rings, lanes,
 adder and the sample counter) are reset by either ``rst_core_n`` or
 ``rst_dac_n``, each crossing into the other domain through a reset
-synchronizer of its own. Registers written through the register port are
-reset by their own domain's reset only. ``rst_cfg_n`` resets only the
+synchronizer of its own. There the reset asserts on the synchronizer's
+second stage, on an edge of that domain's clock, so the registers that
+keep their values over it (the register files and the symbol table's
+request logic) never see an input change between their own edges.
+``frm_ready``, ``dac_i`` and ``dac_q`` fall as either pin falls, through
+port reset synchronizers of their own that clear only those output
+registers. Registers written through the register port are reset by their
+own domain's reset only. ``rst_cfg_n`` resets only the
 register port. The effects of each reset alone are in ``interface.rst``.
 
 Scan
