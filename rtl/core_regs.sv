@@ -73,6 +73,17 @@ module core_regs #(
   logic [31:0] frames [LANES];
   logic [31:0] dummies [LANES];
 
+  logic [LANES-1:0] seen_active;
+  logic [LANES-1:0] seen_open;
+  logic             seen_up;
+  logic             seen_slice;
+  logic             seen_drop;
+  logic [LANES-1:0] seen_overflow;
+  logic             seen_bad_tag;
+  logic             seen_frame;
+  logic             seen_dummy;
+  logic [3:0]       seen_carrier;
+
   register_bridge u_bridge (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -83,6 +94,35 @@ module core_regs #(
     .done_rdata (done_rdata),
     .rdata      (reg_rdata)
   );
+
+  // Datapath inputs, each taken into a flop of its own before use. A reset
+  // that the DAC domain brings in clears their sources partway through a
+  // cycle, and only these short paths must settle by the next edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_active <= '0;
+      seen_open <= '0;
+      seen_up <= 1'b0;
+      seen_slice <= 1'b0;
+      seen_drop <= 1'b0;
+      seen_overflow <= '0;
+      seen_bad_tag <= 1'b0;
+      seen_frame <= 1'b0;
+      seen_dummy <= 1'b0;
+      seen_carrier <= '0;
+    end else begin
+      seen_active <= carrier_active;
+      seen_open <= carrier_open;
+      seen_up <= datapath_up;
+      seen_slice <= ev_slice;
+      seen_drop <= ev_drop;
+      seen_overflow <= ev_overflow;
+      seen_bad_tag <= ev_bad_tag;
+      seen_frame <= ev_frame;
+      seen_dummy <= ev_dummy;
+      seen_carrier <= ev_carrier;
+    end
+  end
 
   // Address decode
   assign field = reg_addr[2:0];
@@ -97,7 +137,7 @@ module core_regs #(
     read_value = '0;
     if (status_hit) begin
       case (field)
-        3'd0: read_value = 32'(carrier_active);
+        3'd0: read_value = 32'(seen_active);
         3'd1: read_value = slices;
         3'd2: read_value = drop_count;
         3'd3: read_value = 32'(overflow);
@@ -120,12 +160,13 @@ module core_regs #(
     end
   end
 
-  // Bridge completion. The enable's wait starts a cycle after the write, when
-  // the carrier's state has seen the new enable; the bridge holds the address.
+  // Bridge completion. The enable's wait starts after the write, and its end
+  // reads the carrier's state as the flops above saw it; the bridge holds the
+  // address meanwhile.
   always_comb begin
-    enable_taken = !datapath_up;
+    enable_taken = !seen_up;
     for (int c = 0; c < LANES; c++) begin
-      if (carrier == 3'(c) && carrier_open[c]) enable_taken = 1'b1;
+      if (carrier == 3'(c) && seen_open[c]) enable_taken = 1'b1;
     end
   end
 
@@ -184,10 +225,10 @@ module core_regs #(
       slices <= '0;
       drop_count <= '0;
     end else begin
-      if (ev_slice) begin
+      if (seen_slice) begin
         slices <= increment(slices);
       end
-      if (ev_drop) begin
+      if (seen_drop) begin
         drop_count <= increment(drop_count);
       end
     end
@@ -199,10 +240,10 @@ module core_regs #(
         frames[c] <= '0;
         dummies[c] <= '0;
       end else begin
-        if (ev_frame && ev_carrier == 4'(c)) begin
+        if (seen_frame && seen_carrier == 4'(c)) begin
           frames[c] <= increment(frames[c]);
         end
-        if (ev_dummy && ev_carrier == 4'(c)) begin
+        if (seen_dummy && seen_carrier == 4'(c)) begin
           dummies[c] <= increment(dummies[c]);
         end
       end
@@ -216,14 +257,14 @@ module core_regs #(
       bad_tag <= 1'b0;
     end else begin
       if (write_strobe && status_hit && field == 3'd3) begin
-        overflow <= (overflow & ~reg_wdata[LANES-1:0]) | ev_overflow;
+        overflow <= (overflow & ~reg_wdata[LANES-1:0]) | seen_overflow;
       end else begin
-        overflow <= overflow | ev_overflow;
+        overflow <= overflow | seen_overflow;
       end
       if (write_strobe && status_hit && field == 3'd4) begin
-        bad_tag <= (bad_tag & ~reg_wdata[0]) | ev_bad_tag;
+        bad_tag <= (bad_tag & ~reg_wdata[0]) | seen_bad_tag;
       end else begin
-        bad_tag <= bad_tag | ev_bad_tag;
+        bad_tag <= bad_tag | seen_bad_tag;
       end
     end
   end

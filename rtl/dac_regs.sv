@@ -42,6 +42,9 @@ module dac_regs #(
   logic write_strobe;
   logic [LANES-1:0] underflow;
   logic [31:0] count_next;
+  logic [31:0] seen_count;
+  logic [LANES-1:0] seen_running;
+  logic [LANES-1:0] seen_underflow;
 
   register_bridge u_bridge (
     .clk        (clk),
@@ -53,6 +56,22 @@ module dac_regs #(
     .done_rdata (read_value),
     .rdata      (reg_rdata)
   );
+
+  // Datapath inputs, each taken into a flop of its own before use. A reset
+  // that the core domain brings in clears their sources partway through a
+  // cycle, and only these short paths must settle by the next edge. COUNT
+  // therefore reads the counter one cycle late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_count <= '0;
+      seen_running <= '0;
+      seen_underflow <= '0;
+    end else begin
+      seen_count <= count;
+      seen_running <= lane_running;
+      seen_underflow <= ev_underflow;
+    end
+  end
 
   // Address decode
   assign field = reg_addr[2:0];
@@ -66,7 +85,7 @@ module dac_regs #(
     if (global_hit) begin
       case (field)
         3'd0: read_value = {29'd0, out_shift};
-        3'd1: read_value = count;
+        3'd1: read_value = seen_count;
         3'd2: read_value = 32'(underflow);
         default: read_value = '0;
       endcase
@@ -74,7 +93,7 @@ module dac_regs #(
       for (int c = 0; c < LANES; c++) begin
         if (lane == 3'(c)) begin
           case (field)
-            3'd0: read_value = {30'd0, lane_running[c], lane_arm[c] | lane_running[c]};
+            3'd0: read_value = {30'd0, seen_running[c], lane_arm[c] | seen_running[c]};
             3'd1: read_value = {26'd0, lane_ratio[c]};
             3'd2: read_value = {16'd0, lane_gain[c]};
             3'd3: read_value = {27'd0, lane_shift[c]};
@@ -114,14 +133,16 @@ module dac_regs #(
         out_shift <= reg_wdata[2:0];
       end
       if (write_strobe && global_hit && field == 3'd2) begin
-        underflow <= (underflow & ~reg_wdata[LANES-1:0]) | ev_underflow;
+        underflow <= (underflow & ~reg_wdata[LANES-1:0]) | seen_underflow;
       end else begin
-        underflow <= underflow | ev_underflow;
+        underflow <= underflow | seen_underflow;
       end
     end
   end
 
-  // Lane settings, a write wins over a flush in the same cycle
+  // Lane settings, a write wins over a flush in the same cycle. The flush
+  // is read straight from its flop, so that the lane can never start again
+  // in the cycle after it; that path is one gate long.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_arm <= '0;

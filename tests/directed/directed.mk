@@ -2,6 +2,11 @@
 
 DIRECTED_DIR ?= $(BUILD_DIR)/directed
 DIRECTED_TESTS :=
+DIRECTED_TESTS += stop_active
+DIRECTED_TESTS += enable_ack
+DIRECTED_TESTS += awaiting_start
+DIRECTED_TESTS += reenable_idle
+DIRECTED_TESTS += reset_crossing
 
 .PHONY: directed
 
@@ -10,7 +15,7 @@ directed:
 	@failed=0; \
 	for test in $(DIRECTED_TESTS); do \
 	  log=$(DIRECTED_DIR)/$$test.log; \
-	  $(call directed_run,$(DIRECTED_DIR),$$test,+period_ns=$(PERIOD_NS)) && status=0 || status=$$?; \
+	  $(call directed_run,$(DIRECTED_DIR),$${test},+period_ns=$(PERIOD_NS)) && status=0 || status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^TEST PASS'; then \
 	    echo "pass $$test"; \
 	  else \
