@@ -5,6 +5,7 @@
     "rtl/rrc_taps_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_dual.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",

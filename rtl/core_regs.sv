@@ -12,6 +12,7 @@ module core_regs #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              hold_n,
 
   input  logic              reg_req,
   input  logic              reg_write,
@@ -95,9 +96,10 @@ module core_regs #(
     .rdata      (reg_rdata)
   );
 
-  // Datapath inputs, each taken into a flop of its own before use. A reset
-  // that the DAC domain brings in clears their sources partway through a
-  // cycle, and only these short paths must settle by the next edge.
+  // Datapath inputs, each taken into a flop of its own before use and
+  // masked by hold_n, which falls a cycle before a reset that the DAC domain
+  // brings in lands on the datapath. The reset clears their sources partway
+  // through a cycle, and the mask keeps that change from these flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_active <= '0;
@@ -111,16 +113,16 @@ module core_regs #(
       seen_dummy <= 1'b0;
       seen_carrier <= '0;
     end else begin
-      seen_active <= carrier_active;
-      seen_open <= carrier_open;
-      seen_up <= datapath_up;
-      seen_slice <= ev_slice;
-      seen_drop <= ev_drop;
-      seen_overflow <= ev_overflow;
-      seen_bad_tag <= ev_bad_tag;
-      seen_frame <= ev_frame;
-      seen_dummy <= ev_dummy;
-      seen_carrier <= ev_carrier;
+      seen_active <= carrier_active & {LANES{hold_n}};
+      seen_open <= carrier_open & {LANES{hold_n}};
+      seen_up <= datapath_up & hold_n;
+      seen_slice <= ev_slice & hold_n;
+      seen_drop <= ev_drop & hold_n;
+      seen_overflow <= ev_overflow & {LANES{hold_n}};
+      seen_bad_tag <= ev_bad_tag & hold_n;
+      seen_frame <= ev_frame & hold_n;
+      seen_dummy <= ev_dummy & hold_n;
+      seen_carrier <= ev_carrier & {4{hold_n}};
     end
   end
 

@@ -11,6 +11,7 @@ module dac_regs #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              rst_dp_n,
+  input  logic              hold_n,
 
   input  logic              reg_req,
   input  logic              reg_write,
@@ -57,19 +58,20 @@ module dac_regs #(
     .rdata      (reg_rdata)
   );
 
-  // Datapath inputs, each taken into a flop of its own before use. A reset
-  // that the core domain brings in clears their sources partway through a
-  // cycle, and only these short paths must settle by the next edge. COUNT
-  // therefore reads the counter one cycle late.
+  // Datapath inputs, each taken into a flop of its own before use and
+  // masked by hold_n, which falls a cycle before a reset that the core
+  // domain brings in lands on the datapath. The reset clears their sources
+  // partway through a cycle, and the mask keeps that change from these
+  // flops. COUNT therefore reads the counter one cycle late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_count <= '0;
       seen_running <= '0;
       seen_underflow <= '0;
     end else begin
-      seen_count <= count;
-      seen_running <= lane_running;
-      seen_underflow <= ev_underflow;
+      seen_count <= count & {32{hold_n}};
+      seen_running <= lane_running & {LANES{hold_n}};
+      seen_underflow <= ev_underflow & {LANES{hold_n}};
     end
   end
 
@@ -141,8 +143,8 @@ module dac_regs #(
   end
 
   // Lane settings, a write wins over a flush in the same cycle. The flush
-  // is read straight from its flop, so that the lane can never start again
-  // in the cycle after it; that path is one gate long.
+  // is read straight from its flop, masked like the inputs above, so that
+  // the lane can never start again in the cycle after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_arm <= '0;
@@ -154,7 +156,7 @@ module dac_regs #(
         lane_start[c] <= '0;
       end
     end else begin
-      lane_arm <= lane_arm & ~lane_flush;
+      lane_arm <= lane_arm & ~(lane_flush & {LANES{hold_n}});
       for (int c = 0; c < LANES; c++) begin
         if (write_strobe && lane_hit && lane == 3'(c)) begin
           case (field)

@@ -1,10 +1,7 @@
-// Reset synchronizer: asynchronous assertion by rst_in_n, release on the
-// second edge. rst_sync_n, a reset of another clock domain, passes through
-// the same two flops, so it asserts and releases on this clock's edges.
+// Reset synchronizer: asynchronous assertion, release on the second edge
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic rst_sync_n,
   input  logic scan_mode,
   output logic rst_out_n
 );
@@ -17,7 +14,7 @@ module reset_sync (
       meta <= 1'b0;
       synced <= 1'b0;
     end else begin
-      meta <= rst_sync_n;
+      meta <= 1'b1;
       synced <= meta;
     end
   end

@@ -2,6 +2,7 @@
 module symbol_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        hold_n,
 
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
@@ -27,7 +28,9 @@ module symbol_table (
 
   // A write waits while the mapper reads the same entry, so the read gets
   // the old entry and the macro never sees a write and read of one word.
-  assign go = pend_valid && !(pend_write && rd_en && (rd_addr == pend_addr));
+  // hold_n masks the mapper's read from the cycle before a reset from the
+  // DAC domain lands on it, so that go never changes between edges.
+  assign go = pend_valid && !(pend_write && rd_en && hold_n && (rd_addr == pend_addr));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

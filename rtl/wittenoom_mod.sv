@@ -56,63 +56,62 @@ module wittenoom_mod #(
   logic rst_core_dp_n;
   logic rst_dac_reg_n;
   logic rst_dac_dp_n;
+  logic rst_core_hold_n;
+  logic rst_dac_hold_n;
 
   assign rst_datapath_n = rst_core_n & rst_dac_n;
 
   reset_sync u_reset_core_port (
-    .clk        (clk_core),
-    .rst_in_n   (rst_datapath_n),
-    .rst_sync_n (1'b1),
-    .scan_mode  (scan_mode),
-    .rst_out_n  (rst_core_port_n)
+    .clk       (clk_core),
+    .rst_in_n  (rst_datapath_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_core_port_n)
   );
 
   reset_sync u_reset_dac_port (
-    .clk        (clk_dac),
-    .rst_in_n   (rst_datapath_n),
-    .rst_sync_n (1'b1),
-    .scan_mode  (scan_mode),
-    .rst_out_n  (rst_dac_port_n)
+    .clk       (clk_dac),
+    .rst_in_n  (rst_datapath_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_dac_port_n)
   );
 
   reset_sync u_reset_cfg (
-    .clk        (clk_cfg),
-    .rst_in_n   (rst_cfg_n),
-    .rst_sync_n (1'b1),
-    .scan_mode  (scan_mode),
-    .rst_out_n  (rst_cfg_sync_n)
+    .clk       (clk_cfg),
+    .rst_in_n  (rst_cfg_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_cfg_sync_n)
   );
 
   reset_sync u_reset_core_reg (
-    .clk        (clk_core),
-    .rst_in_n   (rst_core_n),
-    .rst_sync_n (1'b1),
-    .scan_mode  (scan_mode),
-    .rst_out_n  (rst_core_reg_n)
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_core_reg_n)
   );
 
-  reset_sync u_reset_core_dp (
-    .clk        (clk_core),
-    .rst_in_n   (rst_core_n),
-    .rst_sync_n (rst_dac_n),
-    .scan_mode  (scan_mode),
-    .rst_out_n  (rst_core_dp_n)
+  reset_sync_dual u_reset_core_dp (
+    .clk         (clk_core),
+    .rst_in_n    (rst_core_n),
+    .rst_other_n (rst_dac_n),
+    .scan_mode   (scan_mode),
+    .rst_out_n   (rst_core_dp_n),
+    .hold_n      (rst_core_hold_n)
   );
 
   reset_sync u_reset_dac_reg (
-    .clk        (clk_dac),
-    .rst_in_n   (rst_dac_n),
-    .rst_sync_n (1'b1),
-    .scan_mode  (scan_mode),
-    .rst_out_n  (rst_dac_reg_n)
+    .clk       (clk_dac),
+    .rst_in_n  (rst_dac_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_dac_reg_n)
   );
 
-  reset_sync u_reset_dac_dp (
-    .clk        (clk_dac),
-    .rst_in_n   (rst_dac_n),
-    .rst_sync_n (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_out_n  (rst_dac_dp_n)
+  reset_sync_dual u_reset_dac_dp (
+    .clk         (clk_dac),
+    .rst_in_n    (rst_dac_n),
+    .rst_other_n (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst_out_n   (rst_dac_dp_n),
+    .hold_n      (rst_dac_hold_n)
   );
 
   // Scan chains are stitched in the layout
@@ -276,6 +275,7 @@ module wittenoom_mod #(
   symbol_table u_symbol_table (
     .clk       (clk_core),
     .rst_n     (rst_core_reg_n),
+    .hold_n    (rst_core_hold_n),
     .rd_en     (mt_rd_en),
     .rd_addr   (mt_rd_addr),
     .rd_data   (mt_rd_data),
@@ -480,6 +480,7 @@ module wittenoom_mod #(
   core_regs #(.LANES(LANES)) u_core_regs (
     .clk            (clk_core),
     .rst_n          (rst_core_reg_n),
+    .hold_n         (rst_core_hold_n),
     .reg_req        (core_req),
     .reg_write      (core_write),
     .reg_addr       (core_addr),
@@ -511,6 +512,7 @@ module wittenoom_mod #(
     .clk          (clk_dac),
     .rst_n        (rst_dac_reg_n),
     .rst_dp_n     (rst_dac_dp_n),
+    .hold_n       (rst_dac_hold_n),
     .reg_req      (dac_req),
     .reg_write    (dac_write),
     .reg_addr     (dac_addr),
