@@ -144,12 +144,14 @@ equiv-run:
 	$(equiv_run)
 	tail -n 5 $(EQUIV_DIR)/check.log
 
-# Every configuration builds from the RTL of release 1.0 (e46a278): every
-# file of rtl/ and no other must match the manifest. The top may differ only
+# Every configuration builds from the RTL frozen at release 1.5: every file
+# of rtl/ and no other must match the manifest. The top may differ only
 # where the eight-lane derivative's define reaches, so it is held by its
-# tokens, preprocessed without defines, and those must be release 1.0's. RELEASE_RTL_DIR points
-# the check at another copy.
-RELEASE_RTL_MANIFEST := tests/release/rtl_1.0.sha256
+# tokens, preprocessed without defines, and those must be the release's.
+# RELEASE_RTL_DIR points the check at another copy.
+RELEASE_RTL := 1.5
+RELEASE_RTL_COMMIT := 26eb5e0
+RELEASE_RTL_MANIFEST := tests/release/rtl_$(RELEASE_RTL).sha256
 RELEASE_RTL_TOP := rtl/$(TOP).sv
 RELEASE_RTL_DIR ?= .
 
@@ -161,22 +163,22 @@ release-rtl:
 	@cd $(RELEASE_RTL_DIR) && grep -v -e '^#' -e '^tokens ' $(CURDIR)/$(RELEASE_RTL_MANIFEST) | sha256sum --check --strict --quiet
 	@listed=$$(grep -v '^#' $(RELEASE_RTL_MANIFEST) | awk '{print $$NF}' | sort); \
 	present=$$(cd $(RELEASE_RTL_DIR) && ls rtl/* | sort); \
-	test "$$listed" = "$$present" || { echo "FAIL rtl/ holds other files than release 1.0"; exit 1; }
+	test "$$listed" = "$$present" || { echo "FAIL rtl/ holds other files than release $(RELEASE_RTL)"; exit 1; }
 	@wanted=$$(awk '$$1 == "tokens" && $$3 == "$(RELEASE_RTL_TOP)" {print $$2}' $(RELEASE_RTL_MANIFEST)); \
 	test -n "$$wanted" || { echo "FAIL $(RELEASE_RTL_MANIFEST) holds no token hash for $(RELEASE_RTL_TOP)"; exit 1; }; \
 	seen=$$($(call release_rtl_tokens,$(RELEASE_RTL_DIR)/$(RELEASE_RTL_TOP))) || \
 	  { echo "FAIL $(RELEASE_RTL_TOP) could not be preprocessed"; exit 1; }; \
 	test "$$seen" = "$$wanted" || \
-	  { echo "FAIL $(RELEASE_RTL_TOP) without WITTENOOM_LANES is not the top of release 1.0: its preprocessed tokens differ"; exit 1; }
-	@echo "release-rtl: rtl/ is the RTL of release 1.0, the top at its default"
+	  { echo "FAIL $(RELEASE_RTL_TOP) without WITTENOOM_LANES is not the top of release $(RELEASE_RTL): its preprocessed tokens differ"; exit 1; }
+	@echo "release-rtl: rtl/ is the RTL of release $(RELEASE_RTL), the top at its default"
 
 # The release top is preprocessed from a copy outside the work tree
 release-rtl-manifest:
 	@scratch=$$(mktemp -d); \
-	echo "# SHA-256 of rtl/ at e46a278, the RTL of release 1.0; written by make release-rtl-manifest" > $$scratch/manifest; \
+	echo "# SHA-256 of rtl/ at $(RELEASE_RTL_COMMIT), the RTL of release $(RELEASE_RTL); written by make release-rtl-manifest" > $$scratch/manifest; \
 	echo "# The top's line holds the SHA-256 of its tokens, preprocessed without defines" >> $$scratch/manifest; \
-	for file in $$(git ls-tree --name-only e46a278 rtl/ | sort); do \
-	  git show e46a278:$$file > $$scratch/$$(basename $$file); \
+	for file in $$(git ls-tree --name-only $(RELEASE_RTL_COMMIT) rtl/ | sort); do \
+	  git show $(RELEASE_RTL_COMMIT):$$file > $$scratch/$$(basename $$file); \
 	  if [ $$file = $(RELEASE_RTL_TOP) ]; then \
 	    hash=$$($(call release_rtl_tokens,$$scratch/$$(basename $$file))); \
 	    printf "tokens %s  %s\n" "$$hash" "$$file" >> $$scratch/manifest; \

@@ -504,12 +504,14 @@ Context
 RTL freeze
 ----------
 
-The RTL is frozen at commit e46a278 (LANES = 5 by default, ring flush
-without UNDERFLOW). The whole sign-off run on the layout built from it
-passed the structure, crossings, equivalence, coverage and mutant checks,
-and found no path that skew or placement could not close. A later change
-to ``rtl/`` must name the report line, review finding or failing test that
-calls for it.
+The RTL is frozen at release 1.5, commit 26eb5e0 (LANES = 5 by default).
+It differs from the release 1.0 RTL (e46a278) in the carrier enable and
+stop sequence, the wait for the first descriptor, the word need of a
+stopped carrier and the assertion of each datapath reset in the other
+clock domain, each called for by a directed bench under
+``tests/directed`` that fails on the older RTL. A later change to ``rtl/``
+must name the report line, review finding or failing test that calls for
+it.
 
 133 MHz grade
 -------------
@@ -543,8 +545,7 @@ check holds every slice of every bench run to 128 samples in 128
 consecutive cycles, and the swap-gap check allows at most 4 idle cycles
 at each slice boundary where the next slice was already waiting.
 
-Both grades are built from the RTL of release 1.0 with the same
-parameters. The grade adds no register stage, faster structure or clock
+Both grades are built from the release RTL with the same parameters. The grade adds no register stage, faster structure or clock
 offset, and so has no elaboration parameter and no added latency. The
 release netlist timed at 7.5 ns failed by 2.23 ns in its adders and
 products, but those had been synthesized for 10 ns. Synthesized against

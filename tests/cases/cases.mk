@@ -258,7 +258,7 @@ case-release-rtl-default:
 	  { echo "case release-rtl-default: the edit no longer changes the default of LANES in rtl/$(TOP).sv"; exit 1; }
 	@$(MAKE) -s --no-print-directory release-rtl RELEASE_RTL_DIR=$(CASE_RELEASE_DEFAULT_DIR) \
 	  > $(CASE_RELEASE_DEFAULT_DIR)/check.log 2>&1 && status=0 || status=$$?; \
-	$(call case_verdict,release-rtl-default,release RTL check,2,$(CASE_RELEASE_DEFAULT_DIR)/check.log,'^FAIL rtl/$(TOP).sv without WITTENOOM_LANES is not the top of release 1.0')
+	$(call case_verdict,release-rtl-default,release RTL check,2,$(CASE_RELEASE_DEFAULT_DIR)/check.log,'^FAIL rtl/$(TOP).sv without WITTENOOM_LANES is not the top of release $(RELEASE_RTL)')
 
 # The reset assertion check asked for 20 ns of slack, which no path within
 # one cycle can have
