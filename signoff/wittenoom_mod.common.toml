@@ -90,6 +90,19 @@ name = [
 reason = "the SRAM Liberty sets 0.04 ns on address and mask inputs, the last point of its own slew index"
 
 # Crossings
+# The datapath synchronizers take the other domain's pin at meta, which
+# feeds both held and the output stage. Where meta settles late on a
+# release, held and the datapath reset may release an edge apart, while the
+# datapath holds its reset values, and on an assertion the output stage
+# reads held, still 1. make -f flow/flow.mk pnr-reset-assertion checks
+# their resets and inputs.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_dac_n"]
+to = ["u_reset_core_dp.*", "u_reset_dac_dp.*"]
+modes = ["func"]
+reason = "datapath reset synchronizers with a held stage: the other domain's pin enters meta, which feeds held and the output stage; the mask and the reset release together or an edge apart while the datapath holds its reset values"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_dac_n", "rst_cfg_n"]
