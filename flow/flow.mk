@@ -283,7 +283,7 @@ RESET_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 # $(call reset_check_session,CORNER,LOG,EXTRA) runs one corner
 reset_check_session = mkdir -p $(RESET_CHECK_DIR) && $(3) RESET_CHECK_CORNER=$(1) RESET_CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v \
-	RESET_CHECK_SPEF=$(VIEW_DIR)/$(TOP).$(1).spef RESET_CHECK_SDC=$(PNR_SDC) RESET_CHECK_SRAM_VIEWS=$(PNR_DIR)/views \
+	RESET_CHECK_SPEF=$(VIEW_DIR)/$(TOP).$(1).spef RESET_CHECK_SDC=$(FUNC_SDC) RESET_CHECK_SRAM_VIEWS=$(PNR_DIR)/views \
 	$(PNR_RUN) flow/reset_assertion.tcl > $(2) 2>&1
 
 .PHONY: pnr-reset-assertion

@@ -1,11 +1,13 @@
 # Datapath reset assertion into the register files, on the routed netlist
 #
-# Each datapath reset asserts on its synchronizer's second stage, and the
-# flops that it clears feed the register files that keep their values over
-# it. Sign-off times the reset pins for recovery and removal only, so here
-# the clear arcs are enabled and every path from the synchronizer through a
-# cleared flop to a register file input is timed at one corner: setup at ss,
-# hold at ff. The synchronizers' own resets must come from their own pins.
+# A datapath reset from the other domain first drops its synchronizer's
+# held stage, whose hold_n masks every datapath input of the register files,
+# and lands on the datapath an edge later. The flops that it clears feed
+# those register files, so here the clear arcs are enabled and, with held at
+# 0, no path from the synchronizer's output stage may reach a register file
+# input through a cleared flop. The mask's own paths from held are timed at
+# one corner (setup at ss, hold at ff), and each synchronizer must be
+# cleared by its own pin alone.
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set corner $::env(RESET_CHECK_CORNER)
@@ -59,7 +61,7 @@ proc check {} {
   foreach {synchronizer clock own other files datapath_regs} $datapaths {
     # The synchronizer's flops: cleared by the own pin only, the other pin at D
     set stages {}
-    foreach stage {meta synced} {
+    foreach stage {meta synced held} {
       set cell [get_cells -quiet "$synchronizer.$stage*"]
       if {[llength $cell] != 1} {
         error "expected one flop $synchronizer.$stage, found [llength $cell]"
@@ -79,10 +81,22 @@ proc check {} {
       incr failed
     }
 
-    # Register file inputs: flop data pins and macro inputs, datapath flops aside
+    # Register file inputs: flop data pins and macro inputs, datapath flops
+    # aside. Scan data pins are left out, since scan shift holds the resets
+    # inactive, and so is the symbol table's port 1: it is the mapper's read
+    # port, part of the datapath, and a read cannot change the array.
     set ends {}
     foreach pin [all_registers -data_pins] {
       set name [get_full_name $pin]
+      set pin_name [get_property $pin lib_pin_name]
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match sky130_sram_* $cell]} {
+        if {![regexp {0(\[|$)} $pin_name]} {
+          continue
+        }
+      } elseif {$pin_name in {SCD SCE}} {
+        continue
+      }
       set inside 0
       foreach pattern $files {
         if {[string match $pattern $name]} {
@@ -98,39 +112,46 @@ proc check {} {
         lappend ends $pin
       }
     }
-    foreach macro [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *] {
-      foreach pattern $files {
-        if {[string match $pattern [get_full_name $macro]]} {
-          foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-            if {![string match clk* [get_property $pin lib_pin_name]]} {
-              lappend ends $pin
-            }
-          }
-        }
-      }
-    }
     if {![llength $ends]} {
       error "no register file input matches $files"
     }
 
-    set start [get_pins [get_full_name [lindex $stages 1]]/CLK]
-    set paths [find_timing_paths -from $start -to $ends -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
-      puts "FAIL timing $synchronizer: no path through a cleared flop reaches [llength $ends] register file inputs at $corner"
-      incr failed
-      continue
-    }
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    set end [get_full_name [get_property $path endpoint]]
+    # The mask: from the held stage to the register file inputs
     set kind [expr {$delay eq "max" ? "setup" : "hold"}]
-    set verdict [expr {$slack >= $limit_ns ? "PASS" : "FAIL"}]
-    puts [format "%s timing %s %s at %s: worst slack %+.3f ns to %s (of %d register file inputs)" \
-      $verdict $synchronizer $kind $corner $slack [plain $end] [llength $ends]]
-    if {$verdict eq "FAIL"} {
-      incr failed
+    set held [get_cells -quiet "$synchronizer.held*"]
+    if {[llength $held] != 1} {
+      error "expected one flop $synchronizer.held, found [llength $held]"
     }
-    report_checks -from $start -to $ends -path_delay $delay -format full -digits 3
+    set paths [find_timing_paths -from [get_pins [get_full_name $held]/CLK] -to $ends -path_delay $delay \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      puts "FAIL mask   $synchronizer: held reaches none of [llength $ends] register file inputs"
+      incr failed
+    } else {
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set verdict [expr {$slack >= $limit_ns ? "PASS" : "FAIL"}]
+      puts [format "%s timing %s %s at %s: mask from held, worst slack %+.3f ns to %s (of %d register file inputs)" \
+        $verdict $synchronizer $kind $corner $slack [plain [get_full_name [get_property $path endpoint]]] [llength $ends]]
+      if {$verdict eq "FAIL"} {
+        incr failed
+      }
+    }
+
+    # The reset through cleared flops, with the mask set
+    set start [get_pins [get_full_name [lindex $stages 1]]/CLK]
+    set_case_analysis 0 [get_pins [get_full_name $held]/Q]
+    set leaks [find_timing_paths -from $start -to $ends -path_delay $delay -group_path_count 20 -endpoint_path_count 1]
+    unset_case_analysis [get_pins [get_full_name $held]/Q]
+    if {[llength $leaks]} {
+      puts "FAIL leak   $synchronizer: with held at 0, [llength $leaks] or more register file inputs still see the reset through a cleared flop"
+      foreach path [lrange $leaks 0 4] {
+        puts [format "  %s (slack %+.3f ns at %s)" [plain [get_full_name [get_property $path endpoint]]] [get_property $path slack] $corner]
+      }
+      incr failed
+    } else {
+      puts "PASS leak   $synchronizer: with held at 0, no register file input sees the reset through a cleared flop ($corner, $delay paths)"
+    }
   }
   return $failed
 }
