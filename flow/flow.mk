@@ -162,6 +162,14 @@ FINISH_INPUT := 12_eco2
 
 $(PNR_DIR)/12_eco2.odb: $(PNR_SCRIPTS)/eco_fix.tcl $(PNR_DIR)/12_eco.odb
 	$(call pnr_stage,eco_fix)
+else ifeq ($(GRADE),133)
+# The 133 MHz grade's clk_cfg chain, sized at the tree stage, comes out
+# later routed than the fast trees by more than the limit allows, so an ECO
+# takes the surplus stages out of the routed layout.
+FINISH_INPUT := 12_eco_cfg
+
+$(PNR_DIR)/12_eco_cfg.odb: $(PNR_SCRIPTS)/eco_clock_cfg.tcl $(PNR_DIR)/12_eco.odb
+	$(call pnr_stage,eco_clock_cfg)
 else
 FINISH_INPUT := 12_eco
 endif
