@@ -171,7 +171,12 @@ FINISH_INPUT := 12_eco_cfg
 $(PNR_DIR)/12_eco_cfg.odb: $(PNR_SCRIPTS)/eco_clock_cfg.tcl $(PNR_DIR)/12_eco.odb
 	$(call pnr_stage,eco_clock_cfg)
 else
-FINISH_INPUT := 12_eco
+# The 100 MHz grade's DAC tree comes out earlier routed than the core tree
+# by more than the limit allows, so an ECO holds it back at its root.
+FINISH_INPUT := 12_eco_dac
+
+$(PNR_DIR)/12_eco_dac.odb: $(PNR_SCRIPTS)/eco_clock_dac.tcl $(PNR_DIR)/12_eco.odb
+	$(call pnr_stage,eco_clock_dac)
 endif
 
 $(PNR_DIR)/13_finish.odb: $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/$(FINISH_INPUT).odb
