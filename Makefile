@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+").split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 LANES_SWEEP := 3 4 5 6 7 8
 
-.PHONY: all test xprop sim slice-rate swap-gap density lanes release-rtl release-rtl-manifest synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
+.PHONY: own-checks all test xprop sim slice-rate swap-gap density lanes release-rtl release-rtl-manifest synth synth-lanes netlist-def equiv equiv-routed equiv-run proof-second-last floorplan place cts route final views views-check signoff early placed-slack check-tools print-early design-files power-sources ci clean
 
 all: synth
 
@@ -226,6 +226,13 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) -f flow/flow.mk pnr-final pnr-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Every own check of the grade on its built layout, as make signoff runs
+# them after the sign-off command
+own-checks:
+	status=0; \
 	$(MAKE) -f flow/flow.mk pnr-check pnr-clock-check-routed views-check || status=1; \
 	$(MAKE) -f flow/flow.mk clock-leaves || status=1; \
 	$(MAKE) -f flow/flow.mk pnr-reset-assertion || status=1; \
