@@ -204,8 +204,8 @@ Plan
 ----
 
 No path failed after the tree for a reason that an offset would cure, so
-every group stands at zero. Two paths failed at the tree stage of the last
-run, and the clock was the cause of neither:
+every group stands at zero. Two paths failed at the tree stage of release
+1.0's run, and the clock was the cause of neither:
 
 * The sample counter (``u_dac_regs.count[0]`` to ``count[31]``,
   -0.145 ns) is one register through one adder and cannot borrow from
@@ -218,21 +218,23 @@ run, and the clock was the cause of neither:
   region behind the shaper's gate with 60 ps between them. Its 7.7 ns of
   logic is the cause, and sizing mended it.
 
-The setup slack at ss is taken at the tree stage, and the hold slack at ff
-after repair.
+The table gives the worst slack into each group on the routed layout of
+the 100 MHz grade's release 1.5 record run, with the hand-off parasitics
+(``make -f flow/flow.mk pnr-group-slack``): setup at ss and hold at ff, in
+func mode.
 
 ==============  ========  ===========================================  ======  ========  ========
 group           domain    members                                      offset  setup in  hold in
                                                                        (ns)    ss (ns)   ff (ns)
 ==============  ========  ===========================================  ======  ========  ========
-ib_read         clk_core  IB read pins (clk1), ``bank_capture``        0       2.58      0.162
-mt_read         clk_core  MT read pin (clk0), ``tbl_rdata``            0       3.09      0.184
-cs_read         clk_core  CS read pins (clk1), ``read_capture``        0       2.80      0.171
-sb_read         clk_dac   SB read pins (clk1), ``read_data``           0       2.85      0.154
-sb_write        clk_core  SB write pins (clk0)                         0       5.41      0.156
-context_loop    clk_core  ``prefetch_*``, ``writeback_*``              0       1.36      0.151
-lane_loops      clk_dac   ``u_cic_*``, ``u_phase`` of every lane       0       0.31      0.217
-sample_counter  clk_dac   ``u_dac_regs.count``                         0       -0.15     0.230
+ib_read         clk_core  IB read pins (clk1), ``bank_capture``        0       2.44      0.433
+mt_read         clk_core  MT read pin (clk1), ``rd_data``              0       3.22      0.245
+cs_read         clk_core  CS read pins (clk1), ``read_capture``        0       1.73      0.428
+sb_read         clk_dac   SB read pins (clk1), ``read_data``           0       1.61      0.171
+sb_write        clk_core  SB write pins (clk0)                         0       5.46      0.231
+context_loop    clk_core  ``prefetch_*``, ``writeback_*``              0       0.99      0.159
+lane_loops      clk_dac   ``u_cic_*``, ``u_phase`` of every lane       0       0.74      0.231
+sample_counter  clk_dac   ``u_dac_regs.count``                         0       1.41      0.308
 ==============  ========  ===========================================  ======  ========  ========
 
 For an SRAM group, setup is the read from the macro to the capture
@@ -295,23 +297,23 @@ thousands of them.
 Arrivals
 --------
 
-The figures on this page come from the run ``cts-lanes5``, which took the
-LANES = 5 placement of commit 09c99c2 on the 3,136 x 2,833 um outline
-through ``cts.tcl``, ``skew.tcl`` and ``post_cts.tcl`` with this plan, in
-``build/pnr`` and on wires estimated from the placement. The run record is ``runs/cts-first.rst``.
+The figures below come from the clock checks at the tree stage
+(``make -f flow/flow.mk pnr-clock-check``) of the 100 MHz grade's release
+1.5 layout, on wires estimated from the placement. The first tree stage
+and its trials are in ``runs/cts-first.rst``.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        -0.024    -0.002
-mt_read         clk_core  0        -0.055    -0.011
-cs_read         clk_core  0        +0.008    +0.029
-sb_read         clk_dac   0        -0.007    +0.012
-sb_write        clk_core  0        -0.037    +0.007
-context_loop    clk_core  0        -0.040    -0.032
-lane_loops      clk_dac   0        +0.018    +0.005
-sample_counter  clk_dac   0        -0.025    -0.001
+ib_read         clk_core  0        +0.016    -0.005
+mt_read         clk_core  0        -0.015    -0.015
+cs_read         clk_core  0        +0.069    +0.020
+sb_read         clk_dac   0        +0.007    -0.008
+sb_write        clk_core  0        +0.106    +0.040
+context_loop    clk_core  0        +0.036    +0.018
+lane_loops      clk_dac   0        -0.006    -0.002
+sample_counter  clk_dac   0        -0.003    -0.013
 ==============  ========  =======  ========  ========
 
 Built offsets are the group's mean arrival less its domain's mean, at the
@@ -322,44 +324,47 @@ Routed arrivals
 
 The same checks run on the routed layout with the parasitics extracted for
 the hand-off views (``make -f flow/flow.mk pnr-clock-check-routed``). The
-figures below are those of the 100 MHz grade's release 1.3 record run
-(``runs/clock-trunks.rst``), with the designed trunks. Every group stays
-within 0.18 ns of its zero offset, and every check passes.
+figures below are those of the 100 MHz grade's release 1.5 layout, the
+one that its record run signs off (``runs/repairs-1.5.rst``). Every group
+stays within 0.06 ns of its zero offset, and every check passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        -0.093    -0.025
-mt_read         clk_core  0        -0.175    -0.052
-cs_read         clk_core  0        +0.037    +0.008
-sb_read         clk_dac   0        +0.027    +0.018
-sb_write        clk_core  0        -0.008    -0.005
-context_loop    clk_core  0        +0.010    +0.018
-lane_loops      clk_dac   0        -0.012    -0.006
-sample_counter  clk_dac   0        +0.061    +0.025
+ib_read         clk_core  0        -0.015    +0.003
+mt_read         clk_core  0        -0.038    -0.001
+cs_read         clk_core  0        +0.012    +0.011
+sb_read         clk_dac   0        +0.016    +0.013
+sb_write        clk_core  0        +0.051    +0.023
+context_loop    clk_core  0        +0.054    +0.028
+lane_loops      clk_dac   0        -0.009    -0.005
+sample_counter  clk_dac   0        +0.032    +0.015
 ==============  ========  =======  ========  ========
 
 ========  ============  ===============  ==============  =============
 clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
 ========  ============  ===============  ==============  =============
-clk_core  4.157         4.286            0.371           0.144
-clk_dac   3.864         4.164            0.394           0.161
-clk_cfg   3.967         3.975            0.086           0.050
+clk_core  4.184         4.356            0.372           0.135
+clk_dac   3.963         4.139            0.298           0.112
+clk_cfg   3.997         4.007            0.062           0.039
 ========  ============  ===============  ==============  =============
 
-The taps of ``clk_dac`` arrive between 1.997 and 2.117 ns at ss and those
-of ``clk_core`` between 2.119 and 2.212 ns, and the subtrees below them
-take 1.76 to 2.02 ns. The specification's tables give every stage and
+The taps of ``clk_dac`` arrive between 2.138 and 2.261 ns at ss and those
+of ``clk_core`` between 2.136 and 2.237 ns, and the subtrees below them
+take 1.74 to 2.01 ns. The specification's tables give every stage and
 each SRAM clock pin against its target, which is its domain's mean since
-every SRAM group has zero offset. The three means lie 0.293 ns apart at ss
-and 0.138 ns at ff. Hold buffers came to 349 cells and 2,265 um2, 0.20% of
+every SRAM group has zero offset. Routed, the DAC trunk reached its taps
+sooner than the core trunk, and its mean lay 0.44 ns before the core's, so
+an ECO on the routed layout (``eco_clock_dac.tcl``) puts one clkbuf_4 at
+the ``clk_dac`` root. The three means then lie 0.221 ns apart at ss and
+0.103 ns at ff. Hold buffers came to 408 cells and 2,658 um2, 0.24% of
 the standard-cell area.
 
 The plan's aims for the designed trees were a mean near 3.0 ns, a latest
 sink of at most 4.0 ns and skew of at most 0.45 ns. Skew meets its aim,
-the latest sink misses it by 0.29 ns on ``clk_core`` and 0.16 ns on
-``clk_dac``, and the means are about 1 ns later than planned. The plan
+the latest sink misses it by 0.36 ns on ``clk_core`` and 0.14 ns on
+``clk_dac`` (release 1.5), and the means are about 1 ns later than planned. The plan
 counted 0.6 ns/mm of trunk and 1.0 to 1.3 ns from tap to register; at ss a
 clkbuf_16 stage costs 0.4 to 0.6 ns for 1.0 to 1.6 mm, the matched trunks
 are as long as the way to the farthest tap (2.95 and 3.1 mm), and a gate,
@@ -392,8 +397,8 @@ and 5.2 ns (DAC) after its synchronizer's clock pin.
 
 The table gives the worst slack into each group on the routed layout,
 with the hand-off parasitics (``make -f flow/flow.mk pnr-group-slack
-GRADE=133``, a session per corner and mode) of the release 1.3 record
-run's layout. Scan data pins count only in shift mode. For the reset
+GRADE=133``, a session per corner and mode) of the grade's release 1.5
+layout. Scan data pins count only in shift mode. For the reset
 groups, setup is into the synchronizer and the recovery out of it is given
 above.
 
@@ -401,54 +406,58 @@ above.
 group           domain    offset  setup ss  hold ff   hold shift   reason
                           (ns)    (ns)      (ns)      ff (ns)
 ==============  ========  ======  ========  ========  ===========  =========================================
-ib_read         clk_core  0       0.901     0.343     0.164        no failure caused by the clock
-mt_read         clk_core  0       1.641     0.316     0.177        no failure caused by the clock
-cs_read         clk_core  0       1.153     0.340     0.159        no failure caused by the clock
-sb_read         clk_dac   0       2.517     0.187     0.166        no failure caused by the clock
-sb_write        clk_core  0       2.611     0.224     0.224        no failure caused by the clock
-context_loop    clk_core  0       0.489     0.190     0.171        no failure caused by the clock
-lane_loops      clk_dac   0       0.600     0.229     0.211        a one-register loop cannot borrow
-sample_counter  clk_dac   0       0.737     0.347     0.209        a one-register loop cannot borrow
-core_reset      clk_core  0       5.860     0.199     0.199        the designed fan-out meets recovery
-dac_reset       clk_dac   0       8.080     0.191     0.191        the designed fan-out meets recovery
+ib_read         clk_core  0       0.836     0.437     0.138        no failure caused by the clock
+mt_read         clk_core  0       2.298     0.314     0.190        no failure caused by the clock
+cs_read         clk_core  0       1.748     0.437     0.180        no failure caused by the clock
+sb_read         clk_dac   0       2.083     0.191     0.168        no failure caused by the clock
+sb_write        clk_core  0       2.456     0.277     0.277        no failure caused by the clock
+context_loop    clk_core  0       0.577     0.213     0.153        no failure caused by the clock
+lane_loops      clk_dac   0       0.395     0.256     0.242        a one-register loop cannot borrow
+sample_counter  clk_dac   0       0.634     0.317     0.229        a one-register loop cannot borrow
+core_reset      clk_core  0       2.096     0.250     0.250        the designed fan-out meets recovery
+dac_reset       clk_dac   0       3.550     0.576     0.276        the designed fan-out meets recovery
 ==============  ========  ======  ========  ========  ===========  =========================================
 
 Routed arrivals of the 133 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``make -f flow/flow.mk pnr-clock-check-routed GRADE=133`` on the
-layout of the grade's release 1.3 record run. Every check passes.
+grade's release 1.5 layout, after the ECO that trims the ``clk_cfg``
+chain. Every check passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        -0.037    -0.006
-mt_read         clk_core  0        -0.125    -0.029
-cs_read         clk_core  0        -0.051    -0.007
-sb_read         clk_dac   0        -0.079    -0.022
-sb_write        clk_core  0        -0.069    -0.025
-context_loop    clk_core  0        -0.001    +0.008
-lane_loops      clk_dac   0        +0.005    +0.000
-sample_counter  clk_dac   0        -0.064    -0.014
-core_reset      clk_core  0        -0.190    -0.059
-dac_reset       clk_dac   0        -0.074    -0.023
+ib_read         clk_core  0        -0.047    -0.004
+mt_read         clk_core  0        -0.080    -0.029
+cs_read         clk_core  0        -0.032    -0.004
+sb_read         clk_dac   0        -0.088    -0.024
+sb_write        clk_core  0        -0.075    -0.027
+context_loop    clk_core  0        -0.013    +0.006
+lane_loops      clk_dac   0        -0.004    -0.003
+sample_counter  clk_dac   0        -0.045    +0.006
+core_reset      clk_core  0        -0.056    -0.004
+dac_reset       clk_dac   0        -0.097    -0.028
 ==============  ========  =======  ========  ========
 
 ========  ============  ===============  ==============  =============
 clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
 ========  ============  ===============  ==============  =============
-clk_core  3.960         4.076            0.333           0.109
-clk_dac   4.074         4.306            0.431           0.158
-clk_cfg   4.104         4.109            0.023           0.020
+clk_core  4.107         4.319            0.464           0.162
+clk_dac   4.020         4.232            0.443           0.155
+clk_cfg   4.095         4.116            0.074           0.046
 ========  ============  ===============  ==============  =============
 
-The taps of ``clk_dac`` arrive between 2.118 and 2.272 ns at ss and those
-of ``clk_core`` between 1.974 and 2.016 ns. This grade's ``clk_dac`` trunk
-has one stage more than the 100 MHz grade's, because its lane gates sit
-a little apart on its own placement, and its mean and latest sink lie 0.21
-and 0.14 ns after the other grade's. Hold buffers came to 367 cells and
-2,024 um2, 0.18% of the standard-cell area.
+The taps of ``clk_dac`` arrive between 2.069 and 2.272 ns at ss and those
+of ``clk_core`` between 2.099 and 2.157 ns. This grade's ``clk_dac`` trunk
+has 18 stages against the 100 MHz grade's 15, because its lane gates sit
+a little apart on its own placement, and its mean and latest sink lie 0.06
+and 0.09 ns after the other grade's. Routed, the 14 clkbuf_1 stages of the
+``clk_cfg`` chain cost 0.198 ns each, and that tree's mean lay 0.62 ns
+after the fast trees', so an ECO on the routed layout
+(``eco_clock_cfg.tcl``) takes three of them out. Hold buffers came to 337
+cells and 2,157 um2, 0.19% of the standard-cell area.
 
 Eight-lane derivative
 ---------------------
@@ -467,36 +476,36 @@ fan-out parts are split at the SB row's middle first, so that no leaf or
 reset net spans the row (``runs/derivative-l8.rst``).
 
 From ``make -f flow/flow.mk pnr-clock-check-routed GRADE=l8`` on the
-layout of the release 1.4 runs. Every check passes.
+derivative's release 1.5 layout. Every check passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        -0.117    -0.032
-mt_read         clk_core  0        +0.114    +0.033
-cs_read         clk_core  0        -0.141    -0.060
-sb_read         clk_dac   0        +0.080    +0.039
-sb_write        clk_core  0        -0.017    +0.001
-context_loop    clk_core  0        -0.053    -0.000
-lane_loops      clk_dac   0        -0.000    -0.003
-sample_counter  clk_dac   0        +0.108    +0.048
+ib_read         clk_core  0        -0.078    -0.023
+mt_read         clk_core  0        +0.064    +0.039
+cs_read         clk_core  0        +0.019    +0.026
+sb_read         clk_dac   0        +0.067    +0.037
+sb_write        clk_core  0        +0.019    +0.019
+context_loop    clk_core  0        +0.005    +0.005
+lane_loops      clk_dac   0        -0.005    -0.004
+sample_counter  clk_dac   0        +0.099    +0.044
 ==============  ========  =======  ========  ========
 
 ========  ============  ===============  ==============  =============
 clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
 ========  ============  ===============  ==============  =============
-clk_core  4.238         4.496            0.549           0.204
-clk_dac   4.015         4.235            0.403           0.170
-clk_cfg   4.230         4.332            0.141           0.042
+clk_core  4.226         4.433            0.550           0.198
+clk_dac   3.959         4.258            0.501           0.177
+clk_cfg   4.148         4.200            0.152           0.062
 ========  ============  ===============  ==============  =============
 
-The taps of ``clk_dac`` arrive between 2.149 and 2.339 ns at ss and those
-of ``clk_core`` between 2.175 and 2.299 ns, and the subtrees below them
-take 1.70 to 2.02 ns. The three means lie 0.224 ns apart at ss and 0.122 ns
-at ff. Hold buffers came to 295 cells and 1,674 um2, 0.11% of the
-standard-cell area. The latest ``clk_core`` sink, 4.496 ns, lies 4 ps
-under the 4.5 ns limit and 0.096 ns over the derivative's aim of 4.4 ns;
-``clk_core`` skew (0.549 ns) misses its aim of 0.45 ns, and ``clk_dac``
-meets both aims. The latest datapath reset pins lie 4.96 ns (core) and
-5.07 ns (DAC) after their synchronizers' clock pins.
+The taps of ``clk_dac`` arrive between 2.118 and 2.305 ns at ss and those
+of ``clk_core`` between 2.098 and 2.322 ns, and the subtrees below them
+take 1.68 to 1.97 ns. The three means lie 0.267 ns apart at ss and 0.119 ns
+at ff. Hold buffers came to 402 cells and 2,082 um2, 0.13% of the
+standard-cell area. The latest ``clk_core`` sink, 4.433 ns, lies 0.033 ns
+over the derivative's aim of 4.4 ns, and ``clk_core`` skew (0.550 ns) and
+``clk_dac`` skew (0.501 ns) miss their aim of 0.45 ns. The latest datapath
+reset pins lie 6.14 ns (core) and 5.06 ns (DAC) after their
+synchronizers' clock pins.
