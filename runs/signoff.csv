@@ -1,21 +1,21 @@
 name,figure,value
 wittenoom_mod,bench_slice_cycles,128
 wittenoom_mod,bench_swap_gap_cycles,0
-wittenoom_mod,bench_workload_end_ns,357060
-wittenoom_mod,bench_workload_start_ns,239575
-wittenoom_mod,cell_area_um2,1.11301e+06
+wittenoom_mod,bench_workload_end_ns,357340
+wittenoom_mod,bench_workload_start_ns,239838
+wittenoom_mod,cell_area_um2,1.10047e+06
 wittenoom_mod,core_area_um2,8.81647e+06
 wittenoom_mod,die_area_um2,8.88429e+06
-wittenoom_mod,excepted_endpoints,1856
+wittenoom_mod,excepted_endpoints,1878
 wittenoom_mod,exceptions,33
-wittenoom_mod,hold_slack_ns,0.099984
+wittenoom_mod,hold_slack_ns,0.122093
 wittenoom_mod,max_delays_ns,64.7656
 wittenoom_mod,period_ns,10
-wittenoom_mod,power_mw,227.612
-wittenoom_mod,setup_slack_ns,0.126661
-wittenoom_mod,synth_cells,82842
-wittenoom_mod,timed_endpoints,80212
-wittenoom_mod,wire_length_um,4.88175e+06
+wittenoom_mod,power_mw,230.608
+wittenoom_mod,setup_slack_ns,0.532846
+wittenoom_mod,synth_cells,82730
+wittenoom_mod,timed_endpoints,80560
+wittenoom_mod,wire_length_um,4.78088e+06
 wittenoom_mod_133,bench_slice_cycles,134
 wittenoom_mod_133,bench_swap_gap_cycles,6
 wittenoom_mod_133,bench_workload_end_ns,324700
