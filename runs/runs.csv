@@ -86,3 +86,11 @@ l8-release-1.4,2026-12-23,e1c96da,signoff,0.412,0.0,0.071,0,0,1574872,139259,new
 rebuild-grades-e1c96da,2026-12-23,e1c96da,rebuild,,,,,,,,same checkout: both grades built from synthesis to views: 70 files each equal to a new build of 68acf38; GDS 17863187 and 17980039 records equal but for dates; handoff/ and handoff/g133/ equal to built (runs/release-1.4.rst run 3)
 ci-e1c96da,2026-12-23,e1c96da,ci,,,,,,,,fresh clone with an empty HOME while the release run went on: bash .ci/run passed 54 of 54 steps in 18:53 (three lanes; cases 19 of 19)
 ci-69f2215,2026-12-23,69f2215,ci,,,,,,,,fresh clone of the release 1.4 records' commit with an empty HOME on a quiet machine: bash .ci/run passed 54 of 54 steps in 14:57 (three lanes; cases 19 of 19)
+repairs-8ea52e1-100,2026-12-23,8ea52e1,route,,,,,,,,first layout of the repaired RTL at 100 MHz: own reset assertion check -3.298 ns (core) and -2.868 ns (DAC) through the counters' increments and read multiplexers; not kept (runs/repairs-1.5.rst)
+repairs-5b04504-100,2026-12-23,5b04504,route,,,,,,,,register files capture their datapath inputs: reset assertion -0.802 ns (symbol table go) and -1.832 ns (lane arms); not kept
+repairs-26eb5e0-all,2026-12-23,26eb5e0,route,,,,,,,,held stage masks the register files' inputs: reset assertion passes at 100 MHz and in l8; at 133 MHz two lane arms keep a path with the mask set; routed clock means 0.440 ns apart at 100 MHz and clk_cfg 0.668 ns late at 133 MHz
+eco-clock-133,2026-12-23,e55aaa7,eco,,,,,,,,three clkbuf_1 stages out of the clk_cfg chain: latest clk_cfg sink 4.710 to 4.116 ns; means 0.668 to 0.087 ns apart at ss
+eco-clock-100,2026-12-23,1fbf4b8,eco,,,,,,,,one clkbuf_4 at the clk_dac root: means 0.440 to 0.221 ns apart at ss; latest DAC sink 4.139 ns
+record-1.5-100,2026-12-23,1fbf4b8,signoff,0.533,0.0,0.122,0,0,1100468,96688,make signoff --record: SIGNOFF PASS 30 passed; every own check passed (runs/repairs-1.5.rst)
+own-1.5-133,2026-12-23,e55aaa7,checks,,,,,,,,make own-checks GRADE=133: all passed but the reset assertion check (two DAC lane arms)
+own-1.5-l8,2026-12-23,26eb5e0,checks,,,,,,,,make own-checks GRADE=l8: all passed but the clk_dac trunk budget (4.188 against 4.172 ns at the tree stage)

@@ -1,0 +1,72 @@
+Wittenoom-MOD release 1.5
+=========================
+
+Release 1.5 repairs the RTL that the 100 MHz and 133 MHz grades and the
+eight-lane derivative share, and lays all three out again from synthesis.
+The RTL is frozen at 26eb5e0. The run record is ``runs/repairs-1.5.rst``.
+
+=============  ======================================================
+config         sign-off
+=============  ======================================================
+100 MHz        record run on 1fbf4b8: SIGNOFF PASS, 30 passed; every
+               own check passed
+133 MHz        own checks passed but the reset assertion check; the record run was still running; not signed off
+l8             own checks on the release 1.5 layout; the sign-off
+               command was not run on it; not signed off
+=============  ======================================================
+
+Changes since release 1.4
+-------------------------
+
+* Carrier enable and stop. ACTIVE bit c reads 1 from the cycle after the
+  enable takes effect until the carrier's flush has stopped its lane and
+  cleared both ring pointers. A carrier takes words from the cycle after
+  its enable, while its fresh context is written, and a write of 1 to
+  CARRIER is acknowledged only when the carrier takes words (at once while
+  the core datapath is in reset). A 1 written while the carrier stops is
+  acknowledged once it has stopped and takes words again.
+* Descriptor wait. A carrier waits for a descriptor in every cycle in
+  which it takes no words, so the first word that it takes must carry
+  ``frm_start``. After ``rst_dac_n`` every enabled carrier takes a
+  descriptor offered in the first cycle of ``frm_ready``.
+* Scheduling after a stop. A stopped carrier's word need returns to one
+  word, so it gets no slice before its first descriptor.
+* Reset crossings. The other domain's pin enters a datapath synchronizer
+  of its own (``reset_sync_dual``). Its held stage falls on the second
+  edge and masks the register files' datapath inputs and the mapper's
+  read in the symbol table's collision rule, and the datapath reset lands
+  an edge later. Releases keep their timing. ``frm_ready``, ``dac_i`` and
+  ``dac_q`` fall with either pin. The register files take every datapath
+  input into a flop of their own, so COUNT reads the counter one cycle
+  late. A reset pin must stay low for two cycles of ``clk_core`` and two
+  of ``clk_dac``.
+* Skew plans. ``mt_read`` holds the symbol table's read port for the
+  mapper (``clk1``, ``rd_data``) in every configuration.
+* Checks. Five directed benches (``make directed``) and the reset
+  assertion check (``make -f flow/flow.mk pnr-reset-assertion``) join
+  ``make test``, ``make signoff`` and CI. ``make release-rtl`` holds
+  ``rtl/`` to the release 1.5 manifest.
+* Layout. The 100 MHz grade takes an ECO stage that puts one clkbuf_4 at
+  the ``clk_dac`` root, and the 133 MHz grade one that takes three stages
+  out of the ``clk_cfg`` chain, so that the three trees' routed means stay
+  within 0.3 ns.
+* Documents. The interface states the enable acknowledge, when the
+  encoder may send words, the ACTIVE state and the reset timing. It also
+  gives the register bits that no row lists, TABLE's 32 bits, the
+  composite under ``rst_cfg_n``, a lane stopped and armed again, flush
+  drops, accesses during the other datapath's reset and the sharing of an
+  overload.
+
+Limitations
+-----------
+
+* The 133 MHz grade's reset assertion check fails on two DAC lane arms:
+  synthesis merged the mask into their next-state logic, so the check
+  cannot show the reset's path through ``lane_flush`` closed there.
+* The derivative's ``clk_dac`` trunk misses its budget by 16 ps at the
+  tree stage (4.188 ns against 4.172 ns), and the sign-off command was not
+  run on its release 1.5 layout.
+* No release run (``--release``) of release 1.5 was made, and CI on the
+  release 1.5 code (29fb75b) had not finished when this was written.
+* ``tests/unit`` holds unit benches of the first RTL that no target runs,
+  and two of them still drive a port that release 1.5 removed.

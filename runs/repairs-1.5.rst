@@ -1,0 +1,186 @@
+Repairs of release 1.5
+======================
+
+Release 1.5 repairs five faults in the RTL that the 100 MHz and 133 MHz
+grades and the eight-lane derivative share, and one row of their skew
+plans. Each RTL fault has a directed bench under ``tests/directed`` that
+``make test`` and ``make signoff`` run, and each bench was seen to fail on
+the RTL of release 1.0 (e46a278, unchanged up to 411f13b) and to pass on
+the repaired RTL (26eb5e0) at GRADE=100, 133 and l8.
+
+Faults and repairs
+------------------
+
+1. ACTIVE read 0 as soon as a disabled carrier left its active state,
+   about 90 DAC cycles before its flush stopped the lane. ACTIVE now reads
+   every state but stopped, so it stays 1 until the flush has stopped the
+   lane and cleared both ring pointers.
+2. A carrier took words only once its fresh context was written, some
+   cycles after the enable's acknowledge and after ``frm_ready`` rose
+   following ``rst_dac_n``. It now takes words from the cycle after its
+   enable, while the context is written, and a write of 1 to CARRIER is
+   acknowledged only once the carrier takes words (at once while the
+   datapath is in reset).
+3. The frame input set its wait for a descriptor on the edge at which the
+   carrier became active, so a payload word decided in that cycle was
+   stored as the descriptor. The wait is now held in every cycle in which
+   the carrier takes no words.
+4. The scheduler kept a stopped carrier's word need through the next
+   enable, 0 after a slice that ended at a frame end, so the registered
+   level check granted a slice to an empty region. A stopped carrier's
+   need is now one word.
+5. ``rst_core_n & rst_dac_n`` asserted both datapath synchronizers at once,
+   so each pin cleared the other domain's datapath between that domain's
+   edges while its register files kept clocking. The other domain's pin now
+   enters a synchronizer of its own (``reset_sync_dual``): its held stage
+   falls on the second edge and masks every datapath input of the register
+   files and the mapper's read in the symbol table's collision rule, and
+   the datapath reset lands an edge later. Both are released on the second
+   edge, as before. ``frm_ready`` and ``dac_i``/``dac_q`` still fall with
+   either pin, through port reset synchronizers that clear only those
+   output registers, and the register files take each datapath input into
+   a flop of their own.
+6. The skew plans' ``mt_read`` group held the symbol table's register port
+   (``clk0``, ``tbl_rdata``). It now holds the mapper's read port
+   (``clk1``) and its capture registers ``rd_data``.
+
+Directed benches
+----------------
+
+First lines of each bench on the RTL before the repairs, at GRADE=100:
+
+::
+
+  stop_active     TEST FAIL stop: LANE reads 0x3 in the first transfer after ACTIVE showed the carrier stopped, 0 due
+                  TEST FAIL arm: LANE reads 0x0 after START, 0x3 due (the late flush cleared the arm)
+                  TEST FAIL enable: DROP_COUNT rose by 17 over the re-enable and the 18-word frame, 0 due
+  enable_ack      TEST FAIL a: DROP_COUNT rose by 13 for a word without frm_start and a frame 1 cycles behind it after cfg_ack, 1 due
+                  TEST FAIL c0: DROP_COUNT rose by 12 for a frame from cycle 1 of frm_ready after rst_dac_n, 0 due
+  awaiting_start  TEST FAIL a: DROP_COUNT rose by 186 for the words ahead of the first descriptor after the enable, 187 due
+                  TEST FAIL b: DROP_COUNT rose by 143 for the rest of the frame cut by rst_dac_n, 144 due
+  reenable_idle   TEST FAIL UNDERFLOW reads 0x01 during the run ... lane 0 (carrier a, R = 4) ran dry
+  reset_crossing  TEST FAIL 11 register input changes between edges of their clock, due none; first:
+                  u_symbol_table.rd_addr changed at 29587.500 ns, 2.500 ns after the clk_core edge
+
+The same benches fail at GRADE=l8. At GRADE=133 ``enable_ack`` (a) passes
+on the old RTL, because at 7.5 ns the fresh context is written before
+``cfg_ack`` is seen; its sub-cases (b) and (c) still fail there. On the
+repaired RTL all five pass at every configuration, in 1 to 3 s each. The
+benches check at the ports (register reads, DROP_COUNT, FRAMES, DUMMIES,
+UNDERFLOW, LANE and the composite against the model). ``reset_crossing``
+watches a listed set of register file inputs in a zero-delay simulation,
+so it shows where the reset asserts and not that its timing is met. The
+locked bench passed all twelve runs at each step.
+
+``reset_crossing`` watches the register files' input ports. On the
+repaired RTL these change only on their own clock's edges, since both the
+held stage and the datapath reset now fall on such edges.
+
+Reset assertion timing
+----------------------
+
+``make -f flow/flow.mk pnr-reset-assertion`` times, with the clear arcs
+enabled, the reset from each datapath synchronizer's output stage through
+the flops that it clears into the register files' inputs, on the routed
+netlist with its parasitics (setup at ss, hold at ff). The repair took
+three layouts of the 100 MHz grade:
+
+=======  ==================================  ==================================  ============================================
+RTL      core side (ss)                      DAC side (ss)                       cause and next step
+=======  ==================================  ==================================  ============================================
+8ea52e1  -3.298 ns, ``dummies[4][31]``       -2.868 ns, bridge ``rdata[0]``      the reset reached the counters' increments
+                                                                                 and the read multiplexers through 6.7 ns of
+                                                                                 logic; capture flops added
+5b04504  -0.802 ns, symbol table ``go_d1``   -1.832 ns, ``lane_arm[4]``          the collision rule and the lane arms are
+                                                                                 longer than a capture flop; held stage and
+                                                                                 mask added
+26eb5e0  no path with held at 0; mask        no path with held at 0; mask        passes
+         +5.095 ns (setup), +0.410 ns (ff)   +1.898 ns (setup), +0.371 ns (ff)
+=======  ==================================  ==================================  ============================================
+
+The check leaves out scan data pins, since shift holds the resets
+inactive, and the symbol table's port 1, the mapper's own read port, since
+a read cannot change the array.
+
+On the 133 MHz grade's layout of 26eb5e0 the core side passes (mask
++2.532 ns, no path) but two DAC lane arms (``lane_arm[3]``, +0.196 ns, and
+``lane_arm[1]``) still show a path from the cleared ``lane_flush`` flops
+with held at 0. The RTL masks the flush before it reaches the arm
+(``lane_arm & ~(lane_flush & hold_n)``), but synthesis merged the mask
+into the arm's next-state logic, so that the constant no longer blocks a
+single gate and the check cannot show the path closed. The check fails
+there, and this stays open: the mask would have to sit at a flop's input,
+as for the other inputs, which moves the disarm by a cycle and needs the
+lane output masked in that cycle.
+
+Clock means after routing
+-------------------------
+
+With the repaired RTL the routed trees of two grades broke the 0.3 ns
+limit on the three trees' means, which the tree stage had met on
+estimated wires. Each grade takes a scripted ECO stage on its routed
+database, after the flow's own ECO:
+
+=======  =======================================  ================================  ================================
+grade    routed before the ECO                    ECO                               routed after it
+=======  =======================================  ================================  ================================
+100 MHz  means 4.184 / 3.744 / 3.997 ns, 0.440    one clkbuf_4 at the ``clk_dac``   means 4.184 / 3.963 / 3.997 ns,
+         apart (core / DAC / register port)       root (``eco_clock_dac.tcl``)      0.221 apart; latest DAC 4.139 ns
+133 MHz  ``clk_cfg`` latest 4.710 ns, means       three of the chain's 14 clkbuf_1  ``clk_cfg`` latest 4.116 ns,
+         0.668 apart                              stages out (``eco_clock_cfg``)    means 0.087 apart
+=======  =======================================  ================================  ================================
+
+A routed clkbuf_1 of the ``clk_cfg`` chain costs 0.198 ns against 0.22 ns
+of its table, but the chain drives long wires, and the tree stage had left
+the chain's mean 0.13 ns over the fast trees' already. The clkbuf_4 added
+0.217 ns on the DAC trunk's first wire.
+
+Sign-off
+--------
+
+The 100 MHz grade's record run, ``make signoff SIGNOFF_ARGS=--record`` on
+1fbf4b8 in the working checkout (``build/`` built from synthesis in this
+session), reads::
+
+    SIGNOFF PASS wittenoom_mod: 30 passed; not applicable: frozen, levels, faults, record
+
+DRC found 0 markers (93 minutes), LVS was clean, routing passed 6 of 6 and
+antennas 1 of 1. Setup +0.533 ns (func, ss), hold +0.122 ns (shift, ff),
+230.6 mW at tt on the locked workload (clock 47.0 mW), drop 0.613%, clock
+pin slew 145.9 ps, 82,730 synthesized and 96,688 placed cells, mutants 29
+of 30 and 17 of 20 in control logic, lines 98.9% and branches 98.2%. Every
+own check in the same ``make signoff`` passed (make exited 0): routed
+clock checks, leaf spread 0.030 / 0.035 ns, views read back within 2 ps,
+reset assertion, density (met1 23.1%), scan 16 of 16, release RTL, xprop,
+directed 5 of 5, slice rate, swap gap, both equivalence proofs and the 20
+bad-input cases.
+
+The 133 MHz grade's record run with the sign-off command (``signoff run signoff/wittenoom_mod_133.toml --record`` on 7018f22) was still running when this record was written.
+
+``make own-checks GRADE=133`` on the same layout passed every check but
+the reset assertion check (above): routed clock checks, leaf spread 0.031
+/ 0.009 ns, views read back within 11 ps, density (met1 23.1%), scan 16 of
+16, the five-carrier run (fewest ring samples 23), directed 5 of 5,
+equivalence of the synthesized and the routed netlist, 20 bad-input cases.
+
+``make own-checks GRADE=l8`` on the derivative's layout of 26eb5e0 passed
+every check but the trunk budget, whose ``clk_dac`` latest sink at the
+tree stage, 4.188 ns, lies 16 ps over its budget of 4.172 ns (farthest
+tap at 0.88 ns/mm plus one stage): routed clock checks (latest sinks 4.433
+/ 4.258 / 4.200 ns, means 0.267 ns apart), reset assertion, views read back
+within 8 ps, density, scan 16 of 16, the eight-carrier runs at R = 9
+(fewest ring samples 22), directed 5 of 5, both equivalence proofs, 20
+bad-input cases. The sign-off command was not run on the derivative's
+release 1.5 layout, since one whole sign-off takes about 95 minutes here
+and only one runs at a time.
+
+Not run or not covered
+----------------------
+
+- ``tests/unit`` holds the unit benches of the first RTL. No make target
+  runs them, and ``frame_input_tb`` and ``slice_scheduler_tb`` still drive
+  the removed ``carrier_start``.
+- The benches do not cover ``rst_cfg_n`` with a datapath reset, scan mode,
+  or both datapath pins falling together.
+- No release run (``--release`` from a clean checkout) was made.
+- The mutants that survive the 100 MHz record run were not analysed.

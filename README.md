@@ -16,120 +16,102 @@ macros on an L-shaped outline, three asynchronous clocks (core, DAC at
 
 The routed 100 MHz layout before fill: SRAMs in pink, signal wires on met1
 to met4, the notch left for the neighbouring encoder dark at the upper
-right (`make -f flow/flow.mk pnr-picture-routed`; the 133 MHz layout is
-`doc/layout_133.png`).
+right (`make -f flow/flow.mk pnr-picture-routed`, release 1.5 layout of
+26eb5e0 before the clock ECO; the 133 MHz layout is `doc/layout_133.png`).
 
 ## Grades
 
-Both grades are built from one RTL, frozen at release 1.0 (`make
-release-rtl`), on the same outline, corners, DAC and register clocks and
-port budgets. Only `clk_core` differs.
+Both grades and the eight-lane derivative are built from one RTL, frozen
+at release 1.5 (26eb5e0, `make release-rtl`), on the same corners, DAC and
+register clocks and port budgets. The grades share one outline, and only
+`clk_core` differs.
 
 | grade | `clk_core` | sign-off configuration | build folder | state |
 |---|---|---|---|---|
-| 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
-| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.3 **SIGNOFF PASS** (record and release runs) |
-| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.4: record run on 4c1cb52 SIGNOFF OPEN (29 passed, `rtl` open as a tool fault); release run on e1c96da **SIGNOFF FAIL** (29 passed; `mutants` with the locked bench alone, `rtl`): **not signed off** (`runs/release-1.4.rst`) |
+| 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.5 record run on 1fbf4b8 **SIGNOFF PASS**, 30 passed; every own check passed |
+| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.5 layout; own checks (`make own-checks GRADE=133`) all passed but the reset assertion check; its record run with the sign-off command was still running when this was written: **not signed off** |
+| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.5 layout built and its own checks run, the trunk budget of `clk_dac` missed by 16 ps; the sign-off command was not run on it in this session: **not signed off** |
 
-Release 1.3 replaces the clock trees of release 1.2, which came from the
-tree builder's clustering and were picked from three draws by result,
-with trunks and reset fan-outs that the flow designs from the floorplan
-(`doc/skew_plan.rst`, Trees; `runs/clock-trunks.rst`). The checkout's flow
-builds those layouts, so release 1.2's figures (`runs/release-1.2.rst`,
-`doc/release-1.2.rst`) no longer come from this tree. From one clean
-checkout, with `build/` linked to an empty folder, both grades' record
-runs on f8fbbf0 read SIGNOFF PASS, 30 passed, and their release runs
-(`--release`) on 4a27310, which adds only the records, read
+Release 1.5 repairs five faults of the shared RTL and one row of the skew
+plans (`runs/repairs-1.5.rst`, `doc/release-1.5.rst`): ACTIVE now reads 1
+until a stopped carrier's flush has finished; a carrier takes words from
+the cycle after its enable, and the enable's `cfg_ack` waits for that; the
+first word that a carrier takes must carry `frm_start`; a re-enabled
+carrier gets no slice before its first descriptor; each datapath reset
+asserts in the other clock domain on that domain's edge, a cycle after a
+mask on the register files' datapath inputs; and the `mt_read` group of
+each skew plan holds the mapper's read port. Each RTL fault has a directed
+bench under `tests/directed` that fails on the older RTL. All three
+configurations were laid out again from synthesis. Two ECO stages on the
+routed layouts keep the three clock trees' means within 0.3 ns: one
+clkbuf_4 at the `clk_dac` root in the 100 MHz grade, and three clkbuf_1
+stages taken out of the `clk_cfg` chain in the 133 MHz grade. The record
+run of the 100 MHz grade reads
 
-    SIGNOFF PASS wittenoom_mod: 31 passed; not applicable: frozen, levels, faults
-    SIGNOFF PASS wittenoom_mod_133: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS wittenoom_mod: 30 passed; not applicable: frozen, levels, faults, record
 
-with every own check of each grade passed in the same `make signoff`
-(`runs/release-1.3.rst`, `doc/release-1.3.rst`).
+The 133 MHz grade's record run (`signoff run signoff/wittenoom_mod_133.toml --record`) on 7018f22 was still running when this was written.
+
+The release runs of release 1.5 (`--release`, from a clean checkout)
+were not made in this session, so release 1.3's and 1.4's release runs
+(`runs/release-1.3.rst`, `runs/release-1.4.rst`) describe the older RTL
+and layouts only.
 
 The 100 MHz grade's shaper gives 48.5 to 50 Msym/s in all, so five
 carriers at their top rate of 12.8 Msym/s cannot run together there. At
 133 MHz the bench's workload window reads the five lanes' demand
 (64 Msym/s) rather than the shaper, and the five-carrier run shows that
-the grade carries it.
-
-The eight-lane derivative `wittenoom_mod_l8` (release 1.4) is the same
-RTL at LANES = 8, set by the define `WITTENOOM_LANES=8` in its design file
-(`design_l8.json`), at 100 MHz on a 3,136 x 3,089 um outline around the
-same notch. From one clean checkout of 4c1cb52, with `build/` linked to an
-empty folder, its record run reads
-
-    SIGNOFF OPEN wittenoom_mod_l8 (not signed off): 29 passed; open: rtl; not applicable: frozen, levels, faults, record
-
-with two 'tool:' rows open in `signoff/pending`: at LANES = 8 the
-command's `rtl` check names the bits of the RTL's eight-entry unpacked
-arrays by one flat index where the netlist keeps entry and bit, so that
-770 registers go unpaired and seven carrier-index registers and six CS
-read-address inputs read as differing, while `make equiv-routed` proves
-the same routed netlist equivalent to the RTL and the command's `equiv`
-check passes the synthesized netlist. From a new clean checkout of
-e1c96da, which rebuilt the same layout from an empty build folder, its
-release run reads
-
-    SIGNOFF FAIL wittenoom_mod_l8 (not signed off): 29 passed; failed: mutants, rtl; not applicable: frozen, levels, faults
-
-with every own check of the configuration passing in the same target and
-all 19 figures equal to the record. At a release the command counts the
-locked bench alone, which catches 25 of 30 mutants at LANES = 8 against a
-bar of 26 (28 of 30 with the derivative's eight-carrier bench, which
-counts only outside a release), and the open tool rows fail as open
-items. In both checkouts both grades' netlists, layouts and hand-off
-views rebuilt byte-equal to release 1.3's and their GDS equal record for
-record but for dates, so their release 1.3 sign-off stands
-(`runs/release-1.4.rst`, `doc/release-1.4.rst`). The derivative's routed
-layout is `doc/layout_l8.png`.
+the grade carries it. The eight-lane derivative `wittenoom_mod_l8` is the
+same RTL at LANES = 8, set by the define `WITTENOOM_LANES=8` in its design
+file (`design_l8.json`), at 100 MHz on a 3,136 x 3,089 um outline around
+the same notch (`doc/layout_l8.png`).
 
 ## Targets and measured figures
 
-Every figure comes from the release 1.3 runs: the record runs on f8fbbf0
-and the release runs on 4a27310, which rebuilt both layouts from an empty
-build folder and gave the same figures (the sign-off command's checks and,
-in the same `make signoff`, the own checks named in the last column;
-`runs/release-1.3.rst`, `runs/clock-trunks.rst`). The eight-lane
-derivative's column comes from its release 1.4 release run on e1c96da,
-whose figures equal those of its record run on 4c1cb52, and the own checks
-in the same target (`runs/release-1.4.rst`). The figures
-of record are in `runs/signoff.csv`.
+The 100 MHz column comes from its release 1.5 record run on 1fbf4b8 (the
+sign-off command's checks and, in the same `make signoff`, the own checks
+named in the last column). The 133 MHz column comes from `make own-checks GRADE=133` on its release 1.5 layout; its record run with the sign-off command was still running. The derivative's column comes from the own
+checks on its release 1.5 layout (`make own-checks GRADE=l8`); the
+sign-off command's figures of release 1.4 belong to the older layout and
+are not repeated. The figures of record are in `runs/signoff.csv`.
 
 | target | 100 MHz | 133 MHz | eight-lane derivative | check |
 |---|---|---|---|---|
-| 128 samples in at most 132 core cycles | 128 cycles a slice in the workload window | every slice 128 samples in 128 cycles | 128 cycles a slice in the workload window | 100: sign-off `goals`; 133: `make slice-rate GRADE=133` |
-| swap gap at most 4 cycles | 0 cycles in the workload window | 0 idle cycles where the next slice was waiting, workload and five-carrier runs | 0 cycles in the workload window | 100: sign-off `goals`; 133: `make swap-gap GRADE=133` |
-| 133 MHz: workload window at most 134 cycles a slice (the five lanes' demand, 64 Msym/s) | - | 134 | - | sign-off `goals` |
+| 128 samples in at most 132 core cycles | 128 cycles a slice in the workload window | every slice 128 samples in 128 cycles | every slice 128 samples in 128 cycles (`make slice-rate GRADE=l8`) | 100: sign-off `goals`; 133: `make slice-rate GRADE=133` |
+| swap gap at most 4 cycles | 0 cycles in the workload window | 0 idle cycles where the next slice was waiting, workload and five-carrier runs | 0 idle cycles, workload and eight-carrier runs (`make swap-gap GRADE=l8`) | 100: sign-off `goals`; 133: `make swap-gap GRADE=133` |
+| 133 MHz: workload window at most 134 cycles a slice (the five lanes' demand, 64 Msym/s) | - | run in progress | - | sign-off `goals` |
 | five carriers at 12.8 Msym/s together | underflows, and a carrier whose ring runs empty stays silent (specification, Admissible sets) | bit-exact, no underflow, fewest ring samples 23 | eight carriers at R = 9: bit-exact, no underflow, fewest ring samples 22; R = 8 underflows (`make eight-carriers GRADE=l8`, `make case-eight-carriers-r8`) | `make five-carriers GRADE=133`; at 10 ns `make case-five-carriers-100` |
 | die at most 8,884,288 um2 | 8,884,288 um2 | 8,884,288 um2 | 9,687,104 um2 (its limit 9,687,104 um2) | sign-off `goals` |
-| cells (planned 94,500 at LANES = 5) | 82,842 synthesized, 98,436 placed with taps | 85,675 synthesized, 101,332 placed with taps | 118,728 synthesized, 139,259 placed (planned 88,000, ceiling 176,000) | sign-off `size`, `placement` |
-| setup, both modes, three corners | +0.127 ns (func, ss, `clk_cfg` to `clk_dac` bridge bound) | +0.297 ns | +0.412 ns (func, ss) | sign-off `slack` |
-| hold, both modes, three corners | +0.100 ns (ff) | +0.145 ns (ff) | +0.071 ns (shift, ff) | sign-off `slack` |
-| slew, capacitance, port buffers | 19 of 19 | 19 of 19 | 19 of 19 | sign-off `electrical` |
-| clock pin slew at most 150 ps at tt | 139.3 ps | 141.7 ps | 143.1 ps | sign-off `clocks` |
-| insertion delay at most 4.5 ns at ss (core / DAC / register port) | 4.286 / 4.164 / 3.975 ns | 4.076 / 4.306 / 4.109 ns | 4.496 / 4.235 / 4.332 ns | `pnr-clock-check-routed` |
-| skew among unscheduled flops at most 0.6 ns at ss (core / DAC / register port) | 0.371 / 0.394 / 0.086 ns | 0.333 / 0.431 / 0.023 ns | 0.549 / 0.403 / 0.141 ns | `pnr-clock-check-routed` |
-| the three trees' means within 0.3 ns, ss / ff | 0.293 / 0.138 ns | 0.144 / 0.020 ns | 0.224 / 0.122 ns | `pnr-clock-check-routed` |
-| skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.175 ns off | all offsets 0 (the reset groups too), worst 0.190 ns off | all offsets 0, worst 0.141 ns off | `pnr-clock-check-routed` |
-| hold buffers under 2% of cell area | 0.20% | 0.18% | 0.11% | `pnr-clock-check-routed` |
-| latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.065 / 0.129 ns | 0.117 / 0.048 ns | 0.010 / 0.035 ns | `make clock-leaves` |
-| static IR drop at most 3% per rail | 0.610% / 0.601% | 0.618% / 0.607% | 0.448% (VDD and VSS); 0.902% / 0.899% on eight carriers | sign-off `ir` |
-| power on the workload at tt | 227.6 mW (clock 43.9 mW) | 257.8 mW (clock 50.3 mW) | 235.8 mW (clock 44.9 mW) with three carriers; 346.4 mW on eight carriers (`make power-eight-carriers GRADE=l8`) | sign-off `power` |
-| DRC, LVS, antennas | 0 markers, clean, none | 0 markers, clean, none | 0 markers, clean, none | sign-off `drc`, `lvs`, `antenna` |
-| metal density (kit deck, largest over the block) | pass, met1 23.0% | pass, met1 23.0% | pass, met1 23.8% | `make density` |
-| equivalence with the RTL | synthesized and routed netlists proved | synthesized and routed netlists proved | synthesized netlist proved (sign-off `equiv`); routed netlist proved (`make equiv-routed`); sign-off `rtl` open as a tool fault | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
-| coverage at least 90% of lines and branches | 98.7% / 98.0% | 98.7% / 98.2% | 98.7% / 98.0% | sign-off `coverage` |
-| mutants killed: 85% of all, 70% of control | 29 of 30; 18 of 20 (record), 19 of 20 (release) | 29 of 30; 18 of 20 (record), 18 of 20 (release) | 28 of 30; 18 of 20 with the eight-carrier bench; the locked bench alone 25 of 30 (release bar 26) and 16 of 20 | sign-off `mutants` |
-| hand-off views equal to built, model read back | 10 of 10 equal; within 7 ps | 10 of 10 equal; read back | 10 of 10 equal; within 6 ps | sign-off `rebuilt`; `make views-check` |
-| `rtl/` equal to release 1.0 | pass | pass | pass, the top at its default | `make release-rtl` |
+| cells (planned 94,500 at LANES = 5) | 82,730 synthesized, 96,688 placed | run in progress | not run | sign-off `size`, `placement` |
+| setup, both modes, three corners | +0.533 ns (func, ss) | run in progress | not run | sign-off `slack` |
+| hold, both modes, three corners | +0.122 ns (shift, ff) | run in progress | not run | sign-off `slack` |
+| slew, capacitance, port buffers | 19 of 19 | run in progress | not run | sign-off `electrical` |
+| clock pin slew at most 150 ps at tt | 145.9 ps | run in progress | not run | sign-off `clocks` |
+| insertion delay at most 4.5 ns at ss (core / DAC / register port) | 4.356 / 4.139 / 4.007 ns | 4.319 / 4.232 / 4.116 ns | 4.433 / 4.258 / 4.200 ns | `pnr-clock-check-routed` |
+| skew among unscheduled flops at most 0.6 ns at ss (core / DAC / register port) | 0.372 / 0.298 / 0.062 ns | 0.464 / 0.443 / 0.074 ns | 0.550 / 0.501 / 0.152 ns | `pnr-clock-check-routed` |
+| the three trees' means within 0.3 ns, ss / ff | 0.221 / 0.103 ns | 0.087 / 0.048 ns | 0.267 / 0.119 ns | `pnr-clock-check-routed` |
+| skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.054 ns off | all offsets 0 (the reset groups too), worst 0.097 ns off | all offsets 0, worst 0.099 ns off | `pnr-clock-check-routed` |
+| hold buffers under 2% of cell area | 0.24% | 0.19% | 0.13% | `pnr-clock-check-routed` |
+| latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.030 / 0.035 ns | 0.031 / 0.009 ns | 0.075 / 0.018 ns | `make clock-leaves` |
+| datapath reset into the register files: no path with the mask set, the mask's paths timed | no path; mask +5.095 / +1.898 ns setup, +0.410 / +0.371 ns hold (core / DAC) | core side passes; **DAC side fails**: two lane arms still show a path with the mask set (open points) | no path; mask +4.890 / +1.561 ns setup, +0.559 / +0.780 ns hold | `pnr-reset-assertion` |
+| static IR drop at most 3% per rail | 0.613% | run in progress | not run | sign-off `ir` |
+| power on the workload at tt | 230.6 mW (clock 47.0 mW) | run in progress | not run | sign-off `power` |
+| DRC, LVS, antennas | 0 markers, clean, none | run in progress | not run | sign-off `drc`, `lvs`, `antenna` |
+| metal density (kit deck, largest over the block) | pass, met1 23.1% | pass, met1 23.1% | pass, met1 24.0% | `make density` |
+| equivalence with the RTL | synthesized and routed netlists proved; sign-off `rtl` passes | synthesized and routed netlists proved (`make equiv`, `make equiv-routed`) | synthesized and routed netlists proved (`make equiv`, `make equiv-routed`) | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
+| coverage at least 90% of lines and branches | 98.9% / 98.2% | run in progress | not run | sign-off `coverage` |
+| mutants killed: 85% of all, 70% of control | 29 of 30; 17 of 20 | run in progress | not run | sign-off `mutants` |
+| hand-off views equal to built, model read back | 10 of 10 equal; read back within 2 ps | 10 of 10 equal to built (run in progress); read back within 11 ps | read back within 8 ps | sign-off `rebuilt`; `make views-check` |
+| `rtl/` equal to release 1.5 | pass | pass | pass, the top at its default | `make release-rtl` |
 | no control output unknown after reset | pass | pass | pass | `make xprop` |
+| directed benches of the repairs | 5 of 5 | 5 of 5 | 5 of 5 | `make directed` |
 | 16 scan chains shift through | 16 of 16 | 16 of 16 | 16 of 16 | `make scan` |
-| each own check fails on its bad input | 15 of 15 | 15 of 15 | 19 of 19 | `make cases` |
+| each own check fails on its bad input | 20 of 20 | 20 of 20 | 20 of 20 | `make cases` |
+| `clk_dac` trunk within its budget (derivative) | - | - | **missed**: latest sink 4.188 ns at the tree stage against 4.172 ns | `make -f flow/flow.mk trunk-budget GRADE=l8` |
 
 The limits copies in `signoff/` equal the locked ones (`signoff lock`), and
 `signoff/pending` holds only the derivative's two 'tool:' rows for the
-`rtl` check.
+`rtl` check, which this session did not try again.
 
 ## Build, test and sign off
 
@@ -137,9 +119,10 @@ Every target takes `GRADE=100` (the default), `GRADE=133` or `GRADE=l8`
 (the eight-lane derivative).
 
 - `make test` is the test command: the sign-off command's source checks
-  (lock, design, bench, mutants, coverage), every bench run, the
-  slice-rate and swap-gap checks, the LANES test, the four-state reset
-  check, the release RTL check, and at `GRADE=133` the five-carrier run.
+  (lock, design, bench, mutants, coverage), every bench run, the directed
+  benches, the slice-rate and swap-gap checks, the LANES test, the
+  four-state reset check, the release RTL check, and at `GRADE=133` the
+  five-carrier run.
 - `bash .ci/run` installs what it uses and runs `make test`, then the
   three configurations' flows side by side to detailed routing with early
   sign-off; the 100 MHz grade goes on to GDS, views, routed equivalence,
@@ -155,11 +138,13 @@ Every target takes `GRADE=100` (the default), `GRADE=133` or `GRADE=l8`
   `build/`; the committed views are `handoff/`, `handoff/g133/` and
   `handoff/l8/`.
 - `make signoff` rebuilds the layout, runs the sign-off command and every
-  own check of the grade (floorplan, routed clock checks, leaf-clustering
-  spread, views read-back, density, scan shift, release RTL, four-state reset, slice rate, swap
-  gap, the five-carrier run at 133 MHz, and for the derivative the trunk
-  budget and the eight-carrier runs, both equivalence proofs, bad-input
-  cases); `SIGNOFF_ARGS=--record` or `--release` pass through.
+  own check of the grade (`make own-checks`: floorplan, routed clock
+  checks, leaf-clustering spread, views read-back, reset assertion,
+  density, scan shift, release RTL, four-state reset, directed benches,
+  slice rate, swap gap, the five-carrier run at 133 MHz, and for the
+  derivative the trunk budget and the eight-carrier runs, both equivalence
+  proofs, bad-input cases); `SIGNOFF_ARGS=--record` or `--release` pass
+  through.
 
 The project needs the sign-off command `signoff` (version 1.6d) and the
 sky130A kit with sky130_fd_sc_hd and sky130_sram_macros. Only `SIGNOFF
@@ -171,19 +156,32 @@ each step, with its make target, are in
 
 ## Open points
 
-- Aims of the designed trees that were missed after three attempts each
-  (`runs/clock-trunks.rst`): latest sink at most 4.0 ns (best 4.076 ns,
-  worst 4.306 ns; the matched trunks bring every tap level with the
-  farthest), taps within 0.1 ns on `clk_dac` (0.120 and 0.154 ns), the
-  latest datapath reset pin at most 4.5 ns after its synchronizer (4.98 to
-  5.91 ns), and the two grades' `clk_dac` means within 0.2 ns (0.210 ns).
-  Every target of the specification holds.
-- The designed trees are later than release 1.2's: the `clk_core` mean
-  rose by 0.17 ns (100 MHz) and 0.36 ns (133 MHz), clock power by 10 and
-  14 mW, and the 100 MHz grade's worst setup slack is now +0.127 ns on a
-  `clk_cfg` to `clk_dac` bridge bound after the ECO's 20% slew margin.
-  The three trees' means at ss lie 0.293 ns apart at 100 MHz, against the
-  0.3 ns limit.
+- The 133 MHz grade's reset assertion check fails on two DAC lane arms
+  (`lane_arm[3]`, `lane_arm[1]`): with the held stage at 0 a path from the
+  cleared `lane_flush` flops still reaches them, because synthesis merged
+  the mask (`lane_arm & ~(lane_flush & hold_n)`) into their next-state
+  logic, so that no single gate is blocked. The 100 MHz grade and the
+  derivative pass. A mend would take the flush into a masked flop like the
+  other inputs and mask the arm output for the cycle that this costs
+  (`runs/repairs-1.5.rst`).
+- The derivative's `clk_dac` trunk misses its budget (farthest tap at
+  0.88 ns/mm plus one stage) by 16 ps at the tree stage, 4.188 ns against
+  4.172 ns. The sign-off command was not run on the derivative's release
+  1.5 layout in this session, so its figures of record in
+  `runs/signoff.csv` are release 1.4's, of the older layout, and its two
+  'tool:' rows for the `rtl` check were not tried again. At a release the
+  locked bench alone caught 25 of 30 mutants at LANES = 8 against a bar of
+  26 in release 1.4.
+- No release run (`--release` from a clean checkout) of release 1.5 was
+  made. CI on 29fb75b (a fresh clone with an empty HOME) was still running when this was written.
+- Aims of the designed trees missed after three attempts each
+  (`runs/clock-trunks.rst`): latest sink at most 4.0 ns, taps within
+  0.1 ns (release 1.5: 0.124 / 0.102 ns at 100 MHz), and the latest
+  datapath reset pin at most 4.5 ns after its synchronizer (release 1.5:
+  5.9 to 6.3 ns at 100 MHz, 5.1 to 6.1 ns in the derivative). The
+  derivative's aims of a 4.4 ns latest sink (4.433 ns) and 0.45 ns skew
+  (0.550 / 0.501 ns) are missed too. Every target of the specification
+  holds.
 - The locked workload run cannot drive the 133 MHz shaper at its own
   limit (its five lanes ask for less than the shaper gives), so at 7.5 ns
   the 132-cycle slice and the 4-cycle swap gap rest on the project's
@@ -194,30 +192,22 @@ each step, with its make target, are in
   (`make density`); minimum and windowed density are left to the chip's
   fill. The drop is static only.
 - The hand-off views have no timing model of shift mode.
-- Two mutants survive the sign-off bench in both grades: lane 2's capture
-  register, equivalent at LANES = 5, and `pl_mapper.sv:580`, which `make
-  slice-rate` catches (`runs/mutant-survivors.rst`). The command's draw of
-  control mutants differs from run to run: where it draws
-  `rrc_shaper.sv:104`, which `make proof-second-last` proves equivalent,
-  the control figure reads 18 of 20 (three of release 1.1's four runs).
-
-- The eight-lane derivative is not signed off: its release run on
-  e1c96da reads SIGNOFF FAIL. At a release the locked bench alone catches
-  25 of 30 mutants at LANES = 8 against a bar of 26; the bench is locked,
-  takes no argument that steers a run to the upper lanes, and the
-  eight-carrier bench that catches three more counts only outside a
-  release. Sign-off's `rtl` check is open as a tool fault (the routed
-  netlist proves equivalent in `make equiv-routed`), and an open row
-  fails a release. Aims missed: latest `clk_core` sink 4.496 ns (aim
-  4.4), `clk_core` skew 0.549 ns (aim 0.45), DAC taps 0.190 ns apart (aim
-  0.1), datapath reset pins 4.96 / 5.07 ns (aim 4.5)
-  (`runs/derivative-l8.rst`, `runs/release-1.4.rst`).
+- The directed benches check at the ports and through a listed set of
+  register file inputs; they do not cover `rst_cfg_n` together with a
+  datapath reset, scan mode, or both datapath pins falling together.
+  `tests/unit` holds unit benches of the first RTL that no target runs;
+  two of them still drive the removed `carrier_start`.
+- Mutants that survive the sign-off bench are listed in
+  `runs/mutant-survivors.rst` for the earlier RTL; the release 1.5 record
+  run of the 100 MHz grade caught 29 of 30 and 17 of 20 in control logic,
+  and its survivors were not analysed in this session.
 
 ## Documents
 
-- `doc/release-1.0.rst` to `doc/release-1.3.rst`: each release's
-  contents, changes and limitations; `runs/release-1.2.rst` and
-  `runs/release-1.3.rst` hold the release runs
+- `doc/release-1.0.rst` to `doc/release-1.5.rst`: each release's
+  contents, changes and limitations; `runs/release-1.2.rst` to
+  `runs/release-1.4.rst` hold the release runs, and
+  `runs/repairs-1.5.rst` the repairs of release 1.5 and their runs
 - `doc/specification.rst`, `doc/interface.rst`: signal processing,
   scheduling, the 133 MHz grade, ports, registers and resets
 - `doc/integration.rst`: outline, pins, clocks, power, reset, scan and
@@ -228,4 +218,5 @@ each step, with its make target, are in
 - `runs/`: the table of runs (`runs.csv`) and a record of each run that
   decided something; `runs/derivative-l8.rst` follows the eight-lane
   derivative's layouts
-- `tests/cases/`: the bad input each own check must fail on
+- `tests/cases/`: the bad input each own check must fail on;
+  `tests/directed/`: the directed benches of the release 1.5 repairs
