@@ -66,7 +66,9 @@ Limitations
 * The derivative's ``clk_dac`` trunk misses its budget by 16 ps at the
   tree stage (4.188 ns against 4.172 ns), and the sign-off command was not
   run on its release 1.5 layout.
-* No release run (``--release``) of release 1.5 was made, and CI on the
-  release 1.5 code (29fb75b) had not finished when this was written.
+* No release run (``--release``) of release 1.5 was made. CI on 29fb75b
+  passed 53 of 55 steps; it failed the derivative's trunk budget and its
+  placed-stage setup estimate (-0.495 ns in func mode, not listed as
+  pending), whose cause was not analysed.
 * ``tests/unit`` holds unit benches of the first RTL that no target runs,
   and two of them still drive a port that release 1.5 removed.

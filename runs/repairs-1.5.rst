@@ -183,4 +183,9 @@ Not run or not covered
 - The benches do not cover ``rst_cfg_n`` with a datapath reset, scan mode,
   or both datapath pins falling together.
 - No release run (``--release`` from a clean checkout) was made.
+- CI on 29fb75b, in a fresh clone with an empty HOME and at low priority
+  beside the 133 MHz record run, passed 53 of 55 steps in 42 minutes. It
+  failed ``trunk-budget-l8`` (above) and ``slack-pending-l8``, where the
+  derivative's placed-stage estimate reads -0.495 ns of setup in func mode
+  and no pending row lists it. Its cause was not analysed.
 - The mutants that survive the 100 MHz record run were not analysed.

@@ -94,3 +94,4 @@ eco-clock-100,2026-12-23,1fbf4b8,eco,,,,,,,,one clkbuf_4 at the clk_dac root: me
 record-1.5-100,2026-12-23,1fbf4b8,signoff,0.533,0.0,0.122,0,0,1100468,96688,make signoff --record: SIGNOFF PASS 30 passed; every own check passed (runs/repairs-1.5.rst)
 own-1.5-133,2026-12-23,e55aaa7,checks,,,,,,,,make own-checks GRADE=133: all passed but the reset assertion check (two DAC lane arms)
 own-1.5-l8,2026-12-23,26eb5e0,checks,,,,,,,,make own-checks GRADE=l8: all passed but the clk_dac trunk budget (4.188 against 4.172 ns at the tree stage)
+ci-1.5,2026-12-23,29fb75b,ci,,,,,,,,fresh clone with an empty HOME at low priority beside the 133 MHz record run: bash .ci/run 53 of 55 steps in 42 min; failed trunk-budget-l8 (16 ps) and slack-pending-l8 (placed setup -0.495 ns in func, not pending)

@@ -131,9 +131,8 @@ Every target takes `GRADE=100` (the default), `GRADE=133` or `GRADE=l8`
   and the eight-lane derivative runs its source checks and bench runs at
   LANES = 8, slice-rate, swap-gap, the eight-carrier runs at R = 9 and
   R = 8 and the trunk budget on its tree stage. A fresh clone with an
-  empty HOME passed it, 54 steps of 54, on 69f2215, the release 1.4
-  records' commit, in 15 minutes (and on e1c96da in 19 minutes, while the
-  derivative's release run went on beside it).
+  empty HOME passed it, 54 steps of 54, on 69f2215 (release 1.4); on
+  29fb75b (release 1.5) 53 of 55 steps passed (Open points).
 - `make views` builds the layout to GDS and the hand-off views into
   `build/`; the committed views are `handoff/`, `handoff/g133/` and
   `handoff/l8/`.
@@ -173,7 +172,7 @@ each step, with its make target, are in
   locked bench alone caught 25 of 30 mutants at LANES = 8 against a bar of
   26 in release 1.4.
 - No release run (`--release` from a clean checkout) of release 1.5 was
-  made. CI on 29fb75b (a fresh clone with an empty HOME) was still running when this was written.
+  made. CI on 29fb75b (`bash .ci/run` in a fresh clone with an empty HOME, run at low priority beside the 133 MHz record run) passed 53 of 55 steps in 42 minutes; it failed `trunk-budget-l8` (the 16 ps miss above) and `slack-pending-l8`, whose placed-stage estimate of the derivative reads -0.495 ns of setup in func mode, not listed as pending; its cause was not analysed.
 - Aims of the designed trees missed after three attempts each
   (`runs/clock-trunks.rst`): latest sink at most 4.0 ns, taps within
   0.1 ns (release 1.5: 0.124 / 0.102 ns at 100 MHz), and the latest
