@@ -188,4 +188,7 @@ Not run or not covered
   failed ``trunk-budget-l8`` (above) and ``slack-pending-l8``, where the
   derivative's placed-stage estimate reads -0.495 ns of setup in func mode
   and no pending row lists it. Its cause was not analysed.
-- The mutants that survive the 100 MHz record run were not analysed.
+- Mutants that survive the 100 MHz record run: ``pl_mapper.sv:580`` and
+  ``carrier_lane.sv:146`` (lane 2), as before, and two of
+  ``sample_buffer.sv:274`` (a bit of ``rd_next`` inverted, and ``rd_next``
+  never reset). No test was written for the last two in this session.

@@ -196,10 +196,12 @@ each step, with its make target, are in
   datapath reset, scan mode, or both datapath pins falling together.
   `tests/unit` holds unit benches of the first RTL that no target runs;
   two of them still drive the removed `carrier_start`.
-- Mutants that survive the sign-off bench are listed in
-  `runs/mutant-survivors.rst` for the earlier RTL; the release 1.5 record
-  run of the 100 MHz grade caught 29 of 30 and 17 of 20 in control logic,
-  and its survivors were not analysed in this session.
+- The release 1.5 record run of the 100 MHz grade caught 29 of 30
+  mutants and 17 of 20 in control logic. The survivors are
+  `pl_mapper.sv:580` and lane 2's capture register (`carrier_lane.sv:146`),
+  as in the earlier runs (`runs/mutant-survivors.rst`), and two of
+  `sample_buffer.sv:274` (a bit of `rd_next` inverted, and `rd_next`
+  never reset), which no test was written for in this session.
 
 ## Documents
 
