@@ -10,7 +10,7 @@ config         sign-off
 =============  ======================================================
 100 MHz        record run on 1fbf4b8: SIGNOFF PASS, 30 passed; every
                own check passed
-133 MHz        own checks passed but the reset assertion check; the record run was still running; not signed off
+133 MHz        record run on 7018f22: FAIL, 27 passed; failed mutants and rtl (design file without reset_sync_dual.sv, fixed after the run) and electrical (rst_dac_n unbuffered); own checks passed but the reset assertion check; not signed off
 l8             own checks on the release 1.5 layout; the sign-off
                command was not run on it; not signed off
 =============  ======================================================

@@ -155,7 +155,23 @@ reset assertion, density (met1 23.1%), scan 16 of 16, release RTL, xprop,
 directed 5 of 5, slice rate, swap gap, both equivalence proofs and the 20
 bad-input cases.
 
-The 133 MHz grade's record run with the sign-off command (``signoff run signoff/wittenoom_mod_133.toml --record`` on 7018f22) was still running when this record was written.
+The 133 MHz grade's record run, ``signoff run
+signoff/wittenoom_mod_133.toml --record`` on 7018f22 (101 minutes, DRC
+alone 100), reads::
+
+    SIGNOFF FAIL wittenoom_mod_133 (not signed off): 27 passed; failed: mutants, rtl, electrical; not applicable: frozen, levels, faults, record
+
+``mutants`` and ``rtl`` could not read the RTL: ``design_133.json`` (and
+``design_l8.json``) still listed the files without
+``rtl/reset_sync_dual.sv``, which only ``design.json`` had gained, so the
+top did not elaborate (``unknown module 'reset_sync_dual'``). Both design
+files list it since the commit after the run. ``electrical`` found
+``rst_dac_n`` reaching logic with no buffer: in this layout the flow's
+repair put a slew buffer on the port net and left the reset
+synchronizers' pins and the bypass mux on the port itself, which the
+100 MHz layout does not show. Neither was run again. DRC found 0 markers,
+LVS was clean, setup and hold passed in both modes, and the figures were
+written to ``runs/signoff.csv``.
 
 ``make own-checks GRADE=133`` on the same layout passed every check but
 the reset assertion check (above): routed clock checks, leaf spread 0.031

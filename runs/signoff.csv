@@ -18,21 +18,21 @@ wittenoom_mod,timed_endpoints,80560
 wittenoom_mod,wire_length_um,4.78088e+06
 wittenoom_mod_133,bench_slice_cycles,134
 wittenoom_mod_133,bench_swap_gap_cycles,6
-wittenoom_mod_133,bench_workload_end_ns,324700
-wittenoom_mod_133,bench_workload_start_ns,207210
-wittenoom_mod_133,cell_area_um2,1.11793e+06
+wittenoom_mod_133,bench_workload_end_ns,324820
+wittenoom_mod_133,bench_workload_start_ns,207318
+wittenoom_mod_133,cell_area_um2,1.11518e+06
 wittenoom_mod_133,core_area_um2,8.81647e+06
 wittenoom_mod_133,die_area_um2,8.88429e+06
-wittenoom_mod_133,excepted_endpoints,1856
+wittenoom_mod_133,excepted_endpoints,1878
 wittenoom_mod_133,exceptions,33
-wittenoom_mod_133,hold_slack_ns,0.14515
+wittenoom_mod_133,hold_slack_ns,0.076943
 wittenoom_mod_133,max_delays_ns,64.7656
 wittenoom_mod_133,period_ns,7.5
-wittenoom_mod_133,power_mw,257.815
-wittenoom_mod_133,setup_slack_ns,0.296695
-wittenoom_mod_133,synth_cells,85675
-wittenoom_mod_133,timed_endpoints,80212
-wittenoom_mod_133,wire_length_um,4.74061e+06
+wittenoom_mod_133,power_mw,261.108
+wittenoom_mod_133,setup_slack_ns,0.482092
+wittenoom_mod_133,synth_cells,85959
+wittenoom_mod_133,timed_endpoints,80560
+wittenoom_mod_133,wire_length_um,4.754e+06
 wittenoom_mod_l8,bench_slice_cycles,128
 wittenoom_mod_l8,bench_swap_gap_cycles,0
 wittenoom_mod_l8,bench_workload_end_ns,374340
