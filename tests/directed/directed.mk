@@ -7,6 +7,7 @@ DIRECTED_TESTS += enable_ack
 DIRECTED_TESTS += awaiting_start
 DIRECTED_TESTS += reenable_idle
 DIRECTED_TESTS += reset_crossing
+DIRECTED_TESTS += lane_pointer
 
 .PHONY: directed
 
