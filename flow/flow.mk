@@ -27,7 +27,8 @@ SKEW_PLAN ?= $(PNR_SCRIPTS)/skew_plan$(CONFIG_SUFFIX).csv
 # as in the grades, the lane adder fenced to the bottom edge and the DAC
 # register file to the lane band (doc/floorplan.rst)
 PNR_OUTLINE_ENV := $(if $(filter l8,$(GRADE)),PNR_DIE_HEIGHT=3089 PNR_DAC_PIN_BELOW_SB=289 PNR_ADDER_AT_BOTTOM=1 \
-	PNR_DAC_REGS_IN_BAND=1 PNR_LANE_GATES_PLACED=1 PNR_DAC_MEAN_GAP=0.3 PNR_FANOUT_ROW_SPLIT=1)
+	PNR_DAC_REGS_IN_BAND=1 PNR_LANE_GATES_PLACED=1 PNR_DAC_MEAN_GAP=0.3 PNR_FANOUT_ROW_SPLIT=1 \
+	PNR_PORT_RESET_GATE_PLACED=1 PNR_PAD_TRIM=1)
 
 export PNR_THREADS
 PNR_ENV = PNR_BUILD=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_FUNC_SDC=$(FUNC_SDC) PNR_SHIFT_SDC=$(SHIFT_SDC) \
@@ -166,10 +167,15 @@ else ifeq ($(GRADE),133)
 # The 133 MHz grade's clk_cfg chain, sized at the tree stage, comes out
 # later routed than the fast trees by more than the limit allows, so an ECO
 # takes the surplus stages out of the routed layout.
-FINISH_INPUT := 12_eco_cfg
+# Timing repair after the tree can also take a port's own buffer out, and
+# a second ECO gives such a port a buffer at its pin again.
+FINISH_INPUT := 12_eco_port
 
 $(PNR_DIR)/12_eco_cfg.odb: $(PNR_SCRIPTS)/eco_clock_cfg.tcl $(PNR_DIR)/12_eco.odb
 	$(call pnr_stage,eco_clock_cfg)
+
+$(PNR_DIR)/12_eco_port.odb: $(PNR_SCRIPTS)/eco_port_buffers.tcl $(PNR_DIR)/12_eco_cfg.odb
+	$(call pnr_stage,eco_port_buffers)
 else
 # The 100 MHz grade's DAC tree comes out earlier routed than the core tree
 # by more than the limit allows, so an ECO holds it back at its root.

@@ -477,6 +477,40 @@ for {set round 0} {$round < 16} {incr round} {
   }
   puts "padding round $round: [expr {[llength $inserted] / 3}] stages, delays now $pad_cells"
 }
+# Padding trim
+# A stage in place can take well over its estimate, so a padded subtree can
+# end up over the target by more than the tolerance. In the derivative's
+# layout of 26eb5e0 the one stage in front of lane 2's gate left that
+# subtree 0.108 ns over, and its registers were the latest DAC sinks by
+# 55 ps. Where PNR_PAD_TRIM is set, such a subtree loses its last stage
+# again if that leaves it nearer the target.
+if {[env_or PNR_PAD_TRIM 0]} {
+  set trimmed {}
+  foreach group $groups {
+    set excess [expr {[dict get $latencies $group] - [dict get $targets [lindex $group 0]]}]
+    if {$excess <= $pad_tolerance || ![dict exists $padding $group]} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin [get_pins [lindex [group_entry $group] 0]]] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match pad_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set delay [dict get $pad_cells [[[$driver getInst] getMaster] getName]]
+    if {abs($excess - $delay) < $excess} {
+      lappend trimmed [[$driver getInst] getName]
+      dict incr padding $group -1
+    }
+  }
+  if {[llength $trimmed]} {
+    remove_buffers $trimmed
+    legalise
+    foreach group $groups {
+      dict set latencies $group [group_latency $group]
+    }
+  }
+  puts "padding trim: [llength $trimmed] stages taken out"
+}
+
 set trunk_report [open $build_dir/trunk_report.txt w]
 foreach domain {clk_dac clk_core} {
   set arrivals {}

@@ -162,6 +162,93 @@ if {[env_or PNR_LANE_GATES_PLACED 0]} {
   }
 }
 
+# Port reset gate
+# Both port synchronizers (u_reset_core_port, u_reset_dac_port) take
+# rst_core_n & rst_dac_n from one AND gate, and each reset pin has to reach
+# the farther synchronizer through it within the crossing bound. In the
+# derivative's layout of 26eb5e0 the placer put the gate beside the DAC port
+# synchronizer at the bottom edge, so rst_dac_n ran 2.6 mm to the core port
+# synchronizer and read 5.45 ns at placement against the 5 ns bound. Any
+# point between the two pins and the two synchronizers gives the shortest
+# run (1.8 mm from rst_dac_n, 2.1 mm from rst_core_n there). Where
+# PNR_PORT_RESET_GATE_PLACED is set, the gate goes to the core's left edge
+# halfway between the two pins, and each pin's own buffer beside its pin.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+if {[env_or PNR_PORT_RESET_GATE_PLACED 0]} {
+  set block [ord::get_db_block]
+  set sink [$block findInst {u_reset_core_port.meta$_DFF_PN0_}]
+  if {$sink eq "NULL"} {
+    error "no flop u_reset_core_port.meta"
+  }
+  set gate [net_driver [[$sink findITerm RESET_B] getNet]]
+  while {$gate ne "" && [regexp {__(clk)?buf_[0-9]+$} [[$gate getMaster] getName]]} {
+    set gate [net_driver [[$gate findITerm A] getNet]]
+  }
+  if {$gate eq ""} {
+    error "nothing drives the port synchronizers' reset"
+  }
+  if {![string match *__and2_* [[$gate getMaster] getName]]} {
+    error "the port synchronizers' reset comes from [$gate getName] ([[$gate getMaster] getName]), not an AND gate"
+  }
+
+  # Placement's buffers round the gate were sized for where it stood
+  set between {}
+  set nets [list [[$gate findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        lappend between [$inst getName]
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  foreach input {A B} {
+    set driver [net_driver [[$gate findITerm $input] getNet]]
+    while {$driver ne "" && [regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]
+           && [[[$driver findITerm A] getNet] getBTerms] eq ""} {
+      lappend between [$driver getName]
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+  }
+  if {[llength $between]} {
+    remove_buffers $between
+    puts "port reset gate: buffers [join $between] removed around it"
+  }
+
+  set pin_ys {}
+  foreach port {rst_core_n rst_dac_n} {
+    lassign [port_xy $port] pin_x pin_y
+    lappend pin_ys $pin_y
+    set buffer ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [llength [[[$block findBTerm $port] getNet] getITerms]] != 1} {
+      error "$port reaches more than its port buffer"
+    }
+    $buffer setLocation [dbu [expr {$core_left + 10.0}]] [dbu $pin_y]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: port buffer %s at %.0f %.0f" $port [$buffer getName] [expr {$core_left + 10.0}] $pin_y]
+  }
+  set gate_y [expr {([lindex $pin_ys 0] + [lindex $pin_ys 1]) / 2}]
+  $gate setLocation [dbu [expr {$core_left + 10.0}]] [dbu $gate_y]
+  $gate setPlacementStatus PLACED
+  puts [format "port reset gate %s at %.0f %.0f" [$gate getName] [expr {$core_left + 10.0}] $gate_y]
+}
+
 # The fences only steer global placement. Repair buffers join no fence, and
 # legalisation would push every one of them out of the lane columns, so the
 # fences go before the later stages.
