@@ -8,6 +8,7 @@ DIRECTED_TESTS += awaiting_start
 DIRECTED_TESTS += reenable_idle
 DIRECTED_TESTS += reset_crossing
 DIRECTED_TESTS += lane_pointer
+DIRECTED_TESTS += lane_hold
 
 .PHONY: directed
 
