@@ -476,36 +476,38 @@ fan-out parts are split at the SB row's middle first, so that no leaf or
 reset net spans the row (``runs/derivative-l8.rst``).
 
 From ``make -f flow/flow.mk pnr-clock-check-routed GRADE=l8`` on the
-derivative's release 1.5 layout. Every check passes.
+derivative's release 1.5 layout of 49e8334, with the port reset gate
+placed and the padding trimmed (``runs/repairs-1.5.rst``). Every check
+passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
                           (ns)     (ns)      (ns)
 ==============  ========  =======  ========  ========
-ib_read         clk_core  0        -0.078    -0.023
-mt_read         clk_core  0        +0.064    +0.039
-cs_read         clk_core  0        +0.019    +0.026
-sb_read         clk_dac   0        +0.067    +0.037
-sb_write        clk_core  0        +0.019    +0.019
-context_loop    clk_core  0        +0.005    +0.005
-lane_loops      clk_dac   0        -0.005    -0.004
-sample_counter  clk_dac   0        +0.099    +0.044
+ib_read         clk_core  0        -0.097    -0.030
+mt_read         clk_core  0        +0.081    +0.042
+cs_read         clk_core  0        +0.021    +0.026
+sb_read         clk_dac   0        +0.097    +0.047
+sb_write        clk_core  0        +0.047    +0.027
+context_loop    clk_core  0        +0.003    +0.005
+lane_loops      clk_dac   0        -0.003    -0.004
+sample_counter  clk_dac   0        +0.108    +0.047
 ==============  ========  =======  ========  ========
 
 ========  ============  ===============  ==============  =============
 clock     mean ss (ns)  latest ss (ns)   skew ss (ns)    skew ff (ns)
 ========  ============  ===============  ==============  =============
-clk_core  4.226         4.433            0.550           0.198
-clk_dac   3.959         4.258            0.501           0.177
-clk_cfg   4.148         4.200            0.152           0.062
+clk_core  4.226         4.381            0.452           0.195
+clk_dac   3.999         4.289            0.475           0.177
+clk_cfg   4.089         4.114            0.078           0.037
 ========  ============  ===============  ==============  =============
 
-The taps of ``clk_dac`` arrive between 2.118 and 2.305 ns at ss and those
-of ``clk_core`` between 2.098 and 2.322 ns, and the subtrees below them
-take 1.68 to 1.97 ns. The three means lie 0.267 ns apart at ss and 0.119 ns
-at ff. Hold buffers came to 402 cells and 2,082 um2, 0.13% of the
-standard-cell area. The latest ``clk_core`` sink, 4.433 ns, lies 0.033 ns
-over the derivative's aim of 4.4 ns, and ``clk_core`` skew (0.550 ns) and
-``clk_dac`` skew (0.501 ns) miss their aim of 0.45 ns. The latest datapath
-reset pins lie 6.14 ns (core) and 5.06 ns (DAC) after their
+The taps of ``clk_dac`` arrive between 2.161 and 2.353 ns at ss and those
+of ``clk_core`` between 2.138 and 2.346 ns, and the subtrees below them
+take 1.70 to 1.97 ns. The three means lie 0.227 ns apart at ss and 0.111 ns
+at ff. Hold buffers came to 421 cells and 2,360 um2, 0.15% of the
+standard-cell area. The latest ``clk_core`` sink, 4.381 ns, meets the
+derivative's aim of 4.4 ns, while ``clk_core`` skew (0.452 ns) and
+``clk_dac`` skew (0.475 ns) miss their aim of 0.45 ns. The latest datapath
+reset pins lie 6.63 ns (core) and 5.04 ns (DAC) after their
 synchronizers' clock pins.
