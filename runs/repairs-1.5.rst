@@ -190,6 +190,73 @@ bad-input cases. The sign-off command was not run on the derivative's
 release 1.5 layout, since one whole sign-off takes about 95 minutes here
 and only one runs at a time.
 
+Second layout round
+-------------------
+
+Three faults of the first round's layouts were mended in the flow and
+the 133 MHz grade and the derivative laid out again. The RTL did not
+change.
+
+``electrical`` of the 133 MHz grade: timing repair after the tree had
+taken the buffer that placement gives ``rst_dac_n`` out, so the pin drove
+the DAC datapath synchronizer's two flops and its bypass mux. A new ECO
+stage on the routed layout (``eco_port_buffers.tcl``, ``12_eco_port``)
+gives every input port whose net reaches logic a buffer at its pin. It
+found ``rst_dac_n`` and ``scan_mode`` and routed them with no marker and
+no antenna. Rebuilt from placement at the same thread count, the grade's
+``10_post_cts`` and ``12_eco_cfg`` were byte-equal to the first round's,
+so only this stage and the views changed.
+
+Placed setup of the derivative (``slack-pending-l8`` in CI): the AND of
+the two reset pins that feeds both port synchronizers stood beside the DAC
+port synchronizer at the bottom edge, so ``rst_dac_n`` ran 2.6 mm to the
+core port synchronizer, 5.45 ns against the 5 ns crossing bound. The
+placement stage now puts that gate at the core's left edge between the two
+pins, and each pin's buffer beside its pin (``PNR_PORT_RESET_GATE_PLACED``,
+the derivative only).
+
+Trunk budget of the derivative: the one padding stage in front of lane 2's
+clock gate had left its subtree 0.108 ns over the target, and its
+registers were the latest DAC sinks. The tree stage now takes the last
+padding stage out of a subtree that is over the target by more than the
+tolerance when that leaves it nearer (``PNR_PAD_TRIM``, the derivative
+only). It took 14 stages out.
+
+==========================================  ==============  ==============
+derivative, func, ss                        first round     second round
+==========================================  ==============  ==============
+placed setup, ideal clocks                  -0.495 ns       +0.030 ns
+latest ``clk_dac`` sink at the tree stage   4.188 ns        4.131 ns
+latest ``clk_core`` sink at the tree stage  4.309 ns        4.297 ns
+routed latest sinks (core / DAC)            4.433 / 4.258   4.381 / 4.289
+routed means apart (ss / ff)                0.267 / 0.119   0.227 / 0.111
+routed skew (core / DAC)                    0.550 / 0.501   0.452 / 0.475
+==========================================  ==============  ==============
+
+Two directed benches were added for mutants that the 100 MHz record run
+left alive. ``lane_pointer`` plays lanes 0 and 1 from power-up and again
+after ``rst_dac_n`` mid-play, and fails at 100, 133 and l8 on each of the
+two ``sample_buffer.sv:274`` mutants (``rd_next`` of lane 1 with bit 1
+inverted, and ``rd_next`` not cleared by the reset), each applied by hand
+to a copy of the RTL::
+
+  TEST FAIL a: 2551 composite cycles differ from the model, none due
+  TEST FAIL b: UNDERFLOW reads 0x02 with both lanes playing after rst_dac_n, 0 due
+
+``lane_hold`` plays the lanes that share a sample bank at R = 5 against
+R = 6. On the ``carrier_lane.sv:146`` mutant (lane 2's held sample loaded
+when ``rd_valid`` is 0) it fails at l8 (9203 composite cycles differ),
+where lane 6 reads the same bank. At five lanes only lane 2 reads bank 2,
+whose capture register holds between reads, and the mutant loads it one
+cycle later than the CIC takes it, so no port changes and the bench passes
+on the mutant there. The ``pl_mapper.sv:580`` mutant (bit 1 of
+``pop_count`` inverted in ``words_reserved``) changes no port in 21 bench
+and stress runs compared against the RTL, since it only stalls the read
+ahead by up to two cycles. The white-box slice-rate check of ``make
+slice-rate`` catches it (``BENCH FAIL slice of carrier 0: no sample in its
+core cycle 5, after 4 of 128`` in the constellations run), so no new bench
+was written for it.
+
 Not run or not covered
 ----------------------
 
