@@ -20,12 +20,12 @@ wittenoom_mod_133,bench_slice_cycles,134
 wittenoom_mod_133,bench_swap_gap_cycles,6
 wittenoom_mod_133,bench_workload_end_ns,324820
 wittenoom_mod_133,bench_workload_start_ns,207318
-wittenoom_mod_133,cell_area_um2,1.11518e+06
+wittenoom_mod_133,cell_area_um2,1.11519e+06
 wittenoom_mod_133,core_area_um2,8.81647e+06
 wittenoom_mod_133,die_area_um2,8.88429e+06
 wittenoom_mod_133,excepted_endpoints,1878
 wittenoom_mod_133,exceptions,33
-wittenoom_mod_133,hold_slack_ns,0.076943
+wittenoom_mod_133,hold_slack_ns,0.076725
 wittenoom_mod_133,max_delays_ns,64.7656
 wittenoom_mod_133,period_ns,7.5
 wittenoom_mod_133,power_mw,261.108
