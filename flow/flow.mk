@@ -159,10 +159,14 @@ $(PNR_DIR)/12_eco.odb: $(PNR_SCRIPTS)/eco.tcl $(PNR_DIR)/12_detail_route.odb
 # the SB row to 2.7 mm, and that round's closing extraction did not show
 # them: a fresh session does, and sizes their drivers up in place.
 ifeq ($(GRADE),l8)
-FINISH_INPUT := 12_eco2
+FINISH_INPUT := 12_eco3
 
 $(PNR_DIR)/12_eco2.odb: $(PNR_SCRIPTS)/eco_fix.tcl $(PNR_DIR)/12_eco.odb
 	$(call pnr_stage,eco_fix)
+
+# A third round gives a held reset fan-out net with far loads a repeater.
+$(PNR_DIR)/12_eco3.odb: $(PNR_SCRIPTS)/eco_reset_fanout.tcl $(PNR_DIR)/12_eco2.odb
+	$(call pnr_stage,eco_reset_fanout)
 else ifeq ($(GRADE),133)
 # The 133 MHz grade's clk_cfg chain, sized at the tree stage, comes out
 # later routed than the fast trees by more than the limit allows, so an ECO
