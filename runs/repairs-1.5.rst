@@ -266,12 +266,21 @@ Not run or not covered
 - The benches do not cover ``rst_cfg_n`` with a datapath reset, scan mode,
   or both datapath pins falling together.
 - No release run (``--release`` from a clean checkout) was made.
-- CI on 29fb75b, in a fresh clone with an empty HOME and at low priority
-  beside the 133 MHz record run, passed 53 of 55 steps in 42 minutes. It
-  failed ``trunk-budget-l8`` (above) and ``slack-pending-l8``, where the
-  derivative's placed-stage estimate reads -0.495 ns of setup in func mode
-  and no pending row lists it. Its cause was not analysed.
-- Mutants that survive the 100 MHz record run: ``pl_mapper.sv:580`` and
-  ``carrier_lane.sv:146`` (lane 2), as before, and two of
-  ``sample_buffer.sv:274`` (a bit of ``rd_next`` inverted, and ``rd_next``
-  never reset). No test was written for the last two in this session.
+- The 133 MHz grade's reset assertion check still fails on ``lane_arm[3]``
+  and ``lane_arm[1]`` (above). The leak paths meet setup at ss (+0.196 and
+  +0.608 ns), but the sign-off command does not time paths through clear
+  pins, and the check asks for the mask to block them.
+- CI on 29fb75b failed ``trunk-budget-l8`` and ``slack-pending-l8``; both
+  pass on the second-round layout. CI on 593005e, in a fresh clone with an
+  empty HOME and at low priority beside the 133 MHz record run, passed 56
+  of 56 steps in 38 minutes. It now judges the derivative's route after
+  its ECO stage: its detailed route alone ends at -0.16 ns of setup (the
+  register port's reads of the DAC register file) with two wire loops,
+  which that stage repairs.
+- Mutants at five lanes that no bench catches at the ports: lane 2's
+  capture register (``carrier_lane.sv:146``, caught only at l8) and
+  ``pl_mapper.sv:580`` (caught by the slice-rate check only).
+- The derivative's two 'tool:' rows for the ``rtl`` check were tried again
+  with ``signoff run --only rtl`` (36 minutes) on its first-round layout:
+  777 registers and 6 macro inputs still read as differing for the same
+  pairing of flat and nested array names, so both rows stay.

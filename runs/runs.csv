@@ -95,3 +95,8 @@ record-1.5-100,2026-12-23,1fbf4b8,signoff,0.533,0.0,0.122,0,0,1100468,96688,make
 own-1.5-133,2026-12-23,e55aaa7,checks,,,,,,,,make own-checks GRADE=133: all passed but the reset assertion check (two DAC lane arms)
 own-1.5-l8,2026-12-23,26eb5e0,checks,,,,,,,,make own-checks GRADE=l8: all passed but the clk_dac trunk budget (4.188 against 4.172 ns at the tree stage)
 ci-1.5,2026-12-23,29fb75b,ci,,,,,,,,fresh clone with an empty HOME at low priority beside the 133 MHz record run: bash .ci/run 53 of 55 steps in 42 min; failed trunk-budget-l8 (16 ps) and slack-pending-l8 (placed setup -0.495 ns in func, not pending)
+eco-port-133,2026-12-24,49e8334,route,,,,,0,,,133 MHz rebuilt from placement (10_post_cts and 12_eco_cfg byte-equal to the first round) and the port buffer ECO: rst_dac_n and scan_mode buffered at their pins; no DRC marker or antenna
+l8-gate-trim,2026-12-24,49e8334,cts,,,,,,,,derivative from placement with the port reset gate placed and the padding trim: placed setup func +0.030 ns (-0.495 before); tree-stage latest sinks 4.297 / 4.131 ns (clk_dac budget 4.172)
+record-1.5-133,2026-12-24,7e8dc0b,signoff,0.482,0.0,0.077,0,0,1115190,,make signoff GRADE=133 --record: SIGNOFF PASS 30 passed; own checks all passed but the reset assertion leak on two DAC lane arms
+own-1.5-l8-r2,2026-12-24,4f77d53,checks,,,,,,,,make own-checks GRADE=l8 on the second-round layout: every own check passed (trunk budget 4.131 against 4.172 ns; routed means 0.227 ns apart)
+ci-1.5-r2,2026-12-24,593005e,ci,,,,,,,,fresh clone with an empty HOME at low priority beside the 133 MHz record run: bash .ci/run 56 of 56 steps in 38 min

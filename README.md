@@ -29,7 +29,7 @@ register clocks and port budgets. The grades share one outline, and only
 | grade | `clk_core` | sign-off configuration | build folder | state |
 |---|---|---|---|---|
 | 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.5 record run on 1fbf4b8 **SIGNOFF PASS**, 30 passed; every own check passed |
-| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.5 record run on 7018f22 **SIGNOFF FAIL**, 27 passed; failed `mutants` and `rtl` (its design file lacked `rtl/reset_sync_dual.sv`, fixed after the run) and `electrical` (`rst_dac_n` unbuffered); own checks all passed but the reset assertion check: **not signed off** |
+| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.5 record run on 7e8dc0b **SIGNOFF PASS**, 30 passed; own checks all passed but the reset assertion check (open points) |
 | eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.5 layout built and its own checks run, the trunk budget of `clk_dac` missed by 16 ps; the sign-off command was not run on it in this session: **not signed off** |
 
 Release 1.5 repairs five faults of the shared RTL and one row of the skew
@@ -45,14 +45,14 @@ bench under `tests/directed` that fails on the older RTL. All three
 configurations were laid out again from synthesis. Two ECO stages on the
 routed layouts keep the three clock trees' means within 0.3 ns: one
 clkbuf_4 at the `clk_dac` root in the 100 MHz grade, and three clkbuf_1
-stages taken out of the `clk_cfg` chain in the 133 MHz grade. The record
-run of the 100 MHz grade reads
+stages taken out of the `clk_cfg` chain in the 133 MHz grade. A third ECO
+stage gives the 133 MHz grade's `rst_dac_n` and `scan_mode` back the
+buffer at their pins that timing repair had removed, and the derivative
+places its port reset gate between the two reset pins and trims padding
+stages that overshoot their subtree's target. The record runs read
 
     SIGNOFF PASS wittenoom_mod: 30 passed; not applicable: frozen, levels, faults, record
-
-and the 133 MHz grade's record run reads
-
-    SIGNOFF FAIL wittenoom_mod_133 (not signed off): 27 passed; failed: mutants, rtl, electrical; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS wittenoom_mod_133: 30 passed; not applicable: frozen, levels, faults, record
 
 The release runs of release 1.5 (`--release`, from a clean checkout)
 were not made in this session, so release 1.3's and 1.4's release runs
@@ -72,7 +72,9 @@ the same notch (`doc/layout_l8.png`).
 
 The 100 MHz column comes from its release 1.5 record run on 1fbf4b8 (the
 sign-off command's checks and, in the same `make signoff`, the own checks
-named in the last column). The 133 MHz column comes from its record run (`signoff run signoff/wittenoom_mod_133.toml --record`) on 7018f22 and from `make own-checks GRADE=133` on the same layout. The derivative's column comes from the own
+named in the last column). The 133 MHz column comes from its record run
+(`make signoff GRADE=133 SIGNOFF_ARGS=--record`) on 7e8dc0b, with its own
+checks in the same make. The derivative's column comes from the own
 checks on its release 1.5 layout (`make own-checks GRADE=l8`); the
 sign-off command's figures of release 1.4 belong to the older layout and
 are not repeated. The figures of record are in `runs/signoff.csv`.
@@ -84,32 +86,32 @@ are not repeated. The figures of record are in `runs/signoff.csv`.
 | 133 MHz: workload window at most 134 cycles a slice (the five lanes' demand, 64 Msym/s) | - | 134 | - | sign-off `goals` |
 | five carriers at 12.8 Msym/s together | underflows, and a carrier whose ring runs empty stays silent (specification, Admissible sets) | bit-exact, no underflow, fewest ring samples 23 | eight carriers at R = 9: bit-exact, no underflow, fewest ring samples 22; R = 8 underflows (`make eight-carriers GRADE=l8`, `make case-eight-carriers-r8`) | `make five-carriers GRADE=133`; at 10 ns `make case-five-carriers-100` |
 | die at most 8,884,288 um2 | 8,884,288 um2 | 8,884,288 um2 | 9,687,104 um2 (its limit 9,687,104 um2) | sign-off `goals` |
-| cells (planned 94,500 at LANES = 5) | 82,730 synthesized, 96,688 placed | 85,959 synthesized, 101,188 placed | not run | sign-off `size`, `placement` |
+| cells (planned 94,500 at LANES = 5) | 82,730 synthesized, 96,688 placed | 85,959 synthesized | not run | sign-off `size`, `placement` |
 | setup, both modes, three corners | +0.533 ns (func, ss) | +0.482 ns (func, ss) | not run | sign-off `slack` |
-| hold, both modes, three corners | +0.122 ns (shift, ff) | +0.077 ns (shift, ff) | not run | sign-off `slack` |
-| slew, capacitance, port buffers | 19 of 19 | 18 of 19: **`rst_dac_n` reaches logic with no buffer** | not run | sign-off `electrical` |
+| hold, both modes, three corners | +0.122 ns (shift, ff) | +0.077 ns | not run | sign-off `slack` |
+| slew, capacitance, port buffers | 19 of 19 | 19 of 19 | not run | sign-off `electrical` |
 | clock pin slew at most 150 ps at tt | 145.9 ps | 145.0 ps | not run | sign-off `clocks` |
-| insertion delay at most 4.5 ns at ss (core / DAC / register port) | 4.356 / 4.139 / 4.007 ns | 4.319 / 4.232 / 4.116 ns | 4.433 / 4.258 / 4.200 ns | `pnr-clock-check-routed` |
-| skew among unscheduled flops at most 0.6 ns at ss (core / DAC / register port) | 0.372 / 0.298 / 0.062 ns | 0.464 / 0.443 / 0.074 ns | 0.550 / 0.501 / 0.152 ns | `pnr-clock-check-routed` |
-| the three trees' means within 0.3 ns, ss / ff | 0.221 / 0.103 ns | 0.087 / 0.048 ns | 0.267 / 0.119 ns | `pnr-clock-check-routed` |
-| skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.054 ns off | all offsets 0 (the reset groups too), worst 0.097 ns off | all offsets 0, worst 0.099 ns off | `pnr-clock-check-routed` |
-| hold buffers under 2% of cell area | 0.24% | 0.19% | 0.13% | `pnr-clock-check-routed` |
-| latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.030 / 0.035 ns | 0.031 / 0.009 ns | 0.075 / 0.018 ns | `make clock-leaves` |
-| datapath reset into the register files: no path with the mask set, the mask's paths timed | no path; mask +5.095 / +1.898 ns setup, +0.410 / +0.371 ns hold (core / DAC) | core side passes; **DAC side fails**: two lane arms still show a path with the mask set (open points) | no path; mask +4.890 / +1.561 ns setup, +0.559 / +0.780 ns hold | `pnr-reset-assertion` |
+| insertion delay at most 4.5 ns at ss (core / DAC / register port) | 4.356 / 4.139 / 4.007 ns | 4.319 / 4.232 / 4.116 ns | 4.381 / 4.289 / 4.114 ns | `pnr-clock-check-routed` |
+| skew among unscheduled flops at most 0.6 ns at ss (core / DAC / register port) | 0.372 / 0.298 / 0.062 ns | 0.464 / 0.443 / 0.074 ns | 0.452 / 0.475 / 0.078 ns | `pnr-clock-check-routed` |
+| the three trees' means within 0.3 ns, ss / ff | 0.221 / 0.103 ns | 0.087 / 0.048 ns | 0.227 / 0.111 ns | `pnr-clock-check-routed` |
+| skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.054 ns off | all offsets 0 (the reset groups too), worst 0.097 ns off | all offsets 0, worst 0.108 ns off | `pnr-clock-check-routed` |
+| hold buffers under 2% of cell area | 0.24% | 0.19% | 0.15% | `pnr-clock-check-routed` |
+| latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.030 / 0.035 ns | 0.031 / 0.009 ns | 0.106 / 0.039 ns | `make clock-leaves` |
+| datapath reset into the register files: no path with the mask set, the mask's paths timed | no path; mask +5.095 / +1.898 ns setup, +0.410 / +0.371 ns hold (core / DAC) | core side passes; **DAC side fails**: two lane arms still show a path with the mask set (open points) | no path; mask +5.173 / +1.427 ns setup, +0.582 / +0.728 ns hold | `pnr-reset-assertion` |
 | static IR drop at most 3% per rail | 0.613% | 0.627% | not run | sign-off `ir` |
 | power on the workload at tt | 230.6 mW (clock 47.0 mW) | 261.1 mW (clock 53.9 mW) | not run | sign-off `power` |
 | DRC, LVS, antennas | 0 markers, clean, none | 0 markers, LVS pass, antennas pass | not run | sign-off `drc`, `lvs`, `antenna` |
 | metal density (kit deck, largest over the block) | pass, met1 23.1% | pass, met1 23.1% | pass, met1 24.0% | `make density` |
-| equivalence with the RTL | synthesized and routed netlists proved; sign-off `rtl` passes | synthesized and routed netlists proved (`make equiv`, `make equiv-routed`); sign-off `rtl` **failed to run** (the same missing file) | synthesized and routed netlists proved (`make equiv`, `make equiv-routed`) | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
+| equivalence with the RTL | synthesized and routed netlists proved; sign-off `rtl` passes | synthesized and routed netlists proved; sign-off `rtl` passes | synthesized and routed netlists proved (`make equiv`, `make equiv-routed`) | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
 | coverage at least 90% of lines and branches | 98.9% / 98.2% | 98.9% / 98.4% | not run | sign-off `coverage` |
-| mutants killed: 85% of all, 70% of control | 29 of 30; 17 of 20 | **not run**: its design file lacked `reset_sync_dual.sv`, so the RTL did not elaborate (fixed after the run) | not run | sign-off `mutants` |
-| hand-off views equal to built, model read back | 10 of 10 equal; read back within 2 ps | 10 of 10 equal to built (10 of 10); read back within 11 ps | read back within 8 ps | sign-off `rebuilt`; `make views-check` |
+| mutants killed: 85% of all, 70% of control | 29 of 30; 17 of 20 | 29 of 30; 18 of 20 | not run | sign-off `mutants` |
+| hand-off views equal to built, model read back | 10 of 10 equal; read back within 2 ps | 10 of 10 equal; read back within 11 ps | read back within 7 ps | sign-off `rebuilt`; `make views-check` |
 | `rtl/` equal to release 1.5 | pass | pass | pass, the top at its default | `make release-rtl` |
 | no control output unknown after reset | pass | pass | pass | `make xprop` |
-| directed benches of the repairs | 5 of 5 | 5 of 5 | 5 of 5 | `make directed` |
+| directed benches | 5 of 5 (the two mutant benches came later) | 7 of 7 | 7 of 7 | `make directed` |
 | 16 scan chains shift through | 16 of 16 | 16 of 16 | 16 of 16 | `make scan` |
 | each own check fails on its bad input | 20 of 20 | 20 of 20 | 20 of 20 | `make cases` |
-| `clk_dac` trunk within its budget (derivative) | - | - | **missed**: latest sink 4.188 ns at the tree stage against 4.172 ns | `make -f flow/flow.mk trunk-budget GRADE=l8` |
+| `clk_dac` trunk within its budget (derivative) | - | - | latest sink 4.131 ns at the tree stage against 4.172 ns | `make -f flow/flow.mk trunk-budget GRADE=l8` |
 
 The limits copies in `signoff/` equal the locked ones (`signoff lock`), and
 `signoff/pending` holds only the derivative's two 'tool:' rows for the
