@@ -10,7 +10,8 @@ config         sign-off
 =============  ======================================================
 100 MHz        record run on 1fbf4b8: SIGNOFF PASS, 30 passed; every
                own check passed
-133 MHz        record run on 7018f22: FAIL, 27 passed; failed mutants and rtl (design file without reset_sync_dual.sv, fixed after the run) and electrical (rst_dac_n unbuffered); own checks passed but the reset assertion check; not signed off
+133 MHz        record run on 7e8dc0b: SIGNOFF PASS, 30 passed; own
+               checks passed but the reset assertion check
 l8             own checks on the release 1.5 layout; the sign-off
                command was not run on it; not signed off
 =============  ======================================================
@@ -42,14 +43,18 @@ Changes since release 1.4
   of ``clk_dac``.
 * Skew plans. ``mt_read`` holds the symbol table's read port for the
   mapper (``clk1``, ``rd_data``) in every configuration.
-* Checks. Five directed benches (``make directed``) and the reset
+* Checks. Seven directed benches (``make directed``) and the reset
   assertion check (``make -f flow/flow.mk pnr-reset-assertion``) join
   ``make test``, ``make signoff`` and CI. ``make release-rtl`` holds
   ``rtl/`` to the release 1.5 manifest.
 * Layout. The 100 MHz grade takes an ECO stage that puts one clkbuf_4 at
   the ``clk_dac`` root, and the 133 MHz grade one that takes three stages
   out of the ``clk_cfg`` chain, so that the three trees' routed means stay
-  within 0.3 ns.
+  within 0.3 ns. A second ECO stage of the 133 MHz grade buffers every
+  input port that reaches logic at its pin. The derivative places the AND
+  of its two reset pins between them, trims padding stages that overshoot
+  their subtree's target, and takes a third ECO stage that gives a long
+  reset fan-out net a repeater.
 * Documents. The interface states the enable acknowledge, when the
   encoder may send words, the ACTIVE state and the reset timing. It also
   gives the register bits that no row lists, TABLE's 32 bits, the
@@ -63,12 +68,8 @@ Limitations
 * The 133 MHz grade's reset assertion check fails on two DAC lane arms:
   synthesis merged the mask into their next-state logic, so the check
   cannot show the reset's path through ``lane_flush`` closed there.
-* The derivative's ``clk_dac`` trunk misses its budget by 16 ps at the
-  tree stage (4.188 ns against 4.172 ns), and the sign-off command was not
-  run on its release 1.5 layout.
-* No release run (``--release``) of release 1.5 was made. CI on 29fb75b
-  passed 53 of 55 steps; it failed the derivative's trunk budget and its
-  placed-stage setup estimate (-0.495 ns in func mode, not listed as
-  pending), whose cause was not analysed.
+* No release run (``--release``) of release 1.5 was made. CI on 593005e
+  passed 56 of 56 steps.
+* The derivative's ``rtl`` check keeps its two 'tool:' rows.
 * ``tests/unit`` holds unit benches of the first RTL that no target runs,
   and two of them still drive a port that release 1.5 removed.

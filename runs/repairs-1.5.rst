@@ -233,6 +233,29 @@ routed means apart (ss / ff)                0.267 / 0.119   0.227 / 0.111
 routed skew (core / DAC)                    0.550 / 0.501   0.452 / 0.475
 ==========================================  ==============  ==============
 
+The derivative's record run on this layout was stopped when its
+``electrical`` check failed: the core datapath reset's tap at the MT read
+face drives two fan-out buffers 1.2 and 1.4 mm away below the SB row, and
+sign-off read 0.797 and 0.787 ns of slew at their inputs at ss against
+0.75 (0.741 ns on the flow's extraction, under the second ECO round's
+mark). The reset fan-outs are held against repair, so a third ECO stage
+(``eco_reset_fanout.tcl``, ``12_eco3``) gives such a net a buf_16 for its
+far loads at the corner of the L from its driver: the two nets then read
+0.392 and 0.308 ns, with no marker, wiring fault or antenna.
+
+The 133 MHz grade's record run, ``make signoff GRADE=133
+SIGNOFF_ARGS=--record`` on 7e8dc0b (DRC 93 minutes), reads::
+
+    SIGNOFF PASS wittenoom_mod_133: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup +0.482 ns, hold +0.077 ns, 261.1 mW at tt on the locked workload,
+drop 0.627%, clock pin slew 145.0 ps, mutants 29 of 30 and 18 of 20 in
+control logic, lines 98.9% and branches 98.4%, ``rtl`` 16,277 registers and
+645 macro inputs proved. Every own check in the same make passed but the
+reset assertion check, which fails on the two lane arms as before (views
+read back within 11 ps, scan 16 of 16, directed 7 of 7, five carriers,
+both equivalence proofs, 20 bad-input cases).
+
 Two directed benches were added for mutants that the 100 MHz record run
 left alive. ``lane_pointer`` plays lanes 0 and 1 from power-up and again
 after ``rst_dac_n`` mid-play, and fails at 100, 133 and l8 on each of the

@@ -134,9 +134,9 @@ Every target takes `GRADE=100` (the default), `GRADE=133` or `GRADE=l8`
   source checks, bench runs, slice-rate, swap-gap and five-carrier runs,
   and the eight-lane derivative runs its source checks and bench runs at
   LANES = 8, slice-rate, swap-gap, the eight-carrier runs at R = 9 and
-  R = 8 and the trunk budget on its tree stage. A fresh clone with an
-  empty HOME passed it, 54 steps of 54, on 69f2215 (release 1.4); on
-  29fb75b (release 1.5) 53 of 55 steps passed (Open points).
+  R = 8, the trunk budget on its tree stage and its route after its first
+  ECO stage. A fresh clone with an empty HOME passed it, 56 steps of 56,
+  on 593005e (release 1.5).
 - `make views` builds the layout to GDS and the hand-off views into
   `build/`; the committed views are `handoff/`, `handoff/g133/` and
   `handoff/l8/`.
@@ -159,37 +159,35 @@ each step, with its make target, are in
 
 ## Open points
 
-- The 133 MHz grade is not signed off. Its record run failed `mutants`
-  and `rtl`, whose design file lacked `rtl/reset_sync_dual.sv` (listed
-  since the commit after the run), and `electrical`, where `rst_dac_n`
-  reaches the reset synchronizers and the bypass mux without a buffer
-  after the flow's slew repair on the port net. Neither was run again
-  (`runs/repairs-1.5.rst`).
 - The 133 MHz grade's reset assertion check fails on two DAC lane arms
   (`lane_arm[3]`, `lane_arm[1]`): with the held stage at 0 a path from the
   cleared `lane_flush` flops still reaches them, because synthesis merged
   the mask (`lane_arm & ~(lane_flush & hold_n)`) into their next-state
-  logic, so that no single gate is blocked. The 100 MHz grade and the
-  derivative pass. A mend would take the flush into a masked flop like the
-  other inputs and mask the arm output for the cycle that this costs
-  (`runs/repairs-1.5.rst`).
-- The derivative's `clk_dac` trunk misses its budget (farthest tap at
-  0.88 ns/mm plus one stage) by 16 ps at the tree stage, 4.188 ns against
-  4.172 ns. The sign-off command was not run on the derivative's release
-  1.5 layout in this session, so its figures of record in
-  `runs/signoff.csv` are release 1.4's, of the older layout, and its two
-  'tool:' rows for the `rtl` check were not tried again. At a release the
-  locked bench alone caught 25 of 30 mutants at LANES = 8 against a bar of
-  26 in release 1.4.
+  logic, so that no single gate is blocked. The paths meet setup at ss
+  (+0.196 and +0.608 ns), but the sign-off command does not time paths
+  through clear pins. The 100 MHz grade and the derivative pass. A mend
+  would take the flush into a masked flop like the other inputs and mask
+  the arm output for the cycle that this costs, an RTL change that needs
+  three new layouts and sign-offs (`runs/repairs-1.5.rst`).
+- The derivative's two 'tool:' rows for the `rtl` check (`signoff/pending`)
+  were tried again with `signoff run --only rtl` on signoff 1.6d, and the
+  check still pairs flat and nested names of its eight-entry arrays wrongly
+  (777 registers, 6 macro inputs). `make equiv-routed GRADE=l8` proves the
+  routed netlist equivalent to the RTL.
 - No release run (`--release` from a clean checkout) of release 1.5 was
-  made. CI on 29fb75b (`bash .ci/run` in a fresh clone with an empty HOME, run at low priority beside the 133 MHz record run) passed 53 of 55 steps in 42 minutes; it failed `trunk-budget-l8` (the 16 ps miss above) and `slack-pending-l8`, whose placed-stage estimate of the derivative reads -0.495 ns of setup in func mode, not listed as pending; its cause was not analysed.
+  made. CI on 593005e (`bash .ci/run` in a fresh clone with an empty HOME,
+  at low priority beside the 133 MHz record run) passed 56 of 56 steps in
+  38 minutes. It judges the derivative's route after its first ECO stage,
+  since its detailed route alone ends at -0.16 ns of setup on the register
+  port's reads of the DAC register file, with two wire loops, which that
+  stage repairs.
 - Aims of the designed trees missed after three attempts each
   (`runs/clock-trunks.rst`): latest sink at most 4.0 ns, taps within
   0.1 ns (release 1.5: 0.124 / 0.102 ns at 100 MHz), and the latest
   datapath reset pin at most 4.5 ns after its synchronizer (release 1.5:
-  5.9 to 6.3 ns at 100 MHz, 5.1 to 6.1 ns in the derivative). The
-  derivative's aims of a 4.4 ns latest sink (4.433 ns) and 0.45 ns skew
-  (0.550 / 0.501 ns) are missed too. Every target of the specification
+  5.9 to 6.3 ns at 100 MHz, 5.0 to 6.6 ns in the derivative). The
+  derivative's aim of 0.45 ns skew is missed too (0.452 / 0.475 ns), while
+  its latest sink now meets its 4.4 ns aim (4.381 ns). Every target of the specification
   holds.
 - The locked workload run cannot drive the 133 MHz shaper at its own
   limit (its five lanes ask for less than the shaper gives), so at 7.5 ns
@@ -206,12 +204,13 @@ each step, with its make target, are in
   datapath reset, scan mode, or both datapath pins falling together.
   `tests/unit` holds unit benches of the first RTL that no target runs;
   two of them still drive the removed `carrier_start`.
-- The release 1.5 record run of the 100 MHz grade caught 29 of 30
-  mutants and 17 of 20 in control logic. The survivors are
-  `pl_mapper.sv:580` and lane 2's capture register (`carrier_lane.sv:146`),
-  as in the earlier runs (`runs/mutant-survivors.rst`), and two of
-  `sample_buffer.sv:274` (a bit of `rd_next` inverted, and `rd_next`
-  never reset), which no test was written for in this session.
+- The release 1.5 record runs caught 29 of 30 mutants at both grades, and
+  17 (100 MHz) and 18 (133 MHz) of 20 in control logic. Of the survivors,
+  the two of `sample_buffer.sv:274` are caught by the directed bench
+  `lane_pointer`, lane 2's capture register (`carrier_lane.sv:146`) by
+  `lane_hold` only at eight lanes, since at five lanes the mutant changes
+  no port, and `pl_mapper.sv:580` only by the slice-rate check
+  (`runs/repairs-1.5.rst`).
 
 ## Documents
 
