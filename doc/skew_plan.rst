@@ -476,9 +476,9 @@ fan-out parts are split at the SB row's middle first, so that no leaf or
 reset net spans the row (``runs/derivative-l8.rst``).
 
 From ``make -f flow/flow.mk pnr-clock-check-routed GRADE=l8`` on the
-derivative's release 1.5 layout of 49e8334, with the port reset gate
-placed and the padding trimmed (``runs/repairs-1.5.rst``). Every check
-passes.
+derivative's release 1.5 layout of 87d6602, with the port reset gate
+placed, the padding trimmed and a repeater on the long reset fan-out net
+(``runs/repairs-1.5.rst``). Every check passes.
 
 ==============  ========  =======  ========  ========
 group           domain    planned  built ss  built ff
@@ -509,5 +509,5 @@ at ff. Hold buffers came to 421 cells and 2,360 um2, 0.15% of the
 standard-cell area. The latest ``clk_core`` sink, 4.381 ns, meets the
 derivative's aim of 4.4 ns, while ``clk_core`` skew (0.452 ns) and
 ``clk_dac`` skew (0.475 ns) miss their aim of 0.45 ns. The latest datapath
-reset pins lie 6.63 ns (core) and 5.04 ns (DAC) after their
+reset pins lie 6.49 ns (core) and 5.04 ns (DAC) after their
 synchronizers' clock pins.

@@ -185,7 +185,7 @@ each step, with its make target, are in
   (`runs/clock-trunks.rst`): latest sink at most 4.0 ns, taps within
   0.1 ns (release 1.5: 0.124 / 0.102 ns at 100 MHz), and the latest
   datapath reset pin at most 4.5 ns after its synchronizer (release 1.5:
-  5.9 to 6.3 ns at 100 MHz, 5.0 to 6.6 ns in the derivative). The
+  5.9 to 6.3 ns at 100 MHz, 5.0 to 6.5 ns in the derivative). The
   derivative's aim of 0.45 ns skew is missed too (0.452 / 0.475 ns), while
   its latest sink now meets its 4.4 ns aim (4.381 ns). Every target of the specification
   holds.
