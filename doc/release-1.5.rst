@@ -12,8 +12,10 @@ config         sign-off
                own check passed
 133 MHz        record run on 7e8dc0b: SIGNOFF PASS, 30 passed; own
                checks passed but the reset assertion check
-l8             own checks on the release 1.5 layout; the sign-off
-               command was not run on it; not signed off
+l8             record run on ab8dda0: FAIL, 28 passed; drc gave no
+               verdict (deck not finished in 90 minutes), rtl open
+               on its tool rows; every own check passed; not signed
+               off
 =============  ======================================================
 
 Changes since release 1.4
@@ -70,6 +72,8 @@ Limitations
   cannot show the reset's path through ``lane_flush`` closed there.
 * No release run (``--release``) of release 1.5 was made. CI on 593005e
   passed 56 of 56 steps.
-* The derivative's ``rtl`` check keeps its two 'tool:' rows.
+* The derivative is not signed off: its DRC deck did not finish within
+  the sign-off command's 90 minutes, and its ``rtl`` check keeps its two
+  'tool:' rows.
 * ``tests/unit`` holds unit benches of the first RTL that no target runs,
   and two of them still drive a port that release 1.5 removed.

@@ -256,6 +256,19 @@ reset assertion check, which fails on the two lane arms as before (views
 read back within 11 ps, scan 16 of 16, directed 7 of 7, five carriers,
 both equivalence proofs, 20 bad-input cases).
 
+The derivative's record run on the repaired layout, ``signoff run
+signoff/wittenoom_mod_l8.toml --record`` on ab8dda0 (118 minutes, beside
+CI and the own checks), reads::
+
+    SIGNOFF FAIL wittenoom_mod_l8 (not signed off): 28 passed; failed: drc; open: rtl; not applicable: frozen, levels, faults, record
+
+``drc`` ended with ``klayout had not finished after 90 minutes``, so it
+has no verdict, and ``rtl`` is open on its two 'tool:' rows. Electrical
+passed 19 of 19, setup +0.387 ns, hold +0.090 ns, 236.7 mW, drop 0.449%,
+clock pin slew 149.3 ps, LVS clean, mutants 28 of 30 and 18 of 20. ``make
+own-checks GRADE=l8`` on the same layout passed every check. No time was
+left in the session for a second run.
+
 Two directed benches were added for mutants that the 100 MHz record run
 left alive. ``lane_pointer`` plays lanes 0 and 1 from power-up and again
 after ``rst_dac_n`` mid-play, and fails at 100, 133 and l8 on each of the

@@ -100,3 +100,5 @@ l8-gate-trim,2026-12-24,49e8334,cts,,,,,,,,derivative from placement with the po
 record-1.5-133,2026-12-24,7e8dc0b,signoff,0.482,0.0,0.077,0,0,1115190,,make signoff GRADE=133 --record: SIGNOFF PASS 30 passed; own checks all passed but the reset assertion leak on two DAC lane arms
 own-1.5-l8-r2,2026-12-24,4f77d53,checks,,,,,,,,make own-checks GRADE=l8 on the second-round layout: every own check passed (trunk budget 4.131 against 4.172 ns; routed means 0.227 ns apart)
 ci-1.5-r2,2026-12-24,593005e,ci,,,,,,,,fresh clone with an empty HOME at low priority beside the 133 MHz record run: bash .ci/run 56 of 56 steps in 38 min
+ci-1.5-r3,2026-12-24,4687070,ci,,,,,,,,fresh clone with an empty HOME at low priority beside the derivative's record run: bash .ci/run 56 of 56 steps in 50 min
+record-1.5-l8,2026-12-24,ab8dda0,signoff,0.387,0.0,0.090,,,,,signoff run --record: SIGNOFF FAIL 28 passed; drc no verdict (deck not finished in 90 min); rtl open on its tool rows; make own-checks GRADE=l8 all passed

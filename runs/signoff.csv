@@ -35,18 +35,18 @@ wittenoom_mod_133,timed_endpoints,80560
 wittenoom_mod_133,wire_length_um,4.754e+06
 wittenoom_mod_l8,bench_slice_cycles,128
 wittenoom_mod_l8,bench_swap_gap_cycles,0
-wittenoom_mod_l8,bench_workload_end_ns,374340
-wittenoom_mod_l8,bench_workload_start_ns,256851
-wittenoom_mod_l8,cell_area_um2,1.57487e+06
+wittenoom_mod_l8,bench_workload_end_ns,374780
+wittenoom_mod_l8,bench_workload_start_ns,257280
+wittenoom_mod_l8,cell_area_um2,1.58053e+06
 wittenoom_mod_l8,core_area_um2,9.61565e+06
 wittenoom_mod_l8,die_area_um2,9.6871e+06
-wittenoom_mod_l8,excepted_endpoints,2696
+wittenoom_mod_l8,excepted_endpoints,2722
 wittenoom_mod_l8,exceptions,33
-wittenoom_mod_l8,hold_slack_ns,0.071238
+wittenoom_mod_l8,hold_slack_ns,0.090259
 wittenoom_mod_l8,max_delays_ns,64.7656
 wittenoom_mod_l8,period_ns,10
-wittenoom_mod_l8,power_mw,235.766
-wittenoom_mod_l8,setup_slack_ns,0.412221
-wittenoom_mod_l8,synth_cells,118717
-wittenoom_mod_l8,timed_endpoints,112260
-wittenoom_mod_l8,wire_length_um,6.63798e+06
+wittenoom_mod_l8,power_mw,236.652
+wittenoom_mod_l8,setup_slack_ns,0.386732
+wittenoom_mod_l8,synth_cells,118787
+wittenoom_mod_l8,timed_endpoints,112670
+wittenoom_mod_l8,wire_length_um,6.81944e+06

@@ -30,7 +30,7 @@ register clocks and port budgets. The grades share one outline, and only
 |---|---|---|---|---|
 | 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.5 record run on 1fbf4b8 **SIGNOFF PASS**, 30 passed; every own check passed |
 | 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.5 record run on 7e8dc0b **SIGNOFF PASS**, 30 passed; own checks all passed but the reset assertion check (open points) |
-| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.5 layout built and its own checks run, the trunk budget of `clk_dac` missed by 16 ps; the sign-off command was not run on it in this session: **not signed off** |
+| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.5 record run on ab8dda0 **SIGNOFF FAIL**, 28 passed; `drc` did not finish within the command's 90 minutes (no verdict), `rtl` open on its two 'tool:' rows; every own check passed: **not signed off** |
 
 Release 1.5 repairs five faults of the shared RTL and one row of the skew
 plans (`runs/repairs-1.5.rst`, `doc/release-1.5.rst`): ACTIVE now reads 1
@@ -53,6 +53,7 @@ stages that overshoot their subtree's target. The record runs read
 
     SIGNOFF PASS wittenoom_mod: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS wittenoom_mod_133: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF FAIL wittenoom_mod_l8 (not signed off): 28 passed; failed: drc; open: rtl; not applicable: frozen, levels, faults, record
 
 The release runs of release 1.5 (`--release`, from a clean checkout)
 were not made in this session, so release 1.3's and 1.4's release runs
@@ -74,10 +75,9 @@ The 100 MHz column comes from its release 1.5 record run on 1fbf4b8 (the
 sign-off command's checks and, in the same `make signoff`, the own checks
 named in the last column). The 133 MHz column comes from its record run
 (`make signoff GRADE=133 SIGNOFF_ARGS=--record`) on 7e8dc0b, with its own
-checks in the same make. The derivative's column comes from the own
-checks on its release 1.5 layout (`make own-checks GRADE=l8`); the
-sign-off command's figures of release 1.4 belong to the older layout and
-are not repeated. The figures of record are in `runs/signoff.csv`.
+checks in the same make. The derivative's column comes from its record
+run (`signoff run signoff/wittenoom_mod_l8.toml --record`) on ab8dda0 and
+from `make own-checks GRADE=l8` on the same layout. The figures of record are in `runs/signoff.csv`.
 
 | target | 100 MHz | 133 MHz | eight-lane derivative | check |
 |---|---|---|---|---|
@@ -86,11 +86,11 @@ are not repeated. The figures of record are in `runs/signoff.csv`.
 | 133 MHz: workload window at most 134 cycles a slice (the five lanes' demand, 64 Msym/s) | - | 134 | - | sign-off `goals` |
 | five carriers at 12.8 Msym/s together | underflows, and a carrier whose ring runs empty stays silent (specification, Admissible sets) | bit-exact, no underflow, fewest ring samples 23 | eight carriers at R = 9: bit-exact, no underflow, fewest ring samples 22; R = 8 underflows (`make eight-carriers GRADE=l8`, `make case-eight-carriers-r8`) | `make five-carriers GRADE=133`; at 10 ns `make case-five-carriers-100` |
 | die at most 8,884,288 um2 | 8,884,288 um2 | 8,884,288 um2 | 9,687,104 um2 (its limit 9,687,104 um2) | sign-off `goals` |
-| cells (planned 94,500 at LANES = 5) | 82,730 synthesized, 96,688 placed | 85,959 synthesized | not run | sign-off `size`, `placement` |
-| setup, both modes, three corners | +0.533 ns (func, ss) | +0.482 ns (func, ss) | not run | sign-off `slack` |
-| hold, both modes, three corners | +0.122 ns (shift, ff) | +0.077 ns | not run | sign-off `slack` |
-| slew, capacitance, port buffers | 19 of 19 | 19 of 19 | not run | sign-off `electrical` |
-| clock pin slew at most 150 ps at tt | 145.9 ps | 145.0 ps | not run | sign-off `clocks` |
+| cells (planned 94,500 at LANES = 5) | 82,730 synthesized, 96,688 placed | 85,959 synthesized | 118,787 synthesized | sign-off `size`, `placement` |
+| setup, both modes, three corners | +0.533 ns (func, ss) | +0.482 ns (func, ss) | +0.387 ns (func, ss) | sign-off `slack` |
+| hold, both modes, three corners | +0.122 ns (shift, ff) | +0.077 ns | +0.090 ns (shift, ff) | sign-off `slack` |
+| slew, capacitance, port buffers | 19 of 19 | 19 of 19 | 19 of 19 | sign-off `electrical` |
+| clock pin slew at most 150 ps at tt | 145.9 ps | 145.0 ps | 149.3 ps | sign-off `clocks` |
 | insertion delay at most 4.5 ns at ss (core / DAC / register port) | 4.356 / 4.139 / 4.007 ns | 4.319 / 4.232 / 4.116 ns | 4.381 / 4.289 / 4.114 ns | `pnr-clock-check-routed` |
 | skew among unscheduled flops at most 0.6 ns at ss (core / DAC / register port) | 0.372 / 0.298 / 0.062 ns | 0.464 / 0.443 / 0.074 ns | 0.452 / 0.475 / 0.078 ns | `pnr-clock-check-routed` |
 | the three trees' means within 0.3 ns, ss / ff | 0.221 / 0.103 ns | 0.087 / 0.048 ns | 0.227 / 0.111 ns | `pnr-clock-check-routed` |
@@ -98,13 +98,13 @@ are not repeated. The figures of record are in `runs/signoff.csv`.
 | hold buffers under 2% of cell area | 0.24% | 0.19% | 0.15% | `pnr-clock-check-routed` |
 | latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.030 / 0.035 ns | 0.031 / 0.009 ns | 0.106 / 0.039 ns | `make clock-leaves` |
 | datapath reset into the register files: no path with the mask set, the mask's paths timed | no path; mask +5.095 / +1.898 ns setup, +0.410 / +0.371 ns hold (core / DAC) | core side passes; **DAC side fails**: two lane arms still show a path with the mask set (open points) | no path; mask +5.173 / +1.427 ns setup, +0.582 / +0.728 ns hold | `pnr-reset-assertion` |
-| static IR drop at most 3% per rail | 0.613% | 0.627% | not run | sign-off `ir` |
-| power on the workload at tt | 230.6 mW (clock 47.0 mW) | 261.1 mW (clock 53.9 mW) | not run | sign-off `power` |
-| DRC, LVS, antennas | 0 markers, clean, none | 0 markers, LVS pass, antennas pass | not run | sign-off `drc`, `lvs`, `antenna` |
+| static IR drop at most 3% per rail | 0.613% | 0.627% | 0.449% | sign-off `ir` |
+| power on the workload at tt | 230.6 mW (clock 47.0 mW) | 261.1 mW (clock 53.9 mW) | 236.7 mW | sign-off `power` |
+| DRC, LVS, antennas | 0 markers, clean, none | 0 markers, LVS pass, antennas pass | **DRC no verdict** (deck not finished in 90 minutes), LVS pass, antennas pass | sign-off `drc`, `lvs`, `antenna` |
 | metal density (kit deck, largest over the block) | pass, met1 23.1% | pass, met1 23.1% | pass, met1 24.0% | `make density` |
 | equivalence with the RTL | synthesized and routed netlists proved; sign-off `rtl` passes | synthesized and routed netlists proved; sign-off `rtl` passes | synthesized and routed netlists proved (`make equiv`, `make equiv-routed`) | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
-| coverage at least 90% of lines and branches | 98.9% / 98.2% | 98.9% / 98.4% | not run | sign-off `coverage` |
-| mutants killed: 85% of all, 70% of control | 29 of 30; 17 of 20 | 29 of 30; 18 of 20 | not run | sign-off `mutants` |
+| coverage at least 90% of lines and branches | 98.9% / 98.2% | 98.9% / 98.4% | 98.9% / 98.4% | sign-off `coverage` |
+| mutants killed: 85% of all, 70% of control | 29 of 30; 17 of 20 | 29 of 30; 18 of 20 | 28 of 30; 18 of 20 | sign-off `mutants` |
 | hand-off views equal to built, model read back | 10 of 10 equal; read back within 2 ps | 10 of 10 equal; read back within 11 ps | read back within 7 ps | sign-off `rebuilt`; `make views-check` |
 | `rtl/` equal to release 1.5 | pass | pass | pass, the top at its default | `make release-rtl` |
 | no control output unknown after reset | pass | pass | pass | `make xprop` |
@@ -136,7 +136,7 @@ Every target takes `GRADE=100` (the default), `GRADE=133` or `GRADE=l8`
   LANES = 8, slice-rate, swap-gap, the eight-carrier runs at R = 9 and
   R = 8, the trunk budget on its tree stage and its route after its first
   ECO stage. A fresh clone with an empty HOME passed it, 56 steps of 56,
-  on 593005e (release 1.5).
+  on 593005e and 4687070 (release 1.5).
 - `make views` builds the layout to GDS and the hand-off views into
   `build/`; the committed views are `handoff/`, `handoff/g133/` and
   `handoff/l8/`.
@@ -169,6 +169,13 @@ each step, with its make target, are in
   would take the flush into a masked flop like the other inputs and mask
   the arm output for the cycle that this costs, an RTL change that needs
   three new layouts and sign-offs (`runs/repairs-1.5.rst`).
+- The derivative is not signed off. In its record run on ab8dda0 the
+  DRC deck had not finished after the command's 90 minutes (the run shared
+  the machine with CI and the own checks), so `drc` has no verdict; the
+  133 MHz grade's deck took 93 minutes of its 100. Every other check passed
+  but `rtl` (below). The first record run on the layout of 49e8334 was
+  stopped once `electrical` failed on the reset fan-out slew, which the
+  third ECO stage mends.
 - The derivative's two 'tool:' rows for the `rtl` check (`signoff/pending`)
   were tried again with `signoff run --only rtl` on signoff 1.6d, and the
   check still pairs flat and nested names of its eight-entry arrays wrongly
