@@ -1,5 +1,8 @@
 include = ["signoff/wittenoom_mod.limits.toml", "signoff/wittenoom_mod.common.toml"]
 design = "design.json"
+# The DRC deck on the whole layout runs for about 90 minutes on one thread,
+# at the edge of the command's time-out, so every time-out is tripled.
+patience = 3
 
 # The logic checks can run before a layout on an unplaced DEF of the
 # netlist: -D layout=build/synth/netlist

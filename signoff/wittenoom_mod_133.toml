@@ -1,6 +1,9 @@
 # 133 MHz grade: clk_core at 7.5 ns, everything else as in the 100 MHz grade
 include = ["signoff/wittenoom_mod_133.limits.toml", "signoff/wittenoom_mod.common.toml"]
 design = "design_133.json"
+# The DRC deck on the whole layout runs for about 90 minutes on one thread,
+# at the edge of the command's time-out, so every time-out is tripled.
+patience = 3
 
 # The logic checks can run before a layout on an unplaced DEF of the
 # netlist: -D layout=build/g133/synth/netlist

@@ -2,6 +2,9 @@
 # on the taller outline
 include = ["signoff/wittenoom_mod_l8.limits.toml", "signoff/wittenoom_mod.common.toml"]
 design = "design_l8.json"
+# The DRC deck on the whole layout runs for about 90 minutes on one thread,
+# at the edge of the command's time-out, so every time-out is tripled.
+patience = 3
 
 # The logic checks can run before a layout on an unplaced DEF of the
 # netlist: -D layout=build/l8/synth/netlist
