@@ -271,7 +271,7 @@ views-check:
 	  log=$(VIEWS_CHECK_DIR)/$$corner.log; \
 	  $(call views_check_session,$$corner,$(VIEWS_CHECK_LIB_DIR)/$(TOP).$$corner.lib,$(VIEWS_CHECK_DIR)/$$corner) \
 	    && status=0 || status=$$?; \
-	  grep -E '^(PASS|FAIL)' $$log || true; \
+	  grep -E '^(PASS|FAIL|NOTE)' $$log || true; \
 	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $$log; then \
 	    echo "FAIL $$corner: the check stopped with status $$status ($$log)"; tail -n 2 $$log; \
 	  fi; \
@@ -315,7 +315,7 @@ pnr-reset-assertion: $(VIEW_DIR)/$(TOP).v $(RESET_CHECK_CORNERS:%=$(VIEW_DIR)/$(
 	for corner in $(RESET_CHECK_CORNERS); do \
 	  log=$(RESET_CHECK_DIR)/$$corner.log; \
 	  $(call reset_check_session,$$corner,$$log,) && status=0 || status=$$?; \
-	  grep -E '^(PASS|FAIL)' $$log || true; \
+	  grep -E '^(PASS|FAIL|NOTE)' $$log || true; \
 	  if [ $$status -ne 0 ]; then failed=1; fi; \
 	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $$log; then echo "FAIL $$corner: the check stopped with status $$status ($$log)"; fi; \
 	done; \

@@ -8,6 +8,14 @@
 # input through a cleared flop. The mask's own paths from held are timed at
 # one corner (setup at ss, hold at ff), and each synchronizer must be
 # cleared by its own pin alone.
+#
+# Where synthesis merged the mask with a flop's hold term, as in
+# d = q & ~(flush & hold_n), no single gate is blocked by held alone: with
+# q at 1 the hold term holds the output, with q at 0 the flush term's other
+# input does. Such an endpoint is tried again with its own flop's output at
+# 0 and at 1. It passes only if no path is left in either case, and only
+# if that flop is not itself cleared from the synchronizer, so that its
+# output moves on its clock edge alone.
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set corner $::env(RESET_CHECK_CORNER)
@@ -26,6 +34,37 @@ set datapaths {
 
 proc plain {name} {
   return [string map {\\ {}} $name]
+}
+
+# 1 if the endpoint is a flop data pin whose path from start is blocked
+# with its own output held at 0 and at 1, and whose flop is not cleared
+# from the synchronizer
+proc state_blocks {end synchronizer start delay} {
+  set cell [get_cells -of_objects $end]
+  set q [get_pins -quiet [get_full_name $cell]/Q]
+  if {![llength $q] || [get_property $end lib_pin_name] ne "D"} {
+    return 0
+  }
+  foreach clear {RESET_B SET_B} {
+    set pin [get_pins -quiet [get_full_name $cell]/$clear]
+    if {![llength $pin]} {
+      continue
+    }
+    foreach source [get_fanin -to $pin -startpoints_only] {
+      if {[string match "$synchronizer.*" [get_full_name $source]]} {
+        return 0
+      }
+    }
+  }
+  foreach value {0 1} {
+    set_case_analysis $value $q
+    set paths [find_timing_paths -from $start -to $end -path_delay $delay]
+    unset_case_analysis $q
+    if {[llength $paths]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc check {} {
@@ -52,6 +91,10 @@ proc check {} {
   }
   read_verilog $netlist
   link_design wittenoom_mod
+  # A bad-input case edits the linked netlist here
+  if {[info exists ::env(RESET_CHECK_EDIT)]} {
+    source $::env(RESET_CHECK_EDIT)
+  }
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   read_spef $spef
@@ -140,17 +183,36 @@ proc check {} {
 
     # The reset through cleared flops, with the mask set
     set start [get_pins [get_full_name [lindex $stages 1]]/CLK]
-    set_case_analysis 0 [get_pins [get_full_name $held]/Q]
-    set leaks [find_timing_paths -from $start -to $ends -path_delay $delay -group_path_count 20 -endpoint_path_count 1]
-    unset_case_analysis [get_pins [get_full_name $held]/Q]
-    if {[llength $leaks]} {
-      puts "FAIL leak   $synchronizer: with held at 0, [llength $leaks] or more register file inputs still see the reset through a cleared flop"
-      foreach path [lrange $leaks 0 4] {
-        puts [format "  %s (slack %+.3f ns at %s)" [plain [get_full_name [get_property $path endpoint]]] [get_property $path slack] $corner]
+    set held_q [get_pins [get_full_name $held]/Q]
+    set_case_analysis 0 $held_q
+    set limit 2000
+    set leaks [find_timing_paths -from $start -to $ends -path_delay $delay -group_path_count $limit -endpoint_path_count 1]
+    if {[llength $leaks] >= $limit} {
+      unset_case_analysis $held_q
+      error "$synchronizer: $limit or more leaking endpoints, too many to try one by one"
+    }
+    set open {}
+    set split {}
+    foreach path $leaks {
+      set end [get_property $path endpoint]
+      if {[state_blocks $end $synchronizer $start $delay]} {
+        lappend split [plain [get_full_name $end]]
+      } else {
+        lappend open [list [plain [get_full_name $end]] [get_property $path slack]]
+      }
+    }
+    unset_case_analysis $held_q
+    if {[llength $open]} {
+      puts "FAIL leak   $synchronizer: with held at 0, [llength $open] register file inputs still see the reset through a cleared flop"
+      foreach item [lrange $open 0 4] {
+        puts [format "  %s (slack %+.3f ns at %s)" [lindex $item 0] [lindex $item 1] $corner]
       }
       incr failed
     } else {
       puts "PASS leak   $synchronizer: with held at 0, no register file input sees the reset through a cleared flop ($corner, $delay paths)"
+    }
+    if {[llength $split]} {
+      puts "NOTE leak   $synchronizer: [llength $split] inputs blocked by their own flop's output at 0 and at 1: [join $split {, }]"
     }
   }
   return $failed

@@ -1,7 +1,7 @@
 # Each of the project's own checks must fail on its bad input
 
 CASES_DIR ?= $(BUILD_DIR)/cases
-CASES := reset-assertion skew-offset skew-group clock-means leaf-spread trunk-budget gds-compare xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl release-rtl-default five-carriers-100 \
+CASES := reset-assertion reset-leak skew-offset skew-group clock-means leaf-spread trunk-budget gds-compare xprop floorplan route proof views-ideal views-lef slice-rate swap-gap density release-rtl release-rtl-default five-carriers-100 \
 	eight-carriers-r8
 CASE_INPUTS := tests/cases
 
@@ -267,3 +267,12 @@ case-reset-assertion:
 	@mkdir -p $(CASES_DIR)
 	@$(call reset_check_session,ss_100C_1v60,$(CASES_DIR)/reset_assertion.log,RESET_CHECK_MARGIN=20) && status=0 || status=$$?; \
 	$(call case_verdict,reset-assertion,reset assertion check,1,$(CASES_DIR)/reset_assertion.log,'^FAIL timing u_reset_core_dp setup')
+
+# A DAC register file flop that samples a cleared flop without the mask,
+# through an XOR with its own output, so that neither value of that output
+# blocks the reset
+case-reset-leak:
+	@$(call case_inputs,reset-leak,$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).ss_100C_1v60.spef)
+	@mkdir -p $(CASES_DIR)
+	@$(call reset_check_session,ss_100C_1v60,$(CASES_DIR)/reset_leak.log,RESET_CHECK_EDIT=$(CASE_INPUTS)/reset_leak.tcl) && status=0 || status=$$?; \
+	$(call case_verdict,reset-leak,reset assertion check,1,$(CASES_DIR)/reset_leak.log,'^FAIL leak   u_reset_dac_dp: ' 'seen_underflow\[0\]')
