@@ -67,9 +67,6 @@ Changes since release 1.4
 Limitations
 -----------
 
-* The 133 MHz grade's reset assertion check fails on two DAC lane arms:
-  synthesis merged the mask into their next-state logic, so the check
-  cannot show the reset's path through ``lane_flush`` closed there.
 * No release run (``--release``) of release 1.5 was made. CI on 593005e
   passed 56 of 56 steps.
 * The derivative is not signed off: its DRC deck did not finish within

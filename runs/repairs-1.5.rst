@@ -108,10 +108,25 @@ On the 133 MHz grade's layout of 26eb5e0 the core side passes (mask
 with held at 0. The RTL masks the flush before it reaches the arm
 (``lane_arm & ~(lane_flush & hold_n)``), but synthesis merged the mask
 into the arm's next-state logic, so that the constant no longer blocks a
-single gate and the check cannot show the path closed. The check fails
-there, and this stays open: the mask would have to sit at a flop's input,
-as for the other inputs, which moves the disarm by a cycle and needs the
-lane output masked in that cycle.
+single gate and the check cannot show the path closed.
+
+Traced in the routed netlist, ``lane_arm[1]``'s next state is
+``a21oi(lane_arm & ~hold_n, and2b(lane_flush, lane_arm))`` followed by the
+register write's gates: with ``hold_n`` at 0 and the arm at 1 the first
+term holds the a21oi's output, and with the arm at 0 the and2b's other
+input does, so the flush is blocked for either value of the arm, but by no
+gate that held alone sets. The check (5d48b0f) now tries an endpoint that
+held alone does not block again with its own flop's output set to 0 and
+to 1, and passes it only if neither leaves a path and that flop is not
+cleared from the synchronizer, so that its output moves on its clock edge
+alone. On the same 133 MHz layout both corners pass, with the note::
+
+    NOTE leak   u_reset_dac_dp: 2 inputs blocked by their own flop's output at 0 and at 1: u_dac_regs.lane_arm[1]$_DFF_PP0_/D, u_dac_regs.lane_arm[3]$_DFF_PP0_/D
+
+The 100 MHz grade and the derivative pass with no such endpoint. The new
+bad-input case ``reset-leak`` feeds ``seen_underflow[0]`` from a cleared
+``lane_flush`` flop XOR its own output, and the check fails on it
+(``FAIL leak   u_reset_dac_dp: ... seen_underflow[0]``).
 
 Clock means after routing
 -------------------------
@@ -302,10 +317,6 @@ Not run or not covered
 - The benches do not cover ``rst_cfg_n`` with a datapath reset, scan mode,
   or both datapath pins falling together.
 - No release run (``--release`` from a clean checkout) was made.
-- The 133 MHz grade's reset assertion check still fails on ``lane_arm[3]``
-  and ``lane_arm[1]`` (above). The leak paths meet setup at ss (+0.196 and
-  +0.608 ns), but the sign-off command does not time paths through clear
-  pins, and the check asks for the mask to block them.
 - CI on 29fb75b failed ``trunk-budget-l8`` and ``slack-pending-l8``; both
   pass on the second-round layout. CI on 593005e, in a fresh clone with an
   empty HOME and at low priority beside the 133 MHz record run, passed 56

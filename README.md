@@ -97,7 +97,7 @@ from `make own-checks GRADE=l8` on the same layout. The figures of record are in
 | skew plan: arrivals within 0.3 ns of plan | all offsets 0, worst 0.054 ns off | all offsets 0 (the reset groups too), worst 0.097 ns off | all offsets 0, worst 0.108 ns off | `pnr-clock-check-routed` |
 | hold buffers under 2% of cell area | 0.24% | 0.19% | 0.15% | `pnr-clock-check-routed` |
 | latest sink moves at most 0.15 ns between leaf clusterings (core / DAC) | 0.030 / 0.035 ns | 0.031 / 0.009 ns | 0.106 / 0.039 ns | `make clock-leaves` |
-| datapath reset into the register files: no path with the mask set, the mask's paths timed | no path; mask +5.095 / +1.898 ns setup, +0.410 / +0.371 ns hold (core / DAC) | core side passes; **DAC side fails**: two lane arms still show a path with the mask set (open points) | no path; mask +5.173 / +1.427 ns setup, +0.582 / +0.728 ns hold | `pnr-reset-assertion` |
+| datapath reset into the register files: no path with the mask set, the mask's paths timed | no path; mask +5.095 / +1.898 ns setup, +0.410 / +0.371 ns hold (core / DAC) | no path (two DAC lane arms blocked by their own state, see below the table); mask +2.532 / +2.206 ns setup, +0.507 / +0.603 ns hold | no path; mask +5.173 / +1.427 ns setup, +0.582 / +0.728 ns hold | `pnr-reset-assertion` |
 | static IR drop at most 3% per rail | 0.613% | 0.627% | 0.449% | sign-off `ir` |
 | power on the workload at tt | 230.6 mW (clock 47.0 mW) | 261.1 mW (clock 53.9 mW) | 236.7 mW | sign-off `power` |
 | DRC, LVS, antennas | 0 markers, clean, none | 0 markers, LVS pass, antennas pass | **DRC no verdict** (deck not finished in 90 minutes), LVS pass, antennas pass | sign-off `drc`, `lvs`, `antenna` |
@@ -112,6 +112,17 @@ from `make own-checks GRADE=l8` on the same layout. The figures of record are in
 | 16 scan chains shift through | 16 of 16 | 16 of 16 | 16 of 16 | `make scan` |
 | each own check fails on its bad input | 20 of 20 | 20 of 20 | 20 of 20 | `make cases` |
 | `clk_dac` trunk within its budget (derivative) | - | - | latest sink 4.131 ns at the tree stage against 4.172 ns | `make -f flow/flow.mk trunk-budget GRADE=l8` |
+
+The reset assertion check (`flow/reset_assertion.tcl`) sets each datapath
+reset synchronizer's held stage to 0 and looks for a path from its output
+stage through a cleared flop into a register file input. An endpoint that
+held alone does not block is tried again with its own flop's output at 0
+and at 1, and passes only if neither leaves a path and that flop is not
+cleared from the synchronizer. In the 133 MHz grade synthesis merged the
+mask of `lane_arm[3]` and `lane_arm[1]` with their hold term
+(`lane_arm & ~(lane_flush & hold_n)`), so these two pass that way: with
+the arm at 1 the hold term holds the next state, with the arm at 0 the
+flush term's other input is 0 (`runs/repairs-1.5.rst`).
 
 The limits copies in `signoff/` equal the locked ones (`signoff lock`), and
 `signoff/pending` holds only the derivative's two 'tool:' rows for the
@@ -159,16 +170,6 @@ each step, with its make target, are in
 
 ## Open points
 
-- The 133 MHz grade's reset assertion check fails on two DAC lane arms
-  (`lane_arm[3]`, `lane_arm[1]`): with the held stage at 0 a path from the
-  cleared `lane_flush` flops still reaches them, because synthesis merged
-  the mask (`lane_arm & ~(lane_flush & hold_n)`) into their next-state
-  logic, so that no single gate is blocked. The paths meet setup at ss
-  (+0.196 and +0.608 ns), but the sign-off command does not time paths
-  through clear pins. The 100 MHz grade and the derivative pass. A mend
-  would take the flush into a masked flop like the other inputs and mask
-  the arm output for the cycle that this costs, an RTL change that needs
-  three new layouts and sign-offs (`runs/repairs-1.5.rst`).
 - The derivative is not signed off. In its record run on ab8dda0 the
   DRC deck had not finished after the command's 90 minutes (the run shared
   the machine with CI and the own checks), so `drc` has no verdict; the
