@@ -10,12 +10,11 @@ config         sign-off
 =============  ======================================================
 100 MHz        record run on 1fbf4b8: SIGNOFF PASS, 30 passed; every
                own check passed
-133 MHz        record run on 7e8dc0b: SIGNOFF PASS, 30 passed; own
-               checks passed but the reset assertion check
-l8             record run on ab8dda0: FAIL, 28 passed; drc gave no
-               verdict (deck not finished in 90 minutes), rtl open
-               on its tool rows; every own check passed; not signed
-               off
+133 MHz        record run on 7e8dc0b: SIGNOFF PASS, 30 passed; every
+               own check passed (reset assertion as run on 5d48b0f)
+l8             record run on e40c9cc: OPEN, 29 passed; rtl open
+               on its two tool rows alone; every own check passed;
+               not signed off
 =============  ======================================================
 
 Changes since release 1.4
@@ -69,8 +68,8 @@ Limitations
 
 * No release run (``--release``) of release 1.5 was made. CI on 593005e
   passed 56 of 56 steps.
-* The derivative is not signed off: its DRC deck did not finish within
-  the sign-off command's 90 minutes, and its ``rtl`` check keeps its two
-  'tool:' rows.
+* The derivative is not signed off: its ``rtl`` check keeps its two
+  'tool:' rows, so its record run reads SIGNOFF OPEN. At a release its
+  own bench alone would catch 83.3% of all mutants, under the 85% bar.
 * ``tests/unit`` holds unit benches of the first RTL that no target runs,
   and two of them still drive a port that release 1.5 removed.

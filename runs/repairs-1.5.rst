@@ -308,6 +308,38 @@ slice-rate`` catches it (``BENCH FAIL slice of carrier 0: no sample in its
 core cycle 5, after 4 of 128`` in the constellations run), so no new bench
 was written for it.
 
+Derivative record run with a longer time-out
+--------------------------------------------
+
+The configurations set ``patience = 3`` (e40c9cc), which triples every
+time-out of the sign-off command. The derivative's record run, ``signoff
+run signoff/wittenoom_mod_l8.toml --record`` on e40c9cc, ran for 144
+minutes beside two low-priority layout builds and the bad-input cases, and
+reads::
+
+    SIGNOFF OPEN wittenoom_mod_l8 (not signed off): 29 passed; open: rtl; not applicable: frozen, levels, faults, record
+    PASS  drc          3 of 3 items passed, 8342 s
+    OPEN  rtl          4 of 6 items passed, 5001 s
+
+The deck itself ran from 06:24 to about 08:15 (its GDS is written first).
+``rtl`` fails only on its two 'tool:' rows (777 of 22,288 registers and 6
+of 645 macro inputs, as before). The figures written to
+``runs/signoff.csv`` equal those of the run on ab8dda0. The run's notes
+give the design's own bench alone 83.3% of all mutants and 85.0% of
+control mutants, which is what binds at a release (85% and 70% needed).
+
+On 5d48b0f, ``make cases`` passed at 133 MHz and in the derivative (21 of
+21 cases fail as they should), and ``make -f flow/flow.mk
+pnr-reset-assertion`` passed in all three configurations.
+
+Layouts from an empty build folder
+----------------------------------
+
+Fresh clones of 5d48b0f with empty build folders ran ``make views
+THREADS=4`` for the 100 MHz grade (27 minutes) and ``make views GRADE=133
+THREADS=4``. Both final DEFs, and every hand-off view, are byte-equal to
+the committed views and to the layouts of the record runs.
+
 Not run or not covered
 ----------------------
 

@@ -102,3 +102,7 @@ own-1.5-l8-r2,2026-12-24,4f77d53,checks,,,,,,,,make own-checks GRADE=l8 on the s
 ci-1.5-r2,2026-12-24,593005e,ci,,,,,,,,fresh clone with an empty HOME at low priority beside the 133 MHz record run: bash .ci/run 56 of 56 steps in 38 min
 ci-1.5-r3,2026-12-24,4687070,ci,,,,,,,,fresh clone with an empty HOME at low priority beside the derivative's record run: bash .ci/run 56 of 56 steps in 50 min
 record-1.5-l8,2026-12-24,ab8dda0,signoff,0.387,0.0,0.090,,,,,signoff run --record: SIGNOFF FAIL 28 passed; drc no verdict (deck not finished in 90 min); rtl open on its tool rows; make own-checks GRADE=l8 all passed
+reset-check-split,2026-12-24,5d48b0f,checks,,,,,,,,pnr-reset-assertion with the state split: 100 / 133 / l8 pass; 133 lane_arm[3] and lane_arm[1] blocked by their own state; make cases 21 of 21 at 133 and l8
+fresh-views-100,2026-12-24,5d48b0f,views,,,,,,,,make views THREADS=4 in a fresh clone with an empty build folder: final DEF and hand-off views byte-equal to the record layout
+fresh-views-133,2026-12-24,5d48b0f,views,,,,,,,,make views GRADE=133 THREADS=4 in a fresh clone with an empty build folder: final DEF and hand-off views byte-equal to the record layout
+record-1.5-l8-r2,2026-12-24,e40c9cc,signoff,0.387,0.0,0.090,,0,,,signoff run --record with patience = 3: SIGNOFF OPEN 29 passed; open rtl on its two tool rows; drc 0 markers (8342 s)

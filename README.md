@@ -29,8 +29,8 @@ register clocks and port budgets. The grades share one outline, and only
 | grade | `clk_core` | sign-off configuration | build folder | state |
 |---|---|---|---|---|
 | 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.5 record run on 1fbf4b8 **SIGNOFF PASS**, 30 passed; every own check passed |
-| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.5 record run on 7e8dc0b **SIGNOFF PASS**, 30 passed; own checks all passed but the reset assertion check (open points) |
-| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.5 record run on ab8dda0 **SIGNOFF FAIL**, 28 passed; `drc` did not finish within the command's 90 minutes (no verdict), `rtl` open on its two 'tool:' rows; every own check passed: **not signed off** |
+| 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.5 record run on 7e8dc0b **SIGNOFF PASS**, 30 passed; every own check passed (the reset assertion check as run on 5d48b0f, on the same layout) |
+| eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.5 record run on e40c9cc **SIGNOFF OPEN**, 29 passed; open: `rtl`, on its two 'tool:' rows only; every own check passed: **not signed off** (only PASS is) |
 
 Release 1.5 repairs five faults of the shared RTL and one row of the skew
 plans (`runs/repairs-1.5.rst`, `doc/release-1.5.rst`): ACTIVE now reads 1
@@ -53,7 +53,7 @@ stages that overshoot their subtree's target. The record runs read
 
     SIGNOFF PASS wittenoom_mod: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS wittenoom_mod_133: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF FAIL wittenoom_mod_l8 (not signed off): 28 passed; failed: drc; open: rtl; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN wittenoom_mod_l8 (not signed off): 29 passed; open: rtl; not applicable: frozen, levels, faults, record
 
 The release runs of release 1.5 (`--release`, from a clean checkout)
 were not made in this session, so release 1.3's and 1.4's release runs
@@ -76,8 +76,11 @@ sign-off command's checks and, in the same `make signoff`, the own checks
 named in the last column). The 133 MHz column comes from its record run
 (`make signoff GRADE=133 SIGNOFF_ARGS=--record`) on 7e8dc0b, with its own
 checks in the same make. The derivative's column comes from its record
-run (`signoff run signoff/wittenoom_mod_l8.toml --record`) on ab8dda0 and
-from `make own-checks GRADE=l8` on the same layout. The figures of record are in `runs/signoff.csv`.
+run (`signoff run signoff/wittenoom_mod_l8.toml --record`) on e40c9cc and
+from `make own-checks GRADE=l8` on the same layout. The reset assertion
+and bad-input rows of the 133 MHz and derivative columns come from
+`make -f flow/flow.mk pnr-reset-assertion` and `make cases` on 5d48b0f,
+on the same layouts. The figures of record are in `runs/signoff.csv`.
 
 | target | 100 MHz | 133 MHz | eight-lane derivative | check |
 |---|---|---|---|---|
@@ -100,7 +103,7 @@ from `make own-checks GRADE=l8` on the same layout. The figures of record are in
 | datapath reset into the register files: no path with the mask set, the mask's paths timed | no path; mask +5.095 / +1.898 ns setup, +0.410 / +0.371 ns hold (core / DAC) | no path (two DAC lane arms blocked by their own state, see below the table); mask +2.532 / +2.206 ns setup, +0.507 / +0.603 ns hold | no path; mask +5.173 / +1.427 ns setup, +0.582 / +0.728 ns hold | `pnr-reset-assertion` |
 | static IR drop at most 3% per rail | 0.613% | 0.627% | 0.449% | sign-off `ir` |
 | power on the workload at tt | 230.6 mW (clock 47.0 mW) | 261.1 mW (clock 53.9 mW) | 236.7 mW | sign-off `power` |
-| DRC, LVS, antennas | 0 markers, clean, none | 0 markers, LVS pass, antennas pass | **DRC no verdict** (deck not finished in 90 minutes), LVS pass, antennas pass | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | 0 markers, clean, none | 0 markers, LVS pass, antennas pass | 0 markers, LVS pass, antennas pass | sign-off `drc`, `lvs`, `antenna` |
 | metal density (kit deck, largest over the block) | pass, met1 23.1% | pass, met1 23.1% | pass, met1 24.0% | `make density` |
 | equivalence with the RTL | synthesized and routed netlists proved; sign-off `rtl` passes | synthesized and routed netlists proved; sign-off `rtl` passes | synthesized and routed netlists proved (`make equiv`, `make equiv-routed`) | sign-off `equiv`, `rtl`; `make equiv`, `make equiv-routed` |
 | coverage at least 90% of lines and branches | 98.9% / 98.2% | 98.9% / 98.4% | 98.9% / 98.4% | sign-off `coverage` |
@@ -110,7 +113,7 @@ from `make own-checks GRADE=l8` on the same layout. The figures of record are in
 | no control output unknown after reset | pass | pass | pass | `make xprop` |
 | directed benches | 5 of 5 (the two mutant benches came later) | 7 of 7 | 7 of 7 | `make directed` |
 | 16 scan chains shift through | 16 of 16 | 16 of 16 | 16 of 16 | `make scan` |
-| each own check fails on its bad input | 20 of 20 | 20 of 20 | 20 of 20 | `make cases` |
+| each own check fails on its bad input | 20 of 20 (the reset-leak case came later) | 21 of 21 | 21 of 21 | `make cases` |
 | `clk_dac` trunk within its budget (derivative) | - | - | latest sink 4.131 ns at the tree stage against 4.172 ns | `make -f flow/flow.mk trunk-budget GRADE=l8` |
 
 The reset assertion check (`flow/reset_assertion.tcl`) sets each datapath
@@ -126,7 +129,7 @@ flush term's other input is 0 (`runs/repairs-1.5.rst`).
 
 The limits copies in `signoff/` equal the locked ones (`signoff lock`), and
 `signoff/pending` holds only the derivative's two 'tool:' rows for the
-`rtl` check, which this session did not try again.
+`rtl` check, which the record run on e40c9cc tried again (signoff 1.6d).
 
 ## Build, test and sign off
 
@@ -170,15 +173,16 @@ each step, with its make target, are in
 
 ## Open points
 
-- The derivative is not signed off. In its record run on ab8dda0 the
-  DRC deck had not finished after the command's 90 minutes (the run shared
-  the machine with CI and the own checks), so `drc` has no verdict; the
-  133 MHz grade's deck took 93 minutes of its 100. Every other check passed
-  but `rtl` (below). The first record run on the layout of 49e8334 was
-  stopped once `electrical` failed on the reset fan-out slew, which the
-  third ECO stage mends.
+- The derivative is not signed off. Its record run on e40c9cc reads
+  SIGNOFF OPEN: every check passed but `rtl`, which is open on its two
+  'tool:' rows alone. Its DRC deck ran for 139 minutes on a machine with
+  little else running; the configurations now set `patience = 3`, since
+  the command's 90 minutes had stopped the run on ab8dda0 without a
+  verdict. At a release its mutant bar would also miss: the design's own
+  bench alone catches 83.3% of all mutants (85% needed), and only with
+  the eight-carrier bench does it reach 93.3%.
 - The derivative's two 'tool:' rows for the `rtl` check (`signoff/pending`)
-  were tried again with `signoff run --only rtl` on signoff 1.6d, and the
+  were tried again in its record run on e40c9cc (signoff 1.6d), and the
   check still pairs flat and nested names of its eight-entry arrays wrongly
   (777 registers, 6 macro inputs). `make equiv-routed GRADE=l8` proves the
   routed netlist equivalent to the RTL.
