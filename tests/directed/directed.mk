@@ -9,6 +9,7 @@ DIRECTED_TESTS += reenable_idle
 DIRECTED_TESTS += reset_crossing
 DIRECTED_TESTS += lane_pointer
 DIRECTED_TESTS += lane_hold
+DIRECTED_TESTS += lane_gate
 
 .PHONY: directed
 
