@@ -332,6 +332,19 @@ On 5d48b0f, ``make cases`` passed at 133 MHz and in the derivative (21 of
 21 cases fail as they should), and ``make -f flow/flow.mk
 pnr-reset-assertion`` passed in all three configurations.
 
+The derivative's survivor ``carrier_lane.sv:92`` (lane 5's ``stopping``
+stuck at 1) only keeps that lane's clock gate open, so no port changes. The
+directed bench ``lane_gate`` (51061bf) counts each lane's gated clock edges:
+none may come in 1000 DAC cycles after reset or after every carrier has
+stopped, and while the lanes play each must run. With the mutant forced in
+a scratch copy of the bench at eight lanes it reads::
+
+  TEST FAIL idle: lane 5's gated clock rose 1000 times in 1000 DAC cycles after reset with no lane armed, none due
+  TEST FAIL play_stop: lane 5's gated clock rose 1000 times in 1000 DAC cycles after every carrier stopped, none due
+
+``make directed`` passed 8 of 8 on 51061bf at 100 MHz, 133 MHz and in
+the derivative.
+
 Layouts from an empty build folder
 ----------------------------------
 

@@ -111,7 +111,7 @@ on the same layouts. The figures of record are in `runs/signoff.csv`.
 | hand-off views equal to built, model read back | 10 of 10 equal; read back within 2 ps | 10 of 10 equal; read back within 11 ps | read back within 7 ps | sign-off `rebuilt`; `make views-check` |
 | `rtl/` equal to release 1.5 | pass | pass | pass, the top at its default | `make release-rtl` |
 | no control output unknown after reset | pass | pass | pass | `make xprop` |
-| directed benches | 5 of 5 (the two mutant benches came later) | 7 of 7 | 7 of 7 | `make directed` |
+| directed benches | 5 of 5 (the mutant benches came later); 8 of 8 on 51061bf | 7 of 7; 8 of 8 on 51061bf | 7 of 7; 8 of 8 on 51061bf | `make directed` |
 | 16 scan chains shift through | 16 of 16 | 16 of 16 | 16 of 16 | `make scan` |
 | each own check fails on its bad input | 20 of 20 (the reset-leak case came later) | 21 of 21 | 21 of 21 | `make cases` |
 | `clk_dac` trunk within its budget (derivative) | - | - | latest sink 4.131 ns at the tree stage against 4.172 ns | `make -f flow/flow.mk trunk-budget GRADE=l8` |
@@ -222,7 +222,9 @@ each step, with its make target, are in
   `lane_pointer`, lane 2's capture register (`carrier_lane.sv:146`) by
   `lane_hold` only at eight lanes, since at five lanes the mutant changes
   no port, and `pl_mapper.sv:580` only by the slice-rate check
-  (`runs/repairs-1.5.rst`).
+  (`runs/repairs-1.5.rst`). The derivative's record run left
+  `carrier_lane.sv:92` (lane 5's `stopping` stuck at 1, which keeps its
+  clock gate open) alive; the directed bench `lane_gate` catches it.
 
 ## Documents
 
