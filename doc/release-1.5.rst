@@ -8,8 +8,9 @@ The RTL is frozen at 26eb5e0. The run record is ``runs/repairs-1.5.rst``.
 =============  ======================================================
 config         sign-off
 =============  ======================================================
-100 MHz        record run on 1fbf4b8: SIGNOFF PASS, 30 passed; every
-               own check passed
+100 MHz        record run on 1fbf4b8: SIGNOFF PASS, 30 passed;
+               release run on cdaf00d: SIGNOFF PASS, 31 passed;
+               every own check passed
 133 MHz        record run on 7e8dc0b: SIGNOFF PASS, 30 passed; every
                own check passed (reset assertion as run on 5d48b0f)
 l8             record run on e40c9cc: OPEN, 29 passed; rtl open
@@ -66,8 +67,8 @@ Changes since release 1.4
 Limitations
 -----------
 
-* No release run (``--release``) of release 1.5 was made. CI on 593005e
-  passed 56 of 56 steps.
+* Only the 100 MHz grade has a release run. CI on 2385718 passed 56 of
+  56 steps.
 * The derivative is not signed off: its ``rtl`` check keeps its two
   'tool:' rows, so its record run reads SIGNOFF OPEN. At a release its
   own bench alone would catch 83.3% of all mutants, under the 85% bar.

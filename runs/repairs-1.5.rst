@@ -353,6 +353,29 @@ THREADS=4`` for the 100 MHz grade (27 minutes) and ``make views GRADE=133
 THREADS=4``. Both final DEFs, and every hand-off view, are byte-equal to
 the committed views and to the layouts of the record runs.
 
+Release run of the 100 MHz grade
+--------------------------------
+
+``make signoff SIGNOFF_ARGS=--release THREADS=4`` ran in a fresh clone of
+cdaf00d, next to the project's own, on the layout that ``make views`` had
+built there from an empty build folder at 5d48b0f (above; cdaf00d differs
+from it only in documents). The sign-off command took about 101 minutes
+(``drc`` ended 6084 s after the start), beside CI at low priority::
+
+    SIGNOFF PASS wittenoom_mod: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+
+Every figure equals that of the record run on 1fbf4b8 (setup +0.533 ns,
+hold +0.122 ns, 230.6 mW, drop 0.613%, clock pin slew 145.9 ps, mutants 29
+of 30 and 17 of 20, lines 98.9% and branches 98.2%). Every own check in
+the same make passed: floorplan, routed clock checks (means 0.221 ns apart
+at ss), views read-back, leaf spread, reset assertion, density, scan,
+release RTL, xprop, directed 7 of 7 (cdaf00d has no ``lane_gate``), slice
+rate, swap gap, both equivalence proofs and 21 of 21 bad-input cases.
+
+CI on 2385718, ``bash .ci/run`` in a fresh clone with an empty HOME at low
+priority beside that run, passed 56 of 56 steps in 38 minutes.
+
 Not run or not covered
 ----------------------
 
@@ -361,7 +384,7 @@ Not run or not covered
   the removed ``carrier_start``.
 - The benches do not cover ``rst_cfg_n`` with a datapath reset, scan mode,
   or both datapath pins falling together.
-- No release run (``--release`` from a clean checkout) was made.
+- No release run was made of the 133 MHz grade or of the derivative.
 - CI on 29fb75b failed ``trunk-budget-l8`` and ``slack-pending-l8``; both
   pass on the second-round layout. CI on 593005e, in a fresh clone with an
   empty HOME and at low priority beside the 133 MHz record run, passed 56

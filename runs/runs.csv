@@ -106,3 +106,6 @@ reset-check-split,2026-12-24,5d48b0f,checks,,,,,,,,pnr-reset-assertion with the 
 fresh-views-100,2026-12-24,5d48b0f,views,,,,,,,,make views THREADS=4 in a fresh clone with an empty build folder: final DEF and hand-off views byte-equal to the record layout
 fresh-views-133,2026-12-24,5d48b0f,views,,,,,,,,make views GRADE=133 THREADS=4 in a fresh clone with an empty build folder: final DEF and hand-off views byte-equal to the record layout
 record-1.5-l8-r2,2026-12-24,e40c9cc,signoff,0.387,0.0,0.090,,0,,,signoff run --record with patience = 3: SIGNOFF OPEN 29 passed; open rtl on its two tool rows; drc 0 markers (8342 s)
+lane-gate,2026-12-24,51061bf,checks,,,,,,,,directed bench lane_gate: make directed 8 of 8 at 100 / 133 / l8; fails on carrier_lane.sv:92 (lane 5 stopping stuck at 1) forced in a scratch copy
+ci-1.5-r4,2026-12-24,2385718,ci,,,,,,,,fresh clone with an empty HOME at low priority beside the 100 MHz release run: bash .ci/run 56 of 56 steps in 38 min
+release-1.5-100,2026-12-24,cdaf00d,signoff,0.533,0.0,0.122,0,0,1100468,,make signoff --release in a fresh clone (layout from an empty build folder): SIGNOFF PASS 31 passed; record 19 of 19 equal; every own check passed

@@ -28,7 +28,7 @@ register clocks and port budgets. The grades share one outline, and only
 
 | grade | `clk_core` | sign-off configuration | build folder | state |
 |---|---|---|---|---|
-| 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.5 record run on 1fbf4b8 **SIGNOFF PASS**, 30 passed; every own check passed |
+| 100 MHz | 10 ns | `signoff/wittenoom_mod.toml` | `build/` | release 1.5 record run on 1fbf4b8 **SIGNOFF PASS**, 30 passed; release run on cdaf00d **SIGNOFF PASS**, 31 passed; every own check passed |
 | 133 MHz | 7.5 ns | `signoff/wittenoom_mod_133.toml` | `build/g133/` | release 1.5 record run on 7e8dc0b **SIGNOFF PASS**, 30 passed; every own check passed (the reset assertion check as run on 5d48b0f, on the same layout) |
 | eight-lane derivative (`GRADE=l8`) | 10 ns | `signoff/wittenoom_mod_l8.toml` | `build/l8/` | release 1.5 record run on e40c9cc **SIGNOFF OPEN**, 29 passed; open: `rtl`, on its two 'tool:' rows only; every own check passed: **not signed off** (only PASS is) |
 
@@ -55,10 +55,12 @@ stages that overshoot their subtree's target. The record runs read
     SIGNOFF PASS wittenoom_mod_133: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF OPEN wittenoom_mod_l8 (not signed off): 29 passed; open: rtl; not applicable: frozen, levels, faults, record
 
-The release runs of release 1.5 (`--release`, from a clean checkout)
-were not made in this session, so release 1.3's and 1.4's release runs
-(`runs/release-1.3.rst`, `runs/release-1.4.rst`) describe the older RTL
-and layouts only.
+The 100 MHz grade's release run, `make signoff SIGNOFF_ARGS=--release`
+in a fresh clone of cdaf00d whose build folder began empty this session,
+reads `SIGNOFF PASS wittenoom_mod: 31 passed; not applicable: frozen,
+levels, faults`, and every own check in the same make passed. No release
+run was made of the 133 MHz grade or of the derivative (whose `rtl`
+check keeps its two 'tool:' rows, so a release run could not pass).
 
 The 100 MHz grade's shaper gives 48.5 to 50 Msym/s in all, so five
 carriers at their top rate of 12.8 Msym/s cannot run together there. At
@@ -186,13 +188,13 @@ each step, with its make target, are in
   check still pairs flat and nested names of its eight-entry arrays wrongly
   (777 registers, 6 macro inputs). `make equiv-routed GRADE=l8` proves the
   routed netlist equivalent to the RTL.
-- No release run (`--release` from a clean checkout) of release 1.5 was
-  made. CI on 593005e (`bash .ci/run` in a fresh clone with an empty HOME,
-  at low priority beside the 133 MHz record run) passed 56 of 56 steps in
-  38 minutes. It judges the derivative's route after its first ECO stage,
-  since its detailed route alone ends at -0.16 ns of setup on the register
-  port's reads of the DAC register file, with two wire loops, which that
-  stage repairs.
+- The 133 MHz grade has no release run of release 1.5; its record run
+  passed. CI on 2385718 (`bash .ci/run` in a fresh clone with an empty
+  HOME, at low priority beside the 100 MHz release run) passed 56 of 56
+  steps in 38 minutes. It judges the derivative's route after its first
+  ECO stage, since its detailed route alone ends at -0.16 ns of setup on
+  the register port's reads of the DAC register file, with two wire loops,
+  which that stage repairs.
 - Aims of the designed trees missed after three attempts each
   (`runs/clock-trunks.rst`): latest sink at most 4.0 ns, taps within
   0.1 ns (release 1.5: 0.124 / 0.102 ns at 100 MHz), and the latest
