@@ -73,7 +73,8 @@ the same notch (`doc/layout_l8.png`).
 
 ## Targets and measured figures
 
-The 100 MHz column comes from its release 1.5 record run on 1fbf4b8 (the
+The 100 MHz column comes from its release 1.5 record run on 1fbf4b8 (its
+release run on cdaf00d measured the same figures) (the
 sign-off command's checks and, in the same `make signoff`, the own checks
 named in the last column). The 133 MHz column comes from its record run
 (`make signoff GRADE=133 SIGNOFF_ARGS=--record`) on 7e8dc0b, with its own
@@ -177,8 +178,9 @@ each step, with its make target, are in
 
 - The derivative is not signed off. Its record run on e40c9cc reads
   SIGNOFF OPEN: every check passed but `rtl`, which is open on its two
-  'tool:' rows alone. Its DRC deck ran for 139 minutes on a machine with
-  little else running; the configurations now set `patience = 3`, since
+  'tool:' rows alone. Its `drc` check ended 139 minutes into the run (the
+  deck itself ran about 111 minutes, beside low-priority layout builds);
+  the configurations now set `patience = 3`, since
   the command's 90 minutes had stopped the run on ab8dda0 without a
   verdict. At a release its mutant bar would also miss: the design's own
   bench alone catches 83.3% of all mutants (85% needed), and only with
