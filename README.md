@@ -73,10 +73,10 @@ the same notch (`doc/layout_l8.png`).
 
 ## Targets and measured figures
 
-The 100 MHz column comes from its release 1.5 record run on 1fbf4b8 (its
-release run on cdaf00d measured the same figures) (the
+The 100 MHz column comes from its release 1.5 record run on 1fbf4b8: the
 sign-off command's checks and, in the same `make signoff`, the own checks
-named in the last column). The 133 MHz column comes from its record run
+named in the last column. Its release run on cdaf00d measured the same
+figures. The 133 MHz column comes from its record run
 (`make signoff GRADE=133 SIGNOFF_ARGS=--record`) on 7e8dc0b, with its own
 checks in the same make. The derivative's column comes from its record
 run (`signoff run signoff/wittenoom_mod_l8.toml --record`) on e40c9cc and
