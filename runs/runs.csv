@@ -109,3 +109,4 @@ record-1.5-l8-r2,2026-12-24,e40c9cc,signoff,0.387,0.0,0.090,,0,,,signoff run --r
 lane-gate,2026-12-24,51061bf,checks,,,,,,,,directed bench lane_gate: make directed 8 of 8 at 100 / 133 / l8; fails on carrier_lane.sv:92 (lane 5 stopping stuck at 1) forced in a scratch copy
 ci-1.5-r4,2026-12-24,2385718,ci,,,,,,,,fresh clone with an empty HOME at low priority beside the 100 MHz release run: bash .ci/run 56 of 56 steps in 38 min
 release-1.5-100,2026-12-24,cdaf00d,signoff,0.533,0.0,0.122,0,0,1100468,,make signoff --release in a fresh clone (layout from an empty build folder): SIGNOFF PASS 31 passed; record 19 of 19 equal; every own check passed
+ci-1.5-r5,2026-12-24,8e0955f,ci,,,,,,,,fresh clone with an empty HOME: bash .ci/run 56 of 56 steps in 34 min

@@ -191,9 +191,8 @@ each step, with its make target, are in
   (777 registers, 6 macro inputs). `make equiv-routed GRADE=l8` proves the
   routed netlist equivalent to the RTL.
 - The 133 MHz grade has no release run of release 1.5; its record run
-  passed. CI on 2385718 (`bash .ci/run` in a fresh clone with an empty
-  HOME, at low priority beside the 100 MHz release run) passed 56 of 56
-  steps in 38 minutes. It judges the derivative's route after its first
+  passed. CI on 8e0955f (`bash .ci/run` in a fresh clone with an empty
+  HOME) passed 56 of 56 steps in 34 minutes, as on 2385718. It judges the derivative's route after its first
   ECO stage, since its detailed route alone ends at -0.16 ns of setup on
   the register port's reads of the DAC register file, with two wire loops,
   which that stage repairs.
